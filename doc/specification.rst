@@ -398,3 +398,103 @@ reset by ``reg_rst_n``. It reads the counters directly, as synchronous paths of 
 from the core domain to the capture register by a toggle handshake whose two halves each reset to the other half's
 value, so that a reset of either domain alone neither loses a held error nor makes a false one. The register map is
 given in the interface manual, section Registers.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle of about 536 x 268 um. The four partitions, about 126 x 146 um each, stand in a row along
+the north edge with 8 um channels between them, and the top's logic fills the strip of about 118 um below them. The
+partitions route on M1 to M6. The top adds M7, its only layer over the partitions, so every horizontal bus of the top
+runs in the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - contents
+   * - west edge, strip height
+     - request and response pins on M4 and M6; request port, response merge and response register beside them
+   * - southwest corner
+     - ``clk``, resets, ``reg_clk_out``, ``s_axil_*``; clock divider, reset synchronizers, register block
+   * - south edge, west half
+     - test pins
+   * - strip, middle
+     - request bus (west to east), response bus and fill bus (east to west), eviction and miss buses (west to east),
+       repeaters, event pipeline
+   * - strip, east
+     - victim buffer tags, its two macros, write combiner, host master
+   * - southeast corner
+     - AXI4 port registers; revision A pins on the east edge at strip height
+
+In the partition the four data macros stand along the north edge as two mirrored pairs, each pair facing a shared pin
+channel, in sector order, so that each sector's data bits run straight down to their pins. The four tag macros sit at
+the middle, just south of the data macros, with the compare logic between them. The pipeline, miss queue and LRU fill
+the south half. The pins on the south edge follow the sector slices, with control in the middle and the clock pin at
+the centre.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - partition flops
+     - miss-queue data 4 x 512, fill buffer 2 x 256, eviction buffer 512, line register 512, input register about
+       600, LRU 64 x 3, tags, state and control
+     - about 5,200
+   * - partition cell area
+     - 5,200 SDFHx1 at 0.3645 um2, and about 17,000 other cells at about 0.097 um2
+     - about 3,550 um2
+   * - partition macro area
+     - four fakeram_256x128 of 16.72 x 84 um and four fakeram7_64x28 of 14.63 x 6 um
+     - 5,970 um2
+   * - partition core
+     - (3,550 + 5,970) um2 at 52% utilization
+     - about 18,300 um2, 126 x 146 um
+   * - partition pins
+     - 825 inputs and 887 outputs on the south edge; M3 every second track (0.072 um) and M5 every second track
+       (0.096 um) give about 3,000 places on 126 um
+     - about 1,710
+   * - top west pins
+     - 555 request and 520 response pins; M4 every second track (0.096 um) and M6 every second track (0.128 um) give
+       about 2,150 places on 118 um
+     - 1,075
+   * - die
+     - four partitions of 126 um with three channels of 8 um and two side margins; partition height 146 um and a
+       strip of 118 um
+     - about 536 x 268 um
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Every partition port is registered at its pin. The partition's constraints give the top 650 ps of each cycle between
+a partition pin and the top's register, and keep 350 ps inside the partition. The longest top paths are the request
+bus from the request port register to bank 3's input pins and the response bus from bank 3's output pins to the
+response register, each about 600 um on M6 with repeaters, within one cycle. A read hit is on the response port six
+cycles after its acceptance, against the limit of nine, and the three spare cycles are held for retiming of those
+paths. The request port registers stand next to their pins and keep at least 150 ps of setup slack at the 400 ps
+budget, which leaves 30 ps at the 520 ps budget of revision B.
+
+Clock budget
+~~~~~~~~~~~~
+
+The clock enters at the southwest corner. A trunk on M6 and M7 at double width and spacing runs east along the strip
+just below the partitions, buffered about every 150 um, with a tap under each partition's clock pin and leaf trees for
+the top's registers. The top delivers the clock to the partitions' clock pins earlier than to its own registers by
+the partition's own insertion delay, so that the flat skew stays within 100 ps. At the slow corner the budget is
+230 ps from ``clk`` to the farthest partition pin and 250 ps inside the partition, which leaves about 115 ps of the
+595 ps limit for the spread of the leaves, counted as the mean arrival plus half the skew. Port registers of each
+clock are held within 30 ps of their mean. The divider sits at the root, and the register clock's leaves are local to
+the southwest corner, within 714 ps.
+
+Power grid
+~~~~~~~~~~
+
+The partition's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The macros' M4 supply pins
+join M5 through macro grids. The top has M7 straps over the whole die as its supply pins, joined to the partitions' M6
+pins and to the strip's own M5 and M6 straps. The static drop limit of 3% is shared out as 2.0% in the partition and
+1.0% in the top, because the drops of the two levels add. The SRAM powers of the requirements are added to each
+macro: 4 mW for each fakeram_256x128, 1 mW for each fakeram7_64x28 and 5 mW for each fakeram7_64x256.
