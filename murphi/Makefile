@@ -1,0 +1,95 @@
+RUMUR ?= rumur
+CC ?= gcc
+CFLAGS ?= -O2 -mcx16
+THREADS ?= 4
+LIMIT ?= 300
+
+HERE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD ?= $(HERE)/../build/murphi
+RUMUR_FLAGS := --deadlock-detection stuck --threads $(THREADS)
+
+MODELS := messages
+
+# each variant switches off one rule of the plan and must fail with its message
+VARIANTS := eviction_order way_barring write_after_victim hit_blocks_free \
+	b_error_keeps_hit b_error_keeps_merge drain_when_full
+
+eviction_order_MODEL := messages
+eviction_order_EDIT := FIX_EVICTION_ORDER=false CHECK_LINE_ORDER=false ERRORS=0
+eviction_order_EXPECT := read returns data other than the latest write
+
+way_barring_MODEL := messages
+way_barring_EDIT := FIX_WAY_BARRING=false ERRORS=0
+way_barring_EXPECT := write burst carries data of no line
+
+write_after_victim_MODEL := messages
+write_after_victim_EDIT := FIX_WRITE_AFTER_VICTIM=false ERRORS=0
+write_after_victim_EXPECT := host memory written with an older value or another line's data
+
+hit_blocks_free_MODEL := messages
+hit_blocks_free_EDIT := FIX_HIT_BLOCKS_FREE=false ERRORS=0
+hit_blocks_free_EXPECT := victim fill from an entry that no longer holds its line
+
+b_error_keeps_hit_MODEL := messages
+b_error_keeps_hit_EDIT := FIX_B_ERROR_KEEPS_HIT=false
+b_error_keeps_hit_EXPECT := victim fill from an entry that no longer holds its line
+
+b_error_keeps_merge_MODEL := messages
+b_error_keeps_merge_EDIT := FIX_B_ERROR_KEEPS_MERGE=false
+b_error_keeps_merge_EXPECT := victim entry freed with data that was never written back
+
+drain_when_full_MODEL := messages
+drain_when_full_EDIT := FIX_DRAIN_WHEN_FULL=false ERRORS=0 VB_DEPTH=1
+drain_when_full_EXPECT := deadlock
+
+.PHONY: model models variants clean
+.SECONDARY:
+
+model: $(MODELS:%=$(BUILD)/%.pass) $(VARIANTS:%=$(BUILD)/%.fail)
+	@echo "model: $(words $(MODELS)) models passed, $(words $(VARIANTS)) variants failed as expected"
+
+models: $(MODELS:%=$(BUILD)/%.pass)
+
+variants: $(VARIANTS:%=$(BUILD)/%.fail)
+
+$(BUILD):
+	mkdir -p $@
+
+$(BUILD)/%.m: $(HERE)/ctx_%.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/%: $(BUILD)/%.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $@.c $<
+	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
+
+$(BUILD)/%.pass: $(BUILD)/%
+	rm -f $@
+	timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
+	grep -E 'states, .* rules fired' $(BUILD)/$*.log; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(BUILD)/$*.log; then \
+	  echo "model $* failed (exit $$status), see $(BUILD)/$*.log"; exit 1; fi
+	touch $@
+
+# variant source: the model with the named constants replaced
+define variant_rules
+$(BUILD)/$(1).m: $(HERE)/ctx_$($(1)_MODEL).m $(HERE)/Makefile | $(BUILD)
+	cp $$< $$@.tmp
+	for edit in $($(1)_EDIT); do \
+	  name=$$$${edit%%=*}; value=$$$${edit#*=}; \
+	  sed -i "s/^  $$$$name : [^;]*;/  $$$$name : $$$$value;/" $$@.tmp; \
+	  grep -q "^  $$$$name : $$$$value;" $$@.tmp || { echo "variant $(1): no constant $$$$name"; exit 1; }; \
+	done
+	mv $$@.tmp $$@
+
+$(BUILD)/$(1).fail: $(BUILD)/$(1)
+	rm -f $$@
+	timeout $(LIMIT) $$< > $(BUILD)/$(1).log 2>&1; status=$$$$?; \
+	if [ $$$$status -eq 0 ] || [ $$$$status -eq 124 ] || ! grep -qF "$($(1)_EXPECT)" $(BUILD)/$(1).log; then \
+	  echo "variant $(1) did not fail with: $($(1)_EXPECT) (exit $$$$status)"; exit 1; fi
+	@echo "variant $(1): $($(1)_EXPECT)"
+	touch $$@
+endef
+$(foreach v,$(VARIANTS),$(eval $(call variant_rules,$(v))))
+
+clean:
+	rm -rf $(BUILD)
