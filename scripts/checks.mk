@@ -1,0 +1,60 @@
+# own checks of what sign-off does not measure, on the runs that signoff leaves in build/signoff
+PYTHON ?= python3
+SIGNOFF_OUT ?= build/signoff
+CHECKS_OUT ?= build/timing_checks
+FLAT_CORNERS ?= SS TT FF
+
+flat_levels = --top ctx_cache --level $(SIGNOFF_OUT)/ctx_cache --block ctx_bank=$(SIGNOFF_OUT)/ctx_bank
+flat_modes = --mode func=constraints/ctx_cache_func.sdc,constraints/ctx_cache_flat.sdc \
+  --mode shift=constraints/ctx_cache_shift.sdc,constraints/ctx_cache_flat.sdc
+flat_views = $(foreach corner,$(FLAT_CORNERS),--corner $(corner)) \
+  --macro fakeram7_64x256 --macro fakeram7_64x28 --macro fakeram_256x128
+flat_inputs = $(foreach level,ctx_cache ctx_bank,$(SIGNOFF_OUT)/$(level)/layout/final.v \
+  $(foreach corner,$(FLAT_CORNERS),$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef))
+insertion_limits = --mode func --clock core_clk=595 --clock reg_clk=714 --skew 100
+
+.PHONY: own-checks check-flat-timing check-clock-insertion check-clock-slew check-slvt show-check-faults
+
+own-checks: check-flat-timing check-clock-insertion check-clock-slew check-slvt
+
+$(CHECKS_OUT)/flat/measured: $(flat_inputs) constraints/ctx_cache_func.sdc constraints/ctx_cache_shift.sdc \
+  constraints/ctx_cache_flat.sdc scripts/flat_session.tcl scripts/flat_checks.py
+	$(PYTHON) scripts/flat_checks.py measure $(flat_levels) $(flat_modes) $(flat_views) --out $(CHECKS_OUT)/flat
+	touch $@
+
+check-flat-timing: $(CHECKS_OUT)/flat/measured
+	$(PYTHON) scripts/flat_checks.py timing --measured $(CHECKS_OUT)/flat
+
+check-clock-insertion: $(CHECKS_OUT)/flat/measured
+	$(PYTHON) scripts/flat_checks.py insertion --measured $(CHECKS_OUT)/flat $(insertion_limits)
+
+check-clock-slew: $(CHECKS_OUT)/flat/measured
+	$(PYTHON) scripts/flat_checks.py slew --measured $(CHECKS_OUT)/flat --limit 60
+
+check-slvt:
+	$(PYTHON) scripts/slvt_share.py --top ctx_cache --limit 32 \
+	  --netlist $(SIGNOFF_OUT)/ctx_cache/layout/final.v --netlist $(SIGNOFF_OUT)/ctx_bank/layout/final.v
+
+# each check on its committed bad case: the target passes only when every check fails there with its message
+faults = $(CHECKS_OUT)/cases
+expect_failure = { $(1) > $(2) 2>&1; status=$$?; cat $(2); test $$status -ne 0 && grep -q "$(3)" $(2); }
+
+show-check-faults:
+	$(PYTHON) tests/cases/flat_faults/make_case.py $(faults)/flat_faults
+	$(PYTHON) tests/cases/slvt_excess/make_case.py $(faults)/slvt_excess
+	$(PYTHON) scripts/flat_checks.py measure --top flat_top --level $(faults)/flat_faults/flat_top \
+	  --block flat_block=$(faults)/flat_faults/flat_block --mode func=tests/cases/flat_faults/flat_top.sdc \
+	  --corner SS --out $(faults)/flat_faults/measured
+	@$(call expect_failure,$(PYTHON) scripts/flat_checks.py timing --measured $(faults)/flat_faults/measured,\
+	  $(faults)/timing.txt,setup slack)
+	@$(call expect_failure,$(PYTHON) scripts/flat_checks.py insertion --measured $(faults)/flat_faults/measured \
+	  --mode func --clock core_clk=595 --skew 100,$(faults)/insertion.txt,core_clk skew)
+	@$(call expect_failure,$(PYTHON) scripts/flat_checks.py slew --measured $(faults)/flat_faults/measured \
+	  --limit 60,$(faults)/slew.txt,clock tree pins over 60 ps)
+	@$(call expect_failure,$(PYTHON) scripts/slvt_share.py --top slvt_top --limit 32 \
+	  --netlist $(faults)/slvt_excess/top.v --netlist $(faults)/slvt_excess/block.v,$(faults)/slvt.txt,SLVT (at most 32%))
+	@$(call expect_failure,$(PYTHON) scripts/flat_checks.py timing --measured $(faults)/missing,\
+	  $(faults)/unmeasured.txt,no measurements)
+	@$(call expect_failure,$(PYTHON) scripts/slvt_share.py --top slvt_top --limit 32 \
+	  --netlist $(faults)/missing.v,$(faults)/unread.txt,is missing)
+	@echo "every own check failed on its bad case"

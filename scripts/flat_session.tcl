@@ -1,0 +1,133 @@
+proc emit {args} {
+  puts $::out [join $args \t]
+}
+
+proc spef_divider {path} {
+  set channel [open $path]
+  set divider /
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+      break
+    }
+    if {[string match {\*D_NET*} $line]} {
+      break
+    }
+  }
+  close $channel
+  return $divider
+}
+
+proc read_parasitics {path {instance ""}} {
+  if {![file readable $path]} {
+    error "no parasitics at $path"
+  }
+  sta::set_path_divider [spef_divider $path]
+  if {$instance eq ""} {
+    read_spef $path
+  } else {
+    read_spef -path $instance $path
+  }
+  sta::set_path_divider /
+}
+
+set out [open $::env(FLAT_OUT) w]
+
+# libraries, netlists and parasitics
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+set_cmd_units -time ps -capacitance fF
+foreach netlist $::env(FLAT_NETLISTS) {
+  if {![file readable $netlist]} {
+    error "no netlist at $netlist"
+  }
+  read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+read_parasitics $::env(FLAT_TOP_SPEF)
+foreach {master spef} $::env(FLAT_BLOCKS) {
+  set copies [get_cells -filter "ref_name == $master" *]
+  if {[llength $copies] == 0} {
+    error "the top holds no instance of $master"
+  }
+  foreach copy $copies {
+    read_parasitics $spef [get_full_name $copy]
+    emit block $master [get_full_name $copy]
+  }
+}
+
+# constraints as in sign-off, with the clock tree built
+set ::clock_tree_built 1
+foreach sdc $::env(FLAT_SDC) {
+  source $sdc
+}
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# slack
+foreach side {max min} {
+  set worst [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  emit slack $side $worst $total
+}
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack] {
+  emit path max [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+foreach path [find_timing_paths -path_delay min -group_path_count 20 -sort_by_slack] {
+  emit path min [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+
+# clock arrival at every register and macro clock pin, midway between early and late
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    emit sink [get_name $clock] [get_full_name $pin] $cell $early $late
+  }
+}
+
+# slew at every pin of the clock networks, and of the paths that lead to generated clocks
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set tree_pins {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "internal" && [sta::is_clock $pin]} {
+    lappend tree_pins $pin
+  }
+}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    continue
+  }
+  set queue [get_property $clock sources]
+  while {[llength $queue]} {
+    set pin [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend tree_pins $pin
+    set cell [get_cells -of_objects $pin]
+    if {[dict exists $registers [get_full_name $cell]]} {
+      continue
+    }
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      lappend tree_pins $input
+      foreach driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
+        lappend queue $driver
+      }
+    }
+  }
+}
+foreach pin [lsort -unique $tree_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  emit slew [get_full_name $pin] $cell [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]
+}
+emit end $::env(FLAT_MODE) $::env(FLAT_CORNER)
+close $out

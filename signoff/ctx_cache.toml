@@ -1,0 +1,66 @@
+include = "signoff/ctx_cache.limits.toml"
+design = "designs/ctx_cache.json"
+patience = 4
+
+[files]
+synth = "build/ctx_cache/synth.v"
+odb = "build/ctx_cache/final.odb"
+gds = "build/ctx_cache/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ctx_cache_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ctx_cache_shift.sdc"]
+
+# scan ports in functional mode feed only scan data pins, given the shift budget's share of the period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+# kit abstracts and views; the behavioural models replace the kit's stubs and its model that ORs writes
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+# the bank partition, hardened once and placed four times
+[[macro]]
+name = "ctx_bank"
+lef = "build/ctx_bank/ctx_bank.lef"
+gds = "build/ctx_bank/final.gds"
+lib = { slow = "build/ctx_bank/ctx_bank_SS.lib", typical = "build/ctx_bank/ctx_bank_TT.lib", fast = "build/ctx_bank/ctx_bank_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the sixteen chains after global placement"
+
+# each raw reset clears three flops of its own synchronizer and is otherwise used only to gate port handshakes
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+stages = 3
+reason = "asynchronous reset ports, asserted at any time and released through the synchronizers of their own domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in scan shift test_mode bypasses the synchronizers, so the raw resets reach every flop as data timed against scan_clk"
+
+[power]
+mode = "func"
