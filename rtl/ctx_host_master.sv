@@ -1,0 +1,233 @@
+module ctx_host_master (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         axi_rst_n,
+  input  logic         scan_en,
+  input  logic         refill_push,
+  input  logic [29:0]  refill_push_line,
+  input  logic [1:0]   refill_push_slot,
+  output logic         refill_valid,
+  output logic [1:0]   refill_bank,
+  output logic [1:0]   refill_slot,
+  output logic         refill_beat,
+  output logic         refill_error,
+  output logic         refill_error_event,
+  output logic [255:0] refill_data,
+  input  logic         refill_pop,
+  output logic         event_refill,
+  output logic         event_read_error,
+  output logic [29:0]  read_error_addr,
+  output logic         m_axi_arvalid,
+  input  logic         m_axi_arready,
+  output logic [3:0]   m_axi_arid,
+  output logic [35:0]  m_axi_araddr,
+  output logic [7:0]   m_axi_arlen,
+  output logic [2:0]   m_axi_arsize,
+  output logic [1:0]   m_axi_arburst,
+  output logic         m_axi_arlock,
+  output logic [3:0]   m_axi_arcache,
+  output logic [2:0]   m_axi_arprot,
+  input  logic         m_axi_rvalid,
+  output logic         m_axi_rready,
+  input  logic [3:0]   m_axi_rid,
+  input  logic [255:0] m_axi_rdata,
+  input  logic [1:0]   m_axi_rresp,
+  input  logic         m_axi_rlast
+);
+
+  // every read identifier {bank, slot} can wait at once
+  localparam int IDS = 16;
+
+  logic [IDS-1:0][27:0] line_q;
+  logic [IDS-1:0]       error_seen_q;
+  logic [IDS-1:0][3:0]  queue_q;
+  logic [3:0]           queue_write_q;
+  logic [3:0]           queue_read_q;
+  logic [4:0]           queue_count_q;
+  logic [3:0]           push_id;
+  logic [3:0]           head_id;
+  logic                 ar_load;
+
+  logic                 ar_valid_q;
+  logic [3:0]           ar_id_q;
+  logic [29:0]          ar_line_q;
+
+  // read data registers, two beats so that rready can come from a flop
+  logic [1:0][255:0]    r_data_q;
+  logic [1:0][3:0]      r_id_q;
+  logic [1:0]           r_error_q;
+  logic [1:0]           r_last_q;
+  logic [1:0]           r_clk;
+  logic                 r_write_q;
+  logic                 r_read_q;
+  logic [1:0]           r_count_q;
+  logic                 rready_q;
+  logic                 r_accept;
+  logic [1:0]           r_load;
+  logic [3:0]           r_head_id;
+
+  // line address by identifier, written when the refill is queued
+  assign push_id = {refill_push_line[1:0], refill_push_slot};
+
+  for (genvar id = 0; id < IDS; id++) begin : gen_line
+    logic        line_clk;
+    logic [27:0] stored_q;
+
+    ctx_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (refill_push && push_id == 4'(id)),
+      .scan_en  (scan_en),
+      .gated_clk(line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      stored_q <= refill_push_line[29:2];
+    end
+
+    assign line_q[id] = stored_q;
+  end
+
+  // refill queue
+  assign head_id = queue_q[queue_read_q];
+  assign ar_load = (queue_count_q != '0) && (!ar_valid_q || m_axi_arready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write_q <= '0;
+      queue_read_q <= '0;
+      queue_count_q <= '0;
+    end else begin
+      if (refill_push) begin
+        queue_write_q <= queue_write_q + 4'd1;
+      end
+      if (ar_load) begin
+        queue_read_q <= queue_read_q + 4'd1;
+      end
+      queue_count_q <= queue_count_q + 5'(refill_push) - 5'(ar_load);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill_push) begin
+      queue_q[queue_write_q] <= push_id;
+    end
+  end
+
+  // read address
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_valid_q <= 1'b0;
+      ar_id_q <= '0;
+      ar_line_q <= '0;
+      event_refill <= 1'b0;
+    end else begin
+      if (ar_load) begin
+        ar_valid_q <= 1'b1;
+        ar_id_q <= head_id;
+        ar_line_q <= {line_q[head_id], head_id[3:2]};
+      end else if (m_axi_arready) begin
+        ar_valid_q <= 1'b0;
+      end
+      event_refill <= ar_valid_q && m_axi_arready;
+    end
+  end
+
+  // read data
+  assign r_accept = m_axi_rvalid && rready_q;
+  assign r_load[0] = r_accept && !r_write_q;
+  assign r_load[1] = r_accept && r_write_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_write_q <= 1'b0;
+      r_read_q <= 1'b0;
+      r_count_q <= '0;
+      rready_q <= 1'b0;
+    end else begin
+      if (r_accept) begin
+        r_write_q <= !r_write_q;
+      end
+      if (refill_pop) begin
+        r_read_q <= !r_read_q;
+      end
+      r_count_q <= r_count_q + 2'(r_accept) - 2'(refill_pop);
+      // a beat is assumed to arrive at every edge with rready high
+      rready_q <= (3'(r_count_q) + 3'(rready_q) - 3'(refill_pop)) < 3'd2;
+    end
+  end
+
+  for (genvar beat = 0; beat < 2; beat++) begin : gen_read_data
+    logic [255:0] data_q;
+    logic [3:0]   id_q;
+    logic         error_q;
+    logic         last_q;
+
+    ctx_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (r_load[beat]),
+      .scan_en  (scan_en),
+      .gated_clk(r_clk[beat])
+    );
+
+    always_ff @(posedge r_clk[beat]) begin
+      data_q <= m_axi_rdata;
+      id_q <= m_axi_rid;
+      error_q <= m_axi_rresp[1];
+      last_q <= m_axi_rlast;
+    end
+
+    assign r_data_q[beat] = data_q;
+    assign r_id_q[beat] = id_q;
+    assign r_error_q[beat] = error_q;
+    assign r_last_q[beat] = last_q;
+  end
+
+  assign r_head_id = r_id_q[r_read_q];
+  assign refill_valid = r_count_q != '0;
+  assign refill_bank = r_head_id[3:2];
+  assign refill_slot = r_head_id[1:0];
+  assign refill_beat = r_last_q[r_read_q];
+  assign refill_error = r_error_q[r_read_q] || error_seen_q[r_head_id];
+  assign refill_error_event = r_error_q[r_read_q] && !error_seen_q[r_head_id];
+  assign refill_data = r_data_q[r_read_q];
+
+  // a failed refill is reported once, at its first beat with an error
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_seen_q <= '0;
+      event_read_error <= 1'b0;
+      read_error_addr <= '0;
+    end else begin
+      if (refill_pop) begin
+        if (refill_beat) begin
+          error_seen_q[r_head_id] <= 1'b0;
+        end else if (r_error_q[r_read_q]) begin
+          error_seen_q[r_head_id] <= 1'b1;
+        end
+      end
+      event_read_error <= refill_pop && refill_error_event;
+      read_error_addr <= (refill_pop && refill_error_event) ? {line_q[r_head_id], r_head_id[3:2]} : '0;
+    end
+  end
+
+  // AXI outputs
+  assign m_axi_arvalid = ar_valid_q && axi_rst_n;
+  assign m_axi_arid = ar_id_q;
+  assign m_axi_araddr = {ar_line_q, 6'b0};
+  assign m_axi_arlen = 8'd1;
+  assign m_axi_arsize = 3'd5;
+  assign m_axi_arburst = 2'b01;
+  assign m_axi_arlock = 1'b0;
+  assign m_axi_arcache = 4'b0011;
+  assign m_axi_arprot = 3'b000;
+  assign m_axi_rready = rready_q && axi_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(refill_push && queue_count_q == 5'(IDS)));
+      assert (!(r_accept && r_count_q == 2'd2));
+      assert (!(refill_pop && r_count_q == '0));
+    end
+  end
+
+endmodule
