@@ -93,6 +93,7 @@ module ctx_register_block_slave
   logic                          write_byte0;
   logic                          clear;
   logic                          arm;
+  logic                          arm_q;
   logic                          transfer;
   logic                          held;
   logic                          capture;
@@ -108,9 +109,8 @@ module ctx_register_block_slave
   logic                          inject_toggle_q;
   logic [BANK_INDEX_WIDTH-1:0]   inject_bank_q;
 
-  // The register domain may start after its raw reset has been released, when the divided clock was stopped, so
-  // the handshake outputs wait for the synchronized reset as well. The same gated signals are used inside, so
-  // that nothing is accepted that the host did not see accepted.
+  // The register clock may restart after the raw reset has been released, so the handshake outputs also wait for
+  // the synchronized reset. A transfer taken inside while the gate hides it is cleared by that reset.
   assign port_open = port_rst_n & rst_n;
   assign s_axil_awready = awready_q & port_open;
   assign s_axil_wready = wready_q & port_open;
@@ -121,11 +121,11 @@ module ctx_register_block_slave
   assign s_axil_rresp = rresp_q;
   assign s_axil_rdata = rdata_q;
 
-  assign aw_accept = s_axil_awvalid & s_axil_awready;
-  assign w_accept = s_axil_wvalid & s_axil_wready;
-  assign b_done = s_axil_bvalid & s_axil_bready;
-  assign ar_accept = s_axil_arvalid & s_axil_arready;
-  assign r_done = s_axil_rvalid & s_axil_rready;
+  assign aw_accept = s_axil_awvalid & awready_q;
+  assign w_accept = s_axil_wvalid & wready_q;
+  assign b_done = bvalid_q & s_axil_bready;
+  assign ar_accept = s_axil_arvalid & arready_q;
+  assign r_done = rvalid_q & s_axil_rready;
 
   // write channel
   assign do_write = aw_held_q & w_held_q;
@@ -186,19 +186,29 @@ module ctx_register_block_slave
 
   assign drain_threshold = drain_threshold_q;
 
-  // The toggle resets to the core half's value, so that a reset of one domain alone makes no pulse, and to zero
-  // while both domains are in reset, so that the pair starts from a known state.
+  // An arm waits one edge before it reaches the core, so that a write taken in the two edges between the raw
+  // reset and the synchronized one never arms a bank.
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
-      inject_toggle_q <= inject_seen & core_rst_n;
-    end else if (arm) begin
-      inject_toggle_q <= !inject_toggle_q;
+      arm_q <= 1'b0;
+    end else begin
+      arm_q <= arm;
     end
   end
 
   always_ff @(posedge reg_clk) begin
     if (arm) begin
       inject_bank_q <= write_byte_q[5:4];
+    end
+  end
+
+  // The toggle resets to the core half's value, so that a reset of one domain alone makes no pulse, and to zero
+  // while both domains are in reset, so that the pair starts from a known state.
+  always_ff @(posedge reg_clk) begin
+    if (!rst_n) begin
+      inject_toggle_q <= inject_seen & core_rst_n;
+    end else if (arm_q) begin
+      inject_toggle_q <= !inject_toggle_q;
     end
   end
 
