@@ -62,5 +62,17 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in scan shift test_mode bypasses the synchronizers, so the raw resets reach every flop as data timed against scan_clk"
 
+# fixed fields of the AXI4 master and ignored fields of the AXI4-Lite slave
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_awlock", "m_axi_awcache", "m_axi_awprot", "m_axi_wstrb",
+         "m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_arlock", "m_axi_arcache", "m_axi_arprot"]
+reason = "every transaction is one 64-byte line in two 32-byte INCR beats with every strobe set, so these fields never change"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot"]
+reason = "the register block ignores AXI4-Lite protection, as the interface manual states"
+
 [power]
 mode = "func"
