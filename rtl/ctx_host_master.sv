@@ -52,19 +52,23 @@ module ctx_host_master (
   logic [3:0]           ar_id_q;
   logic [29:0]          ar_line_q;
 
-  // read data registers, two beats so that rready can come from a flop
-  logic [1:0][255:0]    r_data_q;
-  logic [1:0][3:0]      r_id_q;
-  logic [1:0]           r_error_q;
-  logic [1:0]           r_last_q;
-  logic [1:0]           r_clk;
-  logic                 r_write_q;
-  logic                 r_read_q;
-  logic [1:0]           r_count_q;
+  // read data, a head register and one beat behind it, so that rready can come from a flop
+  logic                 head_valid_q;
+  logic [255:0]         head_data_q;
+  logic [3:0]           head_id_q;
+  logic                 head_error_q;
+  logic                 head_last_q;
+  logic                 second_valid_q;
+  logic [255:0]         second_data_q;
+  logic [3:0]           second_id_q;
+  logic                 second_error_q;
+  logic                 second_last_q;
+  logic                 head_clk;
+  logic                 second_clk;
   logic                 rready_q;
   logic                 r_accept;
-  logic [1:0]           r_load;
-  logic [3:0]           r_head_id;
+  logic                 head_load;
+  logic                 second_load;
 
   // line address by identifier, written when the refill is queued
   assign push_id = {refill_push_line[1:0], refill_push_slot};
@@ -134,62 +138,64 @@ module ctx_host_master (
 
   // read data
   assign r_accept = m_axi_rvalid && rready_q;
-  assign r_load[0] = r_accept && !r_write_q;
-  assign r_load[1] = r_accept && r_write_q;
+  assign head_load = refill_pop ? (second_valid_q || r_accept) : (!head_valid_q && r_accept);
+  assign second_load = r_accept && head_valid_q && (second_valid_q || !refill_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r_write_q <= 1'b0;
-      r_read_q <= 1'b0;
-      r_count_q <= '0;
+      head_valid_q <= 1'b0;
+      second_valid_q <= 1'b0;
       rready_q <= 1'b0;
     end else begin
-      if (r_accept) begin
-        r_write_q <= !r_write_q;
-      end
-      if (refill_pop) begin
-        r_read_q <= !r_read_q;
-      end
-      r_count_q <= r_count_q + 2'(r_accept) - 2'(refill_pop);
+      head_valid_q <= refill_pop ? (second_valid_q || r_accept) : (head_valid_q || r_accept);
+      second_valid_q <= second_load || (second_valid_q && !refill_pop);
       // a beat is assumed to arrive at every edge with rready high
-      rready_q <= (3'(r_count_q) + 3'(rready_q) - 3'(refill_pop)) < 3'd2;
+      rready_q <= (3'(head_valid_q) + 3'(second_valid_q) + 3'(rready_q) - 3'(refill_pop)) < 3'd2;
     end
   end
 
-  for (genvar beat = 0; beat < 2; beat++) begin : gen_read_data
-    logic [255:0] data_q;
-    logic [3:0]   id_q;
-    logic         error_q;
-    logic         last_q;
+  ctx_clock_gate u_head_gate (
+    .clk      (clk),
+    .enable   (head_load),
+    .scan_en  (scan_en),
+    .gated_clk(head_clk)
+  );
 
-    ctx_clock_gate u_gate (
-      .clk      (clk),
-      .enable   (r_load[beat]),
-      .scan_en  (scan_en),
-      .gated_clk(r_clk[beat])
-    );
+  ctx_clock_gate u_second_gate (
+    .clk      (clk),
+    .enable   (second_load),
+    .scan_en  (scan_en),
+    .gated_clk(second_clk)
+  );
 
-    always_ff @(posedge r_clk[beat]) begin
-      data_q <= m_axi_rdata;
-      id_q <= m_axi_rid;
-      error_q <= m_axi_rresp[1];
-      last_q <= m_axi_rlast;
+  always_ff @(posedge head_clk) begin
+    if (second_valid_q) begin
+      head_data_q <= second_data_q;
+      head_id_q <= second_id_q;
+      head_error_q <= second_error_q;
+      head_last_q <= second_last_q;
+    end else begin
+      head_data_q <= m_axi_rdata;
+      head_id_q <= m_axi_rid;
+      head_error_q <= m_axi_rresp[1];
+      head_last_q <= m_axi_rlast;
     end
-
-    assign r_data_q[beat] = data_q;
-    assign r_id_q[beat] = id_q;
-    assign r_error_q[beat] = error_q;
-    assign r_last_q[beat] = last_q;
   end
 
-  assign r_head_id = r_id_q[r_read_q];
-  assign refill_valid = r_count_q != '0;
-  assign refill_bank = r_head_id[3:2];
-  assign refill_slot = r_head_id[1:0];
-  assign refill_beat = r_last_q[r_read_q];
-  assign refill_error = r_error_q[r_read_q] || error_seen_q[r_head_id];
-  assign refill_error_event = r_error_q[r_read_q] && !error_seen_q[r_head_id];
-  assign refill_data = r_data_q[r_read_q];
+  always_ff @(posedge second_clk) begin
+    second_data_q <= m_axi_rdata;
+    second_id_q <= m_axi_rid;
+    second_error_q <= m_axi_rresp[1];
+    second_last_q <= m_axi_rlast;
+  end
+
+  assign refill_valid = head_valid_q;
+  assign refill_bank = head_id_q[3:2];
+  assign refill_slot = head_id_q[1:0];
+  assign refill_beat = head_last_q;
+  assign refill_error = head_error_q || error_seen_q[head_id_q];
+  assign refill_error_event = head_error_q && !error_seen_q[head_id_q];
+  assign refill_data = head_data_q;
 
   // a failed refill is reported once, at its first beat with an error
   always_ff @(posedge clk) begin
@@ -200,13 +206,13 @@ module ctx_host_master (
     end else begin
       if (refill_pop) begin
         if (refill_beat) begin
-          error_seen_q[r_head_id] <= 1'b0;
-        end else if (r_error_q[r_read_q]) begin
-          error_seen_q[r_head_id] <= 1'b1;
+          error_seen_q[head_id_q] <= 1'b0;
+        end else if (head_error_q) begin
+          error_seen_q[head_id_q] <= 1'b1;
         end
       end
       event_read_error <= refill_pop && refill_error_event;
-      read_error_addr <= (refill_pop && refill_error_event) ? {line_q[r_head_id], r_head_id[3:2]} : '0;
+      read_error_addr <= (refill_pop && refill_error_event) ? {line_q[head_id_q], head_id_q[3:2]} : '0;
     end
   end
 
@@ -225,8 +231,8 @@ module ctx_host_master (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(refill_push && queue_count_q == 5'(IDS)));
-      assert (!(r_accept && r_count_q == 2'd2));
-      assert (!(refill_pop && r_count_q == '0));
+      assert (!(r_accept && second_valid_q && !refill_pop));
+      assert (!(refill_pop && !head_valid_q));
     end
   end
 

@@ -101,6 +101,9 @@ module ctx_write_combiner #(
   logic                          response_error_q;
   logic [3:0]                    response_id_q;
   logic                          bready_q;
+  logic                          error_report;
+  logic [5:0]                    line_index;
+  logic [29:0]                   selected_line;
 
   function automatic logic [POINTER_WIDTH-1:0] next_pointer(input logic [POINTER_WIDTH-1:0] pointer);
     next_pointer = (pointer == POINTER_WIDTH'(VB_DEPTH - 1)) ? '0 : pointer + 1'b1;
@@ -120,11 +123,17 @@ module ctx_write_combiner #(
   assign w_idle = !drain_stage1_q && !drain_stage2_q && !drain_stage3_q && !w_valid_q && !hold_valid_q;
   assign drain_index = queue_q[queue_read_q];
   assign drain_issue = (queue_count_q != '0)
+                       && !error_report
                        && drain_wanted_q
                        && w_idle
                        && !aw_valid_q
                        && id_available_q
                        && drain_slot_free;
+
+  // one read port on the entry lines, a write error report takes it before a drain
+  assign error_report = response_valid_q && response_error_q;
+  assign line_index = error_report ? response_index_q : drain_index;
+  assign selected_line = entry_line[line_index];
 
   // queue pointers, up to two pushes per cycle
   assign queue_write_second = drain_push_first ? next_pointer(queue_write_q) : queue_write_q;
@@ -206,7 +215,7 @@ module ctx_write_combiner #(
     end else if (drain_issue) begin
       aw_valid_q <= 1'b1;
       aw_id_q <= id_next_q;
-      aw_line_q <= entry_line[drain_index];
+      aw_line_q <= selected_line;
     end else if (m_axi_awready) begin
       aw_valid_q <= 1'b0;
     end
@@ -300,8 +309,8 @@ module ctx_write_combiner #(
       for (int entry = 0; entry < VB_DEPTH; entry++) begin
         response_onehot_q[entry] <= b_valid_q && id_entry_q[b_id_q] == 6'(entry);
       end
-      event_write_error <= response_valid_q && response_error_q;
-      write_error_addr <= (response_valid_q && response_error_q) ? entry_line[response_index_q] : '0;
+      event_write_error <= error_report;
+      write_error_addr <= error_report ? selected_line : '0;
       event_writeback <= aw_valid_q && m_axi_awready;
     end
   end
@@ -316,7 +325,7 @@ module ctx_write_combiner #(
   assign response_valid = response_valid_q;
   assign response_index = response_index_q;
   assign response_onehot = response_onehot_q;
-  assign write_error_block = response_valid_q && response_error_q;
+  assign write_error_block = error_report;
 
   // AXI outputs
   assign m_axi_awvalid = aw_valid_q && axi_rst_n;
