@@ -88,7 +88,7 @@ foreach clock [all_clocks] {
   foreach pin [all_registers -clock_pins -clock $clock] {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set cell [get_property [$pin instance] ref_name]
     emit sink [get_name $clock] [get_full_name $pin] $cell $early $late
   }
 }
@@ -100,7 +100,7 @@ foreach cell [all_registers -cells] {
 }
 set tree_pins {}
 foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] ne "internal" && [sta::is_clock $pin]} {
+  if {![get_property $pin is_hierarchical] && [get_property $pin direction] ne "internal" && [sta::is_clock $pin]} {
     lappend tree_pins $pin
   }
 }
@@ -112,21 +112,27 @@ foreach clock [all_clocks] {
   while {[llength $queue]} {
     set pin [lindex $queue 0]
     set queue [lrange $queue 1 end]
+    if {[sta::object_type $pin] ne "Pin"} {
+      continue
+    }
     lappend tree_pins $pin
-    set cell [get_cells -of_objects $pin]
+    set cell [$pin instance]
     if {[dict exists $registers [get_full_name $cell]]} {
       continue
     }
     foreach input [get_pins -of_objects $cell -filter "direction == input"] {
       lappend tree_pins $input
       foreach driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
+        if {[get_property $driver is_hierarchical]} {
+          continue
+        }
         lappend queue $driver
       }
     }
   }
 }
 foreach pin [lsort -unique $tree_pins] {
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set cell [get_property [$pin instance] ref_name]
   emit slew [get_full_name $pin] $cell [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]
 }
 emit end $::env(FLAT_MODE) $::env(FLAT_CORNER)
