@@ -1,18 +1,24 @@
 RUMUR ?= rumur
-CC ?= gcc
+ifeq ($(origin CC),default)
+CC := gcc
+endif
 CFLAGS ?= -O2 -mcx16
 THREADS ?= 4
 LIMIT ?= 300
 
 HERE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD ?= $(HERE)/../build/murphi
-RUMUR_FLAGS := --deadlock-detection stuck --threads $(THREADS)
+RUMUR_FLAGS := --pack-state off --threads $(THREADS)
 
-MODELS := messages
+# the message model has an idle rule and a liveness property, the cycle model idles in every state
+MODELS := messages pipeline
+messages_DEADLOCK := stuck
+pipeline_DEADLOCK := stuttering
 
 # each variant switches off one rule of the plan and must fail with its message
 VARIANTS := eviction_order way_barring write_after_victim hit_blocks_free \
-	b_error_keeps_hit b_error_keeps_merge drain_when_full
+	b_error_keeps_hit b_error_keeps_merge drain_when_full \
+	tag_forwarding lru_forwarding miss_check fill_other_sectors allocation_bypass writeback_match
 
 eviction_order_MODEL := messages
 eviction_order_EDIT := FIX_EVICTION_ORDER=false CHECK_LINE_ORDER=false ERRORS=0
@@ -24,7 +30,7 @@ way_barring_EXPECT := write burst carries data of no line
 
 write_after_victim_MODEL := messages
 write_after_victim_EDIT := FIX_WRITE_AFTER_VICTIM=false ERRORS=0
-write_after_victim_EXPECT := host memory written with an older value or another line's data
+write_after_victim_EXPECT := host memory written with an older value
 
 hit_blocks_free_MODEL := messages
 hit_blocks_free_EDIT := FIX_HIT_BLOCKS_FREE=false ERRORS=0
@@ -42,6 +48,30 @@ drain_when_full_MODEL := messages
 drain_when_full_EDIT := FIX_DRAIN_WHEN_FULL=false ERRORS=0 VB_DEPTH=1
 drain_when_full_EXPECT := deadlock
 
+tag_forwarding_MODEL := pipeline
+tag_forwarding_EDIT := FIX_TAG_FORWARDING=false CHECK_POLICY=false
+tag_forwarding_EXPECT := one way per line
+
+lru_forwarding_MODEL := pipeline
+lru_forwarding_EDIT := FIX_LRU_FORWARDING=false
+lru_forwarding_EXPECT := way choice differs from the replacement policy
+
+miss_check_MODEL := pipeline
+miss_check_EDIT := FIX_MISS_CHECK_AT_COMPARE=false
+miss_check_EXPECT := one way per line
+
+fill_other_sectors_MODEL := pipeline
+fill_other_sectors_EDIT := FIX_FILL_OTHER_SECTORS=false
+fill_other_sectors_EXPECT := idle data is latest
+
+allocation_bypass_MODEL := pipeline
+allocation_bypass_EDIT := FIX_ALLOCATION_BYPASS=false
+allocation_bypass_EXPECT := bank copy contains the victim entry
+
+writeback_match_MODEL := pipeline
+writeback_match_EDIT := FIX_WRITEBACK_MATCH=false
+writeback_match_EXPECT := victim fill from an entry that no longer holds its line
+
 .PHONY: model models variants clean
 .SECONDARY:
 
@@ -55,39 +85,43 @@ variants: $(VARIANTS:%=$(BUILD)/%.fail)
 $(BUILD):
 	mkdir -p $@
 
-$(BUILD)/%.m: $(HERE)/ctx_%.m | $(BUILD)
+$(BUILD)/messages.m $(BUILD)/pipeline.m: $(BUILD)/%.m: $(HERE)/ctx_%.m | $(BUILD)
 	cp $< $@
 
-$(BUILD)/%: $(BUILD)/%.m
-	$(RUMUR) $(RUMUR_FLAGS) --output $@.c $<
+$(BUILD)/messages $(BUILD)/pipeline: $(BUILD)/%: $(BUILD)/%.m
+	$(RUMUR) $(RUMUR_FLAGS) --deadlock-detection $($*_DEADLOCK) --output $@.c $<
 	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
 
-$(BUILD)/%.pass: $(BUILD)/%
-	rm -f $@
-	timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
+$(BUILD)/messages.pass $(BUILD)/pipeline.pass: $(BUILD)/%.pass: $(BUILD)/%
+	@rm -f $@
+	@timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
 	grep -E 'states, .* rules fired' $(BUILD)/$*.log; \
 	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(BUILD)/$*.log; then \
 	  echo "model $* failed (exit $$status), see $(BUILD)/$*.log"; exit 1; fi
-	touch $@
+	@touch $@
 
 # variant source: the model with the named constants replaced
 define variant_rules
 $(BUILD)/$(1).m: $(HERE)/ctx_$($(1)_MODEL).m $(HERE)/Makefile | $(BUILD)
 	cp $$< $$@.tmp
-	for edit in $($(1)_EDIT); do \
+	@for edit in $($(1)_EDIT); do \
 	  name=$$$${edit%%=*}; value=$$$${edit#*=}; \
 	  sed -i "s/^  $$$$name : [^;]*;/  $$$$name : $$$$value;/" $$@.tmp; \
 	  grep -q "^  $$$$name : $$$$value;" $$@.tmp || { echo "variant $(1): no constant $$$$name"; exit 1; }; \
 	done
 	mv $$@.tmp $$@
 
+$(BUILD)/$(1): $(BUILD)/$(1).m
+	$(RUMUR) $(RUMUR_FLAGS) --deadlock-detection $($($(1)_MODEL)_DEADLOCK) --output $$@.c $$<
+	$(CC) $(CFLAGS) -o $$@ $$@.c -lpthread
+
 $(BUILD)/$(1).fail: $(BUILD)/$(1)
-	rm -f $$@
-	timeout $(LIMIT) $$< > $(BUILD)/$(1).log 2>&1; status=$$$$?; \
+	@rm -f $$@
+	@timeout $(LIMIT) $$< > $(BUILD)/$(1).log 2>&1; status=$$$$?; \
 	if [ $$$$status -eq 0 ] || [ $$$$status -eq 124 ] || ! grep -qF "$($(1)_EXPECT)" $(BUILD)/$(1).log; then \
 	  echo "variant $(1) did not fail with: $($(1)_EXPECT) (exit $$$$status)"; exit 1; fi
 	@echo "variant $(1): $($(1)_EXPECT)"
-	touch $$@
+	@touch $$@
 endef
 $(foreach v,$(VARIANTS),$(eval $(call variant_rules,$(v))))
 
