@@ -1,0 +1,26 @@
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
+read_db $::env(IN_DB)
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $platform_dir/setRC.tcl
+utl::teeStringBegin
+read_sdc $::env(SDC)
+set sdc_log [utl::teeStringEnd]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+detailed_placement
+optimize_mirroring
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  error "placement: $violations cells are not legal"
+}
+global_connect
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+write_db $::env(OUT_DB)
+
+set cells_legal 1
+source $::env(FLOW_DIR)/scripts/flow_checks.tcl

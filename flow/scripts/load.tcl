@@ -1,0 +1,21 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set vt_tags {L R SL}
+suppress_message STA 1212
+
+# liberty, one corner a session
+foreach vt $vt_tags {
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+}
+foreach macro $macro_masters {
+  if {[info exists macro_libs($macro)]} {
+    read_liberty [string map [list CORNER $corner] $macro_libs($macro)]
+  } else {
+    read_liberty $lib_dir/$macro.lib
+  }
+}
