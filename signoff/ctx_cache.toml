@@ -38,9 +38,9 @@ model = ["macros/fakeram_256x128.sv"]
 # the bank partition, hardened once and placed four times
 [[macro]]
 name = "ctx_bank"
-lef = "build/ctx_bank/ctx_bank.lef"
+lef = "build/ctx_bank/abstract/ctx_bank.lef"
 gds = "build/ctx_bank/final.gds"
-lib = { slow = "build/ctx_bank/ctx_bank_SS.lib", typical = "build/ctx_bank/ctx_bank_TT.lib", fast = "build/ctx_bank/ctx_bank_FF.lib" }
+lib = { slow = "build/ctx_bank/abstract/ctx_bank_SS.lib", typical = "build/ctx_bank/abstract/ctx_bank_TT.lib", fast = "build/ctx_bank/abstract/ctx_bank_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
