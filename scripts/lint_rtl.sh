@@ -9,12 +9,19 @@ cd "$root"
 out="build/lint"
 mkdir -p "$out"
 
-# package first, then the rest of the RTL, the macro models and the kit cell models
+# packages first, the shared one ahead of the others, then the rest of the RTL, the macro models and the kit
+# cell models
 sources=(rtl/ctx_pkg.sv)
-for file in rtl/*.sv; do
+for file in rtl/*_pkg.sv; do
   if [ "$file" != rtl/ctx_pkg.sv ]; then
     sources+=("$file")
   fi
+done
+for file in rtl/*.sv; do
+  case "$file" in
+    *_pkg.sv) ;;
+    *) sources+=("$file") ;;
+  esac
 done
 sources+=(macros/*.sv sim/*.sv "$@")
 
