@@ -8,13 +8,16 @@ bank's input, compare and data stages and the victim buffer's one-cycle lookup. 
 explicit-state checker, at the smallest size at which requests collide on one line, one set, one way and one victim
 entry.
 
-``make -C murphi model`` generates each verifier with ``rumur --pack-state off --threads 4``, compiles it with
-``-O2 -mcx16`` and runs it with a limit of 300 s. Build products go to ``build/murphi/``. The target passes only if
+``make -C murphi model`` generates each verifier with ``rumur --pack-state off``, compiles it with ``-O2 -mcx16`` and
+runs it with a limit of 300 s. The two models run on four threads. The variants run on one thread, so that each
+reports the same first counterexample in every run, except ``allocation_bypass``, whose counterexample lies 24
+cycles deep and which runs on four threads to stay well inside the limit. It has reported the same failure in
+every run made, though not always along the same path. Build products go to ``build/murphi/``. The target passes only if
 both models report no error and every variant listed below fails with its own message. A verifier that runs out of
 time, crashes or cannot be built fails the target.
 
-Each rule that the design review or the later review cases added to the plan is a constant in its model
-(``FIX_...``). A variant is the model with one of these constants set to false, and shows the counterexample that the
+Each ordering, allocation and free rule that the design review added to the plan, and each bypass and stall that
+the plan states, is a constant in its model (``FIX_...``). A variant is the model with one of these constants set to false, and shows the counterexample that the
 rule prevents.
 
 Message model
@@ -162,7 +165,7 @@ bank.
 Results
 -------
 
-Figures are from ``make -C murphi model`` on the models as committed, run with four threads.
+Figures are from ``make -C murphi model`` on the models as committed, from an empty ``build/murphi/``.
 
 .. list-table::
    :header-rows: 1
@@ -176,14 +179,16 @@ Figures are from ``make -C murphi model`` on the models as committed, run with f
      - no error
      - 3,435,408
      - 9,656,880
-     - 99 s
+     - 111 s
    * - pipeline model
      - no error
      - 5,044,045
      - 22,982,619
-     - 135 s
+     - 138 s
 
-Each variant removes one rule and fails as follows.
+Each variant removes one rule and fails as follows. The longest variant run took 56 s (``b_error_keeps_merge``, one
+thread), and ``allocation_bypass`` took between 10 s and 29 s on four threads. The whole target, with its fifteen
+verifiers to generate and compile, took 12 minutes 15 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -195,18 +200,18 @@ Each variant removes one rule and fails as follows.
    * - ``eviction_order``
      - a miss message waits for every eviction of an earlier miss of the bank
      - stale read
-     - dirty line B in way 0; read C misses and takes way 0, B's victim read is deferred; read B misses into way 1 and
-       sends its miss at once; host memory returns the old B
+     - dirty B in one way and clean A in the other; read C takes B's way and B's victim read is deferred; read B
+       misses into A's way and sends its miss at once; host memory returns the old B
    * - ``way_barring``
      - allocation never takes a way that a miss-queue entry refers to
      - burst carries no line's data
-     - full write B misses into way 0 and its data waits; read C misses and takes way 0, which awaits no fill; the
-       victim read sends way 0's old bytes as B with every sector dirty
+     - full write B misses and its data waits; read C misses and takes B's way, which awaits no fill; the victim
+       read sends that way's old bytes as B with every sector dirty
    * - ``write_after_victim``
      - a write-miss data write waits until the old line is read
      - host memory gets another line's data
-     - dirty B in way 0; write C misses into way 0 with B's victim read deferred; C's data is written first, and B's
-       eviction carries C's sector
+     - write C of sector 0 misses into dirty B's way with B's victim read deferred; C's data is written first, and
+       B's eviction carries C's sector
    * - ``hit_blocks_free``
      - a pending hit read blocks the free at the write response
      - fill from a freed entry
@@ -228,7 +233,7 @@ Each variant removes one rule and fails as follows.
      - pending tag words are forwarded to the compare stage
      - one line in two ways
      - the valid tag words of both ways still wait in the tag write buffer; read B, already valid in way 1, misses and
-       takes way 0, which holds dirty A
+       takes way 0, which holds A
    * - ``lru_forwarding``
      - the LRU update of the operation ahead is forwarded
      - way choice differs from the policy
@@ -236,8 +241,8 @@ Each variant removes one rule and fails as follows.
    * - ``miss_check``
      - the miss-queue match is made in the compare stage
      - one line in two ways
-     - write A misses; read A in the next cycle finds no miss-queue entry in its input stage and allocates a second
-       way
+     - read A misses; a second read A in the next cycle finds no miss-queue entry in its input stage and allocates a
+       second way
    * - ``fill_other_sectors``
      - a fill writes only the sectors that a write miss did not write
      - idle data is not latest

@@ -7,8 +7,12 @@ THREADS ?= 4
 LIMIT ?= 300
 
 HERE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-BUILD ?= $(HERE)/../build/murphi
+BUILD ?= $(abspath $(HERE)/../build/murphi)
 RUMUR_FLAGS := --pack-state off --threads $(THREADS)
+
+# variants run on one thread unless named otherwise, so that the search order, and with it the first
+# counterexample, is the same in every run
+VARIANT_FLAGS := --pack-state off
 
 # the message model has an idle rule and a liveness property, the cycle model idles in every state
 MODELS := messages pipeline
@@ -67,6 +71,8 @@ fill_other_sectors_EXPECT := idle data is latest
 allocation_bypass_MODEL := pipeline
 allocation_bypass_EDIT := FIX_ALLOCATION_BYPASS=false
 allocation_bypass_EXPECT := bank copy contains the victim entry
+# its counterexample lies 24 cycles deep, and one thread needs close to the time limit to reach it
+allocation_bypass_THREADS := $(THREADS)
 
 writeback_match_MODEL := pipeline
 writeback_match_EDIT := FIX_WRITEBACK_MATCH=false
@@ -112,7 +118,7 @@ $(BUILD)/$(1).m: $(HERE)/ctx_$($(1)_MODEL).m $(HERE)/Makefile | $(BUILD)
 	mv $$@.tmp $$@
 
 $(BUILD)/$(1): $(BUILD)/$(1).m
-	$(RUMUR) $(RUMUR_FLAGS) --deadlock-detection $($($(1)_MODEL)_DEADLOCK) --output $$@.c $$<
+	$(RUMUR) $(VARIANT_FLAGS) --threads $(or $($(1)_THREADS),1) --deadlock-detection $($($(1)_MODEL)_DEADLOCK) --output $$@.c $$<
 	$(CC) $(CFLAGS) -o $$@ $$@.c -lpthread
 
 $(BUILD)/$(1).fail: $(BUILD)/$(1)
