@@ -1,7 +1,7 @@
 module ctx_cache
   import ctx_pkg::*;
 #(
-  parameter int VB_DEPTH = 32
+  parameter int VB_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
