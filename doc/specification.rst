@@ -7,10 +7,10 @@ Dirty lines leave a bank through a write-combining victim buffer, which serves t
 and writes them to host memory over an AXI4 master. Control, statistics and error capture are read over AXI4-Lite on
 a register clock of half the core frequency.
 
-The design is built in ASAP7 at 1.0 GHz in two levels: the top ``ctx_cache`` and the bank partition ``ctx_bank``,
+The design is built in ASAP7 at 1.0 GHz in two levels, the top ``ctx_cache`` and the bank partition ``ctx_bank``,
 which is hardened once and placed four times (``u_bank0`` to ``u_bank3``, west to east). Bank ``b`` holds the lines
-whose address modulo 4 is ``b``. The externally visible behaviour is given in the interface manual. This document
-gives the structure, the internal interfaces, the floorplan and clocking, and the derivation of the main sizes.
+whose address modulo 4 is ``b``. The behaviour seen at the ports and registers is given in the interface manual, and
+the ordering rules of the miss path were checked in the protocol models before the RTL was written.
 
 Parameters
 ----------
@@ -31,6 +31,9 @@ Parameters
      - 2
      - fill beats that a bank can buffer
 
+``MQ_DEPTH`` must not exceed the number of ways of a set (4). Section Way choice explains why a miss then always
+finds a way.
+
 Addressing
 ----------
 
@@ -39,7 +42,7 @@ a bank the line address is 28 bits, ``{tag, set}``. The host byte address is ``{
 a line is bytes ``16*s`` to ``16*s+15`` and is carried on bits ``[128*s +: 128]`` of every 512-bit bus. A 256-bit beat
 ``k`` carries sectors ``2k`` and ``2k+1``, the lower sector on bits [127:0].
 
-A tag word is 28 bits: ``{parity, dirty[3:0], valid, tag[21:0]}``, with bit 27 the even parity over bits [26:0], so
+A tag word is 28 bits, ``{parity, dirty[3:0], valid, tag[21:0]}``. Bit 27 is the even parity over bits [26:0], so
 that the XOR of all 28 bits of a good word is 0. A cleared set holds zero words, which have good parity.
 
 Units and files
@@ -53,13 +56,14 @@ Units and files
      - function
    * - ``ctx_cache``
      - top
-     - the top level; wiring, shared-bus OR merge of the eviction and miss buses, scan ports
+     - the top level, with the wiring, the scan ports and the OR merge of the eviction and miss buses
+       (``ctx_cache_bus_merge``)
    * - ``ctx_clock_reset``
      - top
      - divide-by-two register clock, reset synchronizers, test bypass
    * - ``ctx_request_port``
      - top
-     - two-entry skid buffer; ``req_ready`` from a register, gated by the raw ``rst_n``
+     - two-entry skid buffer, with ``req_ready`` from a register gated by the raw ``rst_n``
    * - ``ctx_steering``
      - top
      - request credits, slot grants, request bus to the banks
@@ -71,19 +75,22 @@ Units and files
      - victim tags, one-cycle lookup, allocation and merge, hit reads, fill bus, eviction and miss grants
    * - ``ctx_write_combiner``
      - top
-     - drain selection and AXI4 write bursts
+     - drain queue, write IDs and AXI4 write bursts
    * - ``ctx_host_master``
      - top
-     - AXI4 read channel, refill tracking by ARID, R beats to the fill bus
+     - AXI4 read channel, refill queue, R beats to the fill bus
+   * - ``ctx_cache_event_pipeline``
+     - top
+     - one register stage for the events of the banks and the victim buffer
    * - ``ctx_counters``
      - top
      - event counters on the core clock
    * - ``ctx_register_block``
      - top
-     - AXI4-Lite slave on the register clock, configuration, error capture, interrupt
+     - AXI4-Lite slave on the register clock, configuration, error capture, parity injection, interrupt
    * - ``ctx_bank``
      - partition
-     - one bank: pipeline, tag and data macros, LRU, miss queue, eviction and fill buffers
+     - one bank with its pipeline, tag and data macros, LRU, miss queue, tag write buffer, eviction and fill buffers
    * - ``ctx_sram_64x28``, ``ctx_sram_256x128``, ``ctx_sram_64x256``
      - both
      - SRAM wrappers around fakeram7_64x28, fakeram_256x128 and fakeram7_64x256
@@ -97,8 +104,8 @@ Units and files
      - top
      - synchronizer wrapper, a chain of non-scan flops
 
-The package ``ctx_pkg`` holds the shared widths, codes and types. Every other unit may be split into further
-modules, one module per file, named ``ctx_<unit>_<part>``.
+The package ``ctx_pkg`` holds the shared widths, codes and types, and ``ctx_bank_pkg`` those of the bank pipeline.
+Every other unit may be split into further modules, one module per file, named ``ctx_<unit>_<part>``.
 
 SRAM behaviour
 ~~~~~~~~~~~~~~
@@ -140,26 +147,31 @@ Clocks and resets
 A rising edge of ``reg_clk`` coincides with every second rising edge of ``core_clk``. Paths between the two clocks are
 ordinary synchronous paths of one core period, and no signal between them is synchronized.
 
-Each reset port passes a reset synchronizer of its own domain (``ctx_sync``): three non-scan flops with an
-asynchronous clear, whose output is asserted at once and released on the third edge. Two further non-scan flops of
-that domain retime the assertion too, and their output resets the domain's flops, which have synchronous resets. A
-domain therefore sees its reset change only at its own clock edge, and a domain that is not in reset never samples a
-flop that changes between edges. The raw reset ports are used only to force the handshake outputs of their domain low
-from the moment of assertion: ``req_ready``, ``rsp_valid`` and the AXI4 valid and ready outputs for ``rst_n``, and the
-AXI4-Lite valid and ready outputs and ``s_axil_irq`` for ``reg_rst_n``.
+Each reset port passes a reset synchronizer of its own domain (``ctx_sync``), made of three non-scan flops with an
+asynchronous clear. Its output is asserted at once and released on the third edge. Two further non-scan flops of that
+domain retime the assertion too, and their output resets the domain's flops, which have synchronous resets. A domain
+therefore sees its reset change only at its own clock edge, and a domain that is not in reset never samples a flop
+that changes between edges. The raw reset ports are used only to force the handshake outputs of their domain low from
+the moment of assertion. For ``rst_n`` these are ``req_ready``, ``rsp_valid`` and the AXI4 valid and ready outputs.
+For ``reg_rst_n`` they are the AXI4-Lite valid and ready outputs and ``s_axil_irq``, which also stay low until the
+synchronized register reset has been released.
 
 The divider is a flop that toggles on every ``clk`` edge. It has an asynchronous clear, driven while both resets are
 asserted as seen through two synchronizers on ``clk`` (the core reset synchronizer and a second one for
-``reg_rst_n``), so that a reset of one domain alone never stops the register clock. In mode ``shift`` (``test_mode``
-high) a clock multiplexer gives the register domain ``clk`` in place of the divided clock, and the raw reset ports
-replace the synchronized resets, so every flop shifts on one clock. The synchronizers and the divider are outside the
-scan chains.
+``reg_rst_n``), so that a reset of one domain alone never stops the register clock. The two retiming flops of the
+register reset are cleared with the divider, so the register domain starts in reset at the first edge of its
+restarted clock. In mode ``shift`` (``test_mode`` high) a clock multiplexer gives the register domain ``clk`` in place
+of the divided clock, and the raw reset ports replace the synchronized resets, so every flop shifts on one clock. The
+synchronizers and the divider are outside the scan chains.
 
-``rst_n`` resets the core domain: banks, steering, victim buffer, write combiner, host master and counters. Each bank
-receives the synchronized reset through one registered stage of the top and registers it again at its pin. After the
-release every bank clears its 64 tag sets, then returns its request and fill credits, and ``req_ready`` rises once
-every bank has returned its first credit. ``reg_rst_n`` resets the register block alone. The minimum lengths and the
-behaviour seen by the other domain are stated in the interface manual, section Resets.
+``rst_n`` resets the core domain, that is the banks, steering, victim buffer, write combiner, host master and
+counters. Each bank receives the synchronized reset through one registered stage of the top and registers it again at
+its pin. After the release every bank clears its 64 tag sets and LRU bits, then returns its request and fill credits,
+and ``req_ready`` rises once every bank has returned its first credit. Counted from the first ``clk`` edge after the
+release of ``rst_n``, that takes 3 edges of the synchronizer, 2 of the retiming flops, 2 of the bank reset stages, 64
+of the clear and 3 for the credit to reach the steering and raise ``req_ready``, so the first request is accepted at
+about the 74th edge. ``reg_rst_n`` resets the register block alone. The minimum lengths and the behaviour seen by the
+other domain are stated in the interface manual, section Resets.
 
 Pipeline
 --------
@@ -184,15 +196,17 @@ A bank runs one operation per cycle and never stalls after its input register.
    * - 2
      - tag macro inputs
      - bank
-     - same-set hazard, LRU and miss-queue checks
+     - operation select, tag read or write, miss-queue index and address compare, forwarding from the tag write buffer
+       and from the operation two ahead
    * - 3
      - data macro inputs
      - bank
-     - tag compare, parity, way choice, write enables
+     - tag compare, parity check, forwarding from the operation directly ahead, miss-queue match, way choice, write
+       enables
    * - 4
-     - line register, the bank's response output register
+     - line register and the bank's output registers
      - bank, south edge
-     - data macro read
+     - data macro read, state update
    * - 5
      - response output register
      - top, west edge
@@ -200,10 +214,40 @@ A bank runs one operation per cycle and never stalls after its input register.
 
 A read hit accepted at edge 0 is on the response port from edge 5 and is sampled by the requester at edge 6.
 
+Forwarding
+~~~~~~~~~~
+
+Every state change of an operation (tag words, LRU bits, miss-queue entries, eviction buffer) is made in the cycle
+after its data macro access, between edges 3 and 4 of that operation. When a lookup reads its tags, the two
+operations ahead of it have not yet made their changes, and the bank forwards them as follows.
+
+- A changed tag word waits in the tag write buffer until an internal slot writes it into the tag macro at edge 2 of
+  that tag write. The input stage takes every word of the set that the buffer holds and every word that the
+  operation two ahead changes in that cycle. The compare stage takes the words that the operation directly ahead
+  changes. A tag word is therefore forwarded until the edge at which it is written into the macro.
+- The LRU bits are read in the input stage with the update of the operation two ahead, and the compare stage takes
+  the update of the operation directly ahead.
+- The ways barred by miss-queue entries are gathered in the input stage with the allocation of the operation two
+  ahead, and the compare stage adds the allocation of the operation directly ahead.
+
+The tag write buffer has one slot per miss-queue index. A change to a set that already has a waiting slot joins that
+slot, so a set has at most one slot and one tag write carries every way that changed.
+
+Miss-queue match
+~~~~~~~~~~~~~~~~
+
+A new request is given a miss-queue index in its input stage, the lowest index that no entry, tag write slot or
+earlier request holds, and its address, mask, ID and write data are written into that entry at edge 2, whether or not
+it will need the entry. The input stage compares the request's line address with the address of every entry, valid or
+not. The compare stage qualifies each match with the entry's valid bit, and it counts as valid the entry that the
+operation directly ahead creates in that cycle. The line match is therefore complete in the compare stage. A request
+directly behind a miss of the same line (read or write, back to back) is a secondary miss of that entry, although the
+entry becomes valid only at the edge after the request's compare.
+
 Bank interface
 --------------
 
-Every bank port is registered next to its pin, inputs and outputs alike. Times are edges at the bank: an input is
+Every bank port is registered next to its pin, inputs and outputs alike. Times are edges at the bank. An input is
 "captured at edge t" when the bank's input register takes it at edge t, and an output is "driven from edge t" when the
 bank's output register changes at edge t. The top connects bank ports only flop to flop, with no logic between a bank
 output and a bank input in the same cycle.
@@ -216,16 +260,16 @@ output and a bank input in the same cycle.
      - meaning
    * - ``clk``, ``rst_n``
      - in
-     - core clock; synchronous active-low reset from the top
+     - core clock, and the synchronous active-low reset from the top
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, in, out
-     - scan; ``scan_en`` is also the test enable of the bank's clock gates
+     - scan, with ``scan_en`` also the test enable of the bank's clock gates
    * - ``req_valid``
      - in
-     - a request for this bank; the other request fields are shared by all banks
+     - a request for this bank (the other request fields are shared by all banks)
    * - ``req_write``, ``req_addr[27:0]``, ``req_mask[3:0]``, ``req_id[5:0]``, ``req_wdata[511:0]``
      - in
-     - the request; ``req_addr`` is the bank line address
+     - the request, with ``req_addr`` the bank line address
    * - ``req_credit``
      - out
      - one-cycle pulse returning one request credit
@@ -237,7 +281,7 @@ output and a bank input in the same cycle.
      - the answer to the slot request made two edges earlier
    * - ``rsp_valid``, ``rsp_id[5:0]``, ``rsp_data[511:0]``, ``rsp_error``
      - out
-     - a read response; all zero while ``rsp_valid`` is low
+     - a read response, all zero while ``rsp_valid`` is low
    * - ``miss_req``
      - out
      - a miss message waits to be sent
@@ -246,7 +290,7 @@ output and a bank input in the same cycle.
      - the victim buffer lets this bank send one miss message
    * - ``miss_valid``, ``miss_addr[27:0]``, ``miss_slot[1:0]``
      - out
-     - the miss message; all zero while ``miss_valid`` is low
+     - the miss message, all zero while ``miss_valid`` is low
    * - ``evict_req``
      - out
      - an eviction waits to be sent
@@ -255,19 +299,19 @@ output and a bank input in the same cycle.
      - the victim buffer lets this bank send one eviction
    * - ``evict_valid``, ``evict_addr[27:0]``, ``evict_mask[3:0]``, ``evict_beat``, ``evict_data[255:0]``
      - out
-     - an eviction beat; all zero while ``evict_valid`` is low
+     - an eviction beat, all zero while ``evict_valid`` is low
    * - ``fill_credit``
      - out
      - one-cycle pulse returning one fill credit
    * - ``fill_valid``
      - in
-     - a fill beat for this bank; the other fill fields are shared by all banks
+     - a fill beat for this bank (the other fill fields are shared by all banks)
    * - ``fill_slot[1:0]``, ``fill_beat``, ``fill_error``, ``fill_data[255:0]``
      - in
-     - the fill beat; ``fill_slot`` is the miss-queue entry of the primary miss
+     - the fill beat, with ``fill_slot`` the miss-queue entry of the primary miss
    * - ``inject_parity``
      - in
-     - one-cycle pulse: the bank's next tag write stores the inverted parity bit
+     - one-cycle pulse that makes the bank's next tag write store inverted parity
    * - ``event_read_hit``, ``event_read_miss``, ``event_write_hit``, ``event_write_miss``,
        ``event_dirty_evict``, ``event_parity_error``, ``event_lost_data``
      - out
@@ -276,9 +320,13 @@ output and a bank input in the same cycle.
      - out
      - bank line address of a parity error or lost line, valid with its event, else zero
 
-Slot kinds are ``2'd0`` none, ``2'd1`` internal (an operation that returns no response: a fill beat, an eviction
-read, a tag write, a write-miss data write) and ``2'd2`` response (a replayed read, which returns a response). Kind
-``2'd3`` is never used.
+``evict_mask`` carries the dirty bits of the evicted line. The top registers it with the other eviction fields but
+does not use it, because the victim buffer keeps no dirty mask (section Victim buffer).
+
+Slot kinds are ``2'd0`` none, ``2'd1`` internal and ``2'd2`` response. An internal slot carries an operation that
+returns no response (a tag write, a fill beat, a deferred victim read or a write of miss-queue write data). A response
+slot carries the replay of a waiting read, or the error response of a read whose fill failed. Kind ``2'd3`` is never
+used.
 
 Requests and credits
 ~~~~~~~~~~~~~~~~~~~~
@@ -286,25 +334,33 @@ Requests and credits
 After reset the top holds no credit for any bank. Once its tag sets are clear, a bank pulses ``req_credit`` once for
 each of its ``MQ_DEPTH`` request credits and ``fill_credit`` once for each fill credit. The top sends a request to a
 bank only while it holds a request credit for that bank, and each request uses one. A credit pulse driven from edge
-``m`` may pay for a request that the bank captures at edge ``m+2`` or later. A bank returns the credit of a request
-once the request needs no further resource of the bank: for a hit that needs no tag write, at its tag compare; for a
-request that takes a miss-queue entry, when the entry is freed. The bank sizes its tag write buffer and other buffers
-from this rule, so that it never stalls after its input register.
+``m`` may pay for a request that the bank captures at edge ``m+2`` or later.
+
+A request credit stands for the miss-queue index that the request holds (section Miss-queue match). The bank returns
+it when the request gives up its index. A hit that changes no tag word gives it up in its data cycle, so the credit of
+a request captured at edge ``t`` is driven from edge ``t+3``. A hit that changes a tag word gives it up once the word
+has been written into the macro or has joined the waiting slot of another index. A request that takes a miss-queue
+entry gives it up when the entry is freed. A credit therefore goes round in five cycles, and a bank with ``k`` entries
+in use takes at most ``4 - k`` requests in any five cycles.
 
 Slots
 ~~~~~
 
-A bank asks for one slot at a time per cycle: ``slot_req`` driven from edge ``n`` asks for one slot of that kind.
+A bank asks for at most one slot per cycle. ``slot_req`` driven from edge ``n`` asks for one slot of that kind.
 ``slot_grant`` captured at edge ``n+2`` answers it, with the same kind (granted) or zero (refused). A refused request
 is withdrawn, and the bank asks again. The granted operation enters the bank's pipeline exactly as a request captured
-at edge ``n+2`` would. The top guarantees:
+at edge ``n+2`` would. The bank chooses the operation of an internal slot when the grant arrives, in this order: a tag
+write, a fill beat, a deferred victim read, a write of miss-queue write data. When it has work of both kinds, it asks
+for the two kinds in turn.
 
-- when ``slot_grant`` is not zero at edge ``t``, ``req_valid`` of that bank is low at edge ``t``;
-- at every edge, at most one bank in total captures either a read request or a response-kind grant, so that bank
-  responses never meet on the response bus;
-- a grant is never given without a request two edges earlier.
+The top grants every internal slot, because bank operations come before new requests. It grants at most one response
+slot per cycle, round robin over the banks, and refuses the others. The top guarantees the following:
 
-Bank operations have priority over new requests to the same bank. A replayed read has priority over a new read.
+- When a bank asked for a slot two edges before edge ``t``, its ``req_valid`` is low at edge ``t``, whether the slot
+  was granted or refused.
+- At every edge, at most one bank in total captures either a read request or a response-kind grant. No read is sent
+  to any bank in a cycle in which a response slot is granted, so bank responses never meet on the response bus.
+- A grant is never given without a request two edges earlier.
 
 Responses
 ~~~~~~~~~
@@ -317,87 +373,266 @@ port is that register ANDed with the raw ``rst_n``.
 Miss messages and evictions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``miss_req`` is high while at least one miss message may be sent. A ``miss_grant`` captured at edge ``g`` makes the
-bank drive one message from edge ``g+1`` for one cycle. ``miss_req`` driven from edge ``g+1`` already accounts for
-that message. A grant that finds nothing to send is ignored, and ``miss_valid`` stays low.
+``miss_req`` is high while the oldest miss message of the bank may be sent. A ``miss_grant`` captured at edge ``g``
+makes the bank drive one message from edge ``g+1`` for one cycle. ``miss_req`` driven from edge ``g+1`` already
+accounts for that message. A grant that finds nothing to send is ignored, and ``miss_valid`` stays low.
 
-``evict_req`` is high while an eviction waits in the bank's eviction buffer. An ``evict_grant`` captured at edge ``g``
-makes the bank drive beat 0 (sectors 0 and 1) from edge ``g+1`` and beat 1 (sectors 2 and 3) from edge ``g+2``, both
-with the same ``evict_addr`` and ``evict_mask``. ``evict_req`` driven from edge ``g+1`` already accounts for it. A
-grant that finds no eviction waiting is ignored.
+``evict_req`` is high while an eviction waits in the bank's eviction buffer, which holds one line. An ``evict_grant``
+captured at edge ``g`` makes the bank drive beat 0 (sectors 0 and 1) from edge ``g+1`` and beat 1 (sectors 2 and 3)
+from edge ``g+2``, both with the same ``evict_addr`` and ``evict_mask``. ``evict_req`` driven from edge ``g+1``
+already accounts for it. A grant that finds no eviction waiting is ignored.
 
-The victim buffer grants at most one bank a miss message and at most one bank an eviction in each cycle, spaces its
-eviction grants two cycles apart so that beats never meet on the shared bus, and grants a bank again only once it has
-seen that bank's request as driven after the earlier grant took effect. It grants an eviction only while it has room
-for a new entry.
-
-A bank sends its evictions and miss messages in the order of the misses that caused them, each eviction before the
-miss message of its own miss, and a miss message only after every eviction caused by an earlier miss of that bank has
-been sent. A full-line write miss sends an eviction if its victim is dirty, but no miss message.
+A bank sends its evictions and its miss messages each in the order of the misses that caused them. A miss message is
+sent only after every eviction caused by its own miss or by an earlier miss of that bank has been sent. A full-line
+write miss sends an eviction if its victim is dirty, but no miss message.
 
 Fills
 ~~~~~
 
 The top sends a fill beat to bank ``b`` only while it holds a fill credit for that bank, and each beat uses one. The
-bank keeps the beat in its two-beat fill buffer until it is written through an internal slot, and pulses
-``fill_credit`` when the beat leaves the buffer. Beat 0 of a fill always arrives before its beat 1. Beats of fills of
-different slots may interleave. A refill whose R response reports an error on any beat sets ``fill_error`` on every
-later beat of that fill, and the bank treats the fill as failed if either beat has ``fill_error``.
+bank keeps the beat in its two-beat fill buffer until an internal slot writes it, and pulses ``fill_credit`` from the
+edge at which the beat leaves the buffer. Beat 0 of a fill always arrives before its beat 1. Beats of fills of
+different slots may interleave. A refill beat whose R response reports an error carries ``fill_error``, and so does
+every later beat of that refill. The bank treats the fill as failed if either beat has ``fill_error``.
 
-Miss handling in the bank
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Misses in the bank
+------------------
 
-On a miss the bank allocates a miss-queue entry and a way: an invalid way first, else the pseudo-LRU way, and never a
-way that any miss-queue entry still refers to (a fill awaited, write data waiting, or secondary misses waiting). A
-request to a line that already has a miss-queue entry is a secondary miss, takes an entry of its own and waits for
-its primary. A dirty victim line is read in the miss's own data cycle, or in a later internal slot if the eviction
-buffer is full, and a write-miss data write to that way waits until the old line has been read out. Once the fill has
-been written, the waiting reads of the line are replayed through response slots in acceptance order, and the waiting
-writes are written through internal slots in acceptance order, so that every request to the line takes effect in the
-order in which it was accepted. A fill with an error leaves the way invalid, returns ``rsp_error`` to every read
-waiting on the line, and drops the writes waiting on it.
+A lookup hits when a valid tag word of its set holds its tag and no miss-queue entry of its line is valid. A write hit
+writes its sectors in its own data cycle, and if it dirties a clean sector it changes the tag word. A lookup that finds
+no valid word with its tag, and no entry of its line, is a primary miss. It takes the miss-queue entry of its index,
+allocates a way and, unless it is a full-line write, sends a miss message.
 
-A lookup that finds bad parity in any way of its set invalidates that way without a writeback, returns ``rsp_error``
-to a read and pulses ``event_parity_error``, or ``event_lost_data`` if the way was dirty, with the line address.
+Way choice
+~~~~~~~~~~
+
+A primary miss takes the lowest-numbered way that is invalid and not barred. If every way is valid, it takes the
+pseudo-LRU way among the ways that are not barred. A way is barred while any valid miss-queue entry refers to it,
+whether it awaits a fill, holds write data that has not been written, or has secondary misses waiting.
+
+The LRU bits ``b[2:0]`` of a set form a tree. ``b[0]`` low points to ways 0 and 1, high to ways 2 and 3. ``b[1]``
+high points to way 1 rather than way 0, and ``b[2]`` high to way 3 rather than way 2. A hit or allocation of way ``w``
+sets ``b[0]`` to the complement of ``w[1]`` and the bit of ``w``'s pair to the complement of ``w[0]``. Every hit,
+new or replayed, and every allocation updates the bits. The choice follows the bits, except that it takes the other
+pair when both ways of the named pair are barred, and the other way of the pair when the named way is barred. The bits
+are zero after reset.
+
+A new request holds its own miss-queue index, so at most ``MQ_DEPTH - 1`` other entries can bar ways of its set, and
+entries of one line share one way. With ``MQ_DEPTH`` not above the four ways, a miss always finds a way. This is why
+the bank has no stall for a way, and why ``MQ_DEPTH`` must never exceed the associativity.
+
+Tag words of a miss
+~~~~~~~~~~~~~~~~~~~
+
+At allocation the bank writes the victim way's tag word as zero (invalid) if the victim line was valid. The way
+becomes valid, with the new tag and clean dirty bits, when beat 1 of a fill without error is written. A full-line
+write miss makes the way valid and clean at allocation, or after its deferred victim read if the victim's read was
+deferred. The dirty bits are then set by the writes of the line's write data, which are lookups that hit. While any
+miss-queue entry of the line is valid, lookups of the line are secondary misses by the miss-queue match, whatever
+their tag compare gives.
+
+Secondary misses and replays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup of a line that has a valid miss-queue entry is a secondary miss, even when its tag compare hits. It takes the
+entry of its own index, which records its predecessors (the entries of the line that are valid at its creation) and
+the line's way. Once the fill, if any, has been written and every predecessor has been freed, the request is replayed
+through a slot, a read through a response slot and a write through an internal slot. A replay is a lookup like a new
+request, except that it is never secondary. It hits, its entry is freed, and a replayed read returns its response. A
+primary miss is replayed in the same way once its fill is in, so the primary read is answered, and the primary write's
+data written, by its replay. Requests to a line therefore take effect in the order in which they were accepted. A
+replay that misses, because the line's way was left invalid, allocates a way and sends a miss message as a primary
+miss would.
+
+Victim lines
+~~~~~~~~~~~~
+
+A dirty victim line is read in the miss's own data cycle when the eviction buffer is free and no deferred victim read
+is waiting. Otherwise its read is deferred and made later through an internal slot. Deferred victim reads are made in
+the order of the misses that caused them, which keeps the evictions in miss order. A clean victim is dropped. The
+eviction buffer takes the line and its address and dirty bits at the edge after its read.
+
+Write misses
+~~~~~~~~~~~~
+
+A write miss keeps its data in the write data store of its miss-queue index. A partial write miss sends a miss
+message, and its sectors are written through an internal slot after the fill has been written. The fill writes all
+four sectors, and the waiting writes follow in acceptance order, the primary write first. A full-line write miss sends
+no miss message, so it makes no lookup in the victim buffer, even if the buffer holds the line. Its data is written
+once the way's old line has been read out, at once or after the deferred victim read. A later eviction of the line
+merges into the victim entry of the line, if there is one, and replaces its data. In every case a way's data is
+written only after its old line has been read out.
+
+Errors in the bank
+~~~~~~~~~~~~~~~~~~
+
+A fill with ``fill_error`` on either beat leaves the way invalid, because its tag word is not installed. The reads
+waiting on the line get ``rsp_error`` through response slots, in any order, and the waiting writes are dropped and
+their entries freed. A request of the line accepted after the failure waits for those entries, then misses and
+fetches the line again.
+
+A lookup that finds bad parity in a way of its set writes that way's tag word as zero, without a writeback. A read
+then returns ``rsp_error``, and a write goes on as a hit or a miss on the good ways. The lookup pulses
+``event_parity_error``, or ``event_lost_data`` if the word was dirty, with the word's line address. Where several ways
+of the set are bad, the lowest-numbered one is reported.
 
 Victim buffer
 -------------
 
-The victim buffer holds ``VB_DEPTH`` entries, each with a 30-bit line address, a valid bit, a dirty mask and its
-drain state in flops, and its data in two fakeram7_64x256 macros at the entry's index: beat 0 in macro 0 and beat 1
-in macro 1. Every data access is two beats, macro 0 in one cycle and macro 1 in the next, and at most one access starts
-in each cycle, so allocations, hit reads and drain reads never collide.
+The victim buffer holds ``VB_DEPTH`` entries. Each has in flops a 30-bit line address, a valid bit and its drain state
+(queued for a drain, in a burst, merged during its burst, hit read pending). Its data sits in two fakeram7_64x256
+macros at the entry's index, beat 0 in macro 0 and beat 1 in macro 1. An entry keeps no dirty mask. Every eviction
+carries the whole line, because the bank's copy always contains the entry's data, and every burst writes the whole
+line with all strobes set.
 
-The buffer takes one miss lookup per cycle. The lookup compares the line address against every valid entry, whatever
-its drain state, and against an allocation made in the same cycle. A hit sends the line to the bank as two fill beats
-and keeps the entry. A hit on an allocation made in the same cycle is a hit. A miss issues a refill with ARID
-``{bank, miss_slot}``. An eviction whose line is already in the buffer merges into its entry: the new line replaces
-the data and the dirty masks are ORed. Otherwise it allocates a free entry. An allocation takes effect for lookups in
-the cycle in which beat 0 arrives.
+Every data access is two beats, macro 0 in one cycle and macro 1 in the next, and at most one access starts in each
+cycle. An eviction's data write comes first, then a hit read, then a drain read, so allocations, hit reads and drain
+reads never collide.
 
-The write combiner drains the oldest entry when the occupancy reaches the drain threshold (saturated at
-``VB_DEPTH``), and also whenever the buffer is full or an eviction waits. A drain is one AW with ``AWLEN`` 1 and two W
-beats with every strobe set. An entry stays visible to lookups until its write response. It is freed then, unless a
-hit read of it is still pending or an eviction merged into it after its data was read for the burst (a merge in the
-cycle of the response counts as later). In that case it is kept and, if merged, drained again. An error response on
-B is counted and captured, and the entry then follows the same rule. A refill of a line is therefore never issued
-while a writeback of that line is outstanding, and at most one write burst of a line is outstanding at a time.
+Eviction grants
+~~~~~~~~~~~~~~~
+
+The buffer grants an eviction to at most one bank per cycle, and to none in the cycle after a grant, so beats never
+meet on the shared bus. It grants only while the occupancy plus the evictions granted in the last five edges is below
+``VB_DEPTH``, because a granted eviction may need a new entry until its beat 0 has been compared. A bank is not
+granted another eviction in the three edges after an eviction grant, since its request does not yet show the earlier
+grant, and the same holds for miss messages. The granted beats reach the buffer's input register three and four edges after the grant.
+The buffer grants at most one miss message per cycle, round robin over the banks, and the message reaches the input
+register three edges after its grant.
+
+Lookup
+~~~~~~
+
+The buffer takes one miss lookup per cycle, in the cycle in which the message reaches its input register. The lookup
+compares the line address against every visible entry, whatever its drain state, and against beat 0 of an eviction
+that arrives in the same cycle. An entry is visible from the cycle after its beat 0 arrives until its write response
+frees it. A hit queues a hit read for the bank and the lookup's slot. A hit on the eviction of the same cycle is a hit
+too, and no refill is issued for it. A miss queues a refill with ARID ``{bank, miss_slot}``.
+
+A bank asks for a miss grant only after its earlier evictions have been granted, so its miss message reaches the lookup
+at least four cycles after beat 0 of each of them. The same-cycle allocation bypass is therefore not needed by one
+bank's own traffic, and it keeps the lookup correct for any grant timing.
+
+Allocation and merge
+~~~~~~~~~~~~~~~~~~~~
+
+Beat 0 of an eviction is compared against every visible entry in the cycle in which it arrives. In that cycle it also
+writes its line address into a free entry chosen a cycle ahead, the lowest entry that is neither valid nor just
+written. If the line matched a visible entry, the eviction merges, its data replaces that entry's data, and the new
+entry is withdrawn in the next cycle. Otherwise the new entry becomes valid and joins the drain queue. Either way
+beat 0 is written into macro 0 in the next cycle and beat 1 into macro 1 one cycle later.
+
+Hit reads
+~~~~~~~~~
+
+A hit read waits in a queue of its bank, with one place per miss-queue entry, until the victim buffer holds both of
+that bank's fill credits. It then spends both, so that its two beats go out on consecutive cycles. One hit read
+starts every second cycle at most, round robin over the banks, and never in a cycle in which beat 0 of an eviction
+arrives. Its beats are on the fill bus in the third and fourth cycles after the cycle in which it starts. Refill
+beats take the fill cycles that hit reads leave, one fill credit per beat. The bank installs a line from a hit read
+as clean, because the entry stays and still holds the line.
+
+Drain and free
+~~~~~~~~~~~~~~
+
+The write combiner keeps a drain queue of entry indices in the order in which entries become dirty. A new entry joins
+it at allocation. An entry that has been written back and is kept, and that a merge makes dirty again, joins it at the
+merge, or at the write response if the merge came during its burst. Such an entry is drained again from the end of the
+queue.
+
+The combiner drains the head of the queue when the occupancy is at least the drain threshold, or when a bank asks for
+an eviction and the buffer refuses it for lack of room (the occupancy plus the evictions granted in the last five
+edges reaches ``VB_DEPTH``). The threshold is the register value saturated at ``VB_DEPTH``, so a full buffer always
+drains. The second condition is what "an eviction waits" means, and it lets draining go on below the threshold until
+the eviction has room.
+
+An entry is freed in the cycle of its write response, two edges after the B handshake, unless it is queued again, a
+merge during its burst has made it dirty, a hit read of it is pending, or a lookup hit or merge compared in the cycle
+before holds it. An error response on B is counted and captured, and the entry then follows the same rule. An entry
+that was kept for a pending hit read is freed in the cycle after its last hit read starts, unless a merge has made it
+dirty again.
+
+Same-cycle rules
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - events in one cycle
+     - outcome
+   * - write response that frees entry E, and a lookup of E's line
+     - E is not visible, the lookup misses, and the refill reads host memory, which the burst has already written
+   * - write response that frees entry E, and beat 0 of an eviction of E's line
+     - E is not visible, and the eviction takes a new entry
+   * - write response of entry E, and a lookup hit on E compared in the cycle before
+     - the hit counts as a pending hit read, and E is kept until the hit read starts
+   * - write response of entry E, and a merge into E compared in the cycle before
+     - the merge counts as a merge after the burst read, and E is drained again
+   * - lookup and beat 0 of an eviction of the same line
+     - the lookup hits the new allocation, or the entry that the eviction merges into, and no refill is issued
+
+A refill of a line is therefore never issued while a writeback of that line is outstanding, and at most one write burst
+of a line is outstanding at a time.
+
+Write combiner
+--------------
+
+A drain starts in a cycle in which no eviction data write and no hit read starts. It reads the entry's data, issues one
+AW with ``AWLEN`` 1 and the lowest free of 16 write IDs, and sends two W beats with every strobe set. The next drain
+starts only when the AW has been accepted and both W beats have left the combiner's output register, so one burst is
+sent at a time and each takes at least five cycles. Write responses may return in any order. The combiner maps
+``BID`` back to the entry and reports a write error with the entry's line address.
 
 Host master
 -----------
 
-Refills use ARLEN 1, ARSIZE 32 bytes, INCR bursts and ARID ``{bank, miss_slot}``. R beats go straight to the fill bus
-of their bank, and RREADY is high only while the beat can be placed on the fill bus with a fill credit. Write bursts
-use 16 write IDs. Both channels keep the ARESETn rule: ``rst_n`` resets the interface, so no transaction survives it.
+Refills wait in a queue of 16 places, one per ARID, in lookup order, and go out on AR one at a time with ARLEN 1,
+ARSIZE 32 bytes, INCR bursts and ARID ``{bank, miss_slot}``. R beats enter a two-beat buffer. ``RREADY`` comes from a
+register and is high while that buffer, counting a beat that may arrive at the next edge, has room, whatever the fill
+credits. The head beat goes to the fill bus of its bank when the victim buffer holds a fill credit for that bank and no
+hit read beat takes the fill bus in that cycle. ``fill_beat`` of a refill beat is ``RLAST``. A failed refill is
+reported once, at its first beat with an error. Its beat waits one cycle if a write error report takes the error
+address in that cycle, so the two reports never meet. ``rst_n`` is the ARESETn of the interface, so no transaction
+survives it.
 
 Register block and counters
 ---------------------------
 
 The counters run on the core clock and are reset by ``rst_n``. The register block runs on the register clock and is
-reset by ``reg_rst_n``. It reads the counters directly, as synchronous paths of one core period. Error events pass
-from the core domain to the capture register by a toggle handshake whose two halves each reset to the other half's
-value, so that a reset of either domain alone neither loses a held error nor makes a false one. The register map is
-given in the interface manual, section Registers.
+reset by ``reg_rst_n``. It reads the counters and the victim occupancy directly, as synchronous paths of one core
+period. Error events pass from the core domain to the capture register by a toggle handshake whose two halves each
+reset to the other half's value, so that a reset of either domain alone neither loses a held error nor makes a false
+one. When several errors come in one core cycle, the first in this order is sent and the others set the overflow:
+read error, write error, then for each bank from 0 its lost data and its parity error. An error that comes while an
+earlier one is still on its way to the register domain is sent after it, as an overflow only. A parity arm reaches the
+core by a second toggle, one register clock edge after its write, and becomes a one-cycle ``inject_parity`` pulse to
+its bank. The register map is given in the interface manual, section Registers.
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - limit
+     - cause
+   * - write drain
+     - one burst each five cycles, 12.8 GB/s
+     - one burst at a time through the combiner's output register
+   * - fill bus
+     - one 32-byte beat per cycle, 32 GB/s, hit reads and refills together
+     - one shared 256-bit bus
+   * - victim hit reads
+     - one line each two cycles over all banks
+     - two beats per line on the fill bus
+   * - requests to one bank
+     - ``4 - k`` in any five cycles with ``k`` miss-queue entries in use
+     - five-cycle credit loop
+
+A workload whose dirty evictions exceed 12.8 GB/s fills the victim buffer. Evictions then wait for drains, miss
+messages wait behind them, and the banks' credits run out, so ``req_ready`` falls. The throughput target of the port is
+for hit traffic spread over the banks and is not affected.
 
 Floorplan
 ---------
@@ -413,9 +648,9 @@ runs in the strip.
    * - place
      - contents
    * - west edge, strip height
-     - request and response pins on M4 and M6; request port, response merge and response register beside them
+     - request and response pins on M4 and M6, with the request port, response merge and response register beside them
    * - southwest corner
-     - ``clk``, resets, ``reg_clk_out``, ``s_axil_*``; clock divider, reset synchronizers, register block
+     - ``clk``, resets, ``reg_clk_out`` and ``s_axil_*``, with the clock divider, reset synchronizers and register block
    * - south edge, west half
      - test pins
    * - strip, middle
@@ -424,7 +659,7 @@ runs in the strip.
    * - strip, east
      - victim buffer tags, its two macros, write combiner, host master
    * - southeast corner
-     - AXI4 port registers; revision A pins on the east edge at strip height
+     - AXI4 port registers, with the revision A pins on the east edge at strip height
 
 In the partition the four data macros stand along the north edge as two mirrored pairs, each pair facing a shared pin
 channel, in sector order, so that each sector's data bits run straight down to their pins. The four tag macros sit at
@@ -455,15 +690,15 @@ Sizes
      - (3,550 + 5,970) um2 at 52% utilization
      - about 18,300 um2, 126 x 146 um
    * - partition pins
-     - 825 inputs and 887 outputs on the south edge; M3 every second track (0.072 um) and M5 every second track
+     - 825 inputs and 887 outputs on the south edge. M3 every second track (0.072 um) and M5 every second track
        (0.096 um) give about 3,000 places on 126 um
      - about 1,710
    * - top west pins
-     - 555 request and 520 response pins; M4 every second track (0.096 um) and M6 every second track (0.128 um) give
+     - 555 request and 520 response pins. M4 every second track (0.096 um) and M6 every second track (0.128 um) give
        about 2,150 places on 118 um
      - 1,075
    * - die
-     - four partitions of 126 um with three channels of 8 um and two side margins; partition height 146 um and a
+     - four partitions of 126 um with three channels of 8 um and two side margins, partition height 146 um and a
        strip of 118 um
      - about 536 x 268 um
 
