@@ -1,10 +1,11 @@
 Interface manual
 ================
 
-This manual gives what is seen at the ports and registers of ``ctx_cache``: the ports, their protocols, the order of
-requests that meet on one line, set, victim entry or AXI ID, the registers and the resets. Signals are active high
-unless their name ends in ``_n``. Every port but ``clk`` and the resets is sampled and driven on the rising edge of
-its clock.
+``ctx_cache`` is a connection-context cache of 64-byte lines in front of host memory. It takes reads and sector
+writes on a valid/ready request port, returns read responses tagged with the request's ID, writes dirty lines back
+and fetches missing lines over an AXI4 master, and has AXI4-Lite registers for configuration, counters and error
+capture. Signals are active high unless their name ends in ``_n``. Every port but ``clk`` and the resets is sampled
+and driven on the rising edge of its clock.
 
 Ports
 -----
@@ -56,7 +57,7 @@ Ports
      - in
      - 4
      - ``clk``
-     - sectors written by a write; ignored for a read
+     - sectors written by a write, ignored for a read
    * - ``req_id``
      - in
      - 6
@@ -71,12 +72,12 @@ Ports
      - out
      - 1
      - ``clk``
-     - a read response; there is no backpressure
+     - a read response, with no backpressure
    * - ``rsp_id``, ``rsp_rdata``, ``rsp_error``
      - out
      - 6, 512, 1
      - ``clk``
-     - the read's ``req_id``, the line, and an error flag; all zero while ``rsp_valid`` is low
+     - the read's ``req_id``, the line and an error flag, all zero while ``rsp_valid`` is low
    * - ``m_axi_aw*``
      - out/in
      -
@@ -120,12 +121,12 @@ Ports
      - in
      - 1, 1
      - static, ``clk``
-     - 0 in functional mode; 1 and 1 in scan shift
+     - both 0 in functional mode and both 1 in scan shift
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
      - ``clk``
-     - scan chains; ``scan_out`` is low while ``scan_en`` is low
+     - scan chains, with ``scan_out`` low while ``scan_en`` is low
 
 The register clock's edges fall on every second rising edge of ``clk``. The AXI4-Lite ports are timed against
 ``reg_clk_out``.
@@ -152,6 +153,16 @@ Writes accepted after the read never show in its response, whatever the order of
 behind them. Requests to different lines are independent, and the order in which their effects reach host memory is
 free.
 
+Two error cases change what a read of the line returns.
+
+- After an error response on R for a refill of a line, the reads waiting on it return ``rsp_error`` and the writes
+  waiting on it are dropped. The next read of the line fetches it again and returns host memory's data, with the
+  writes accepted after the failure applied.
+- After an error response on B for a write burst of a line, the value of each sector that has not been written since
+  is either the data of the failed burst or the data that host memory returns. Which of the two a read returns is
+  free, and it may change from one read to the next, because a bank can still hold the failed burst's data as a clean
+  copy until that copy is replaced. A write to the sector after the error response defines it again.
+
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -159,21 +170,23 @@ A read accepted at edge 0 that hits in its bank, with no other bank operation in
 edge 6. The limit is 9. The port accepts one request per cycle, 64 GB/s at 1.0 GHz, while requests hit and are spread
 over the banks. A bank with ``k`` misses outstanding accepts at most ``4 - k`` requests in any five cycles, so a burst
 of requests to one bank, or misses, lower the rate. After ``rst_n`` is released, ``req_ready`` stays low until every
-bank has cleared its tags, about 70 cycles.
+bank has cleared its tags, for about 75 cycles.
 
 Errors on the request port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rsp_error`` is set, with ``rsp_rdata`` zero, for a read whose line could not be fetched (an error response on R),
-and for a read whose set held a tag word with bad parity. A write waiting on a refill that fails is dropped. Every such
-event is counted and may be captured (section Registers).
+and for a read whose set held a tag word with bad parity. A write waiting on a refill that fails is dropped. A way
+with bad parity is invalidated without a writeback, so a dirty line in it is lost. A write whose set held the bad word
+is not refused, and it takes effect as on any other line. The next read of a lost line returns host memory's data with
+the later writes applied. Every such event is counted and may be captured (section Registers).
 
 Host memory master
 ------------------
 
 The master follows AXI4. Every transaction is one 64-byte line at a 64-byte aligned address ``{line_address,
-6'b0}``, in two 32-byte beats of an INCR burst: ``arlen`` and ``awlen`` 1, ``arsize`` and ``awsize`` 5, ``arburst``
-and ``awburst`` 1, lock 0, cache ``4'b0011``, prot ``3'b000``. Beat 0 carries bytes 0 to 31 of the line.
+6'b0}``, in two 32-byte beats of an INCR burst, with ``arlen`` and ``awlen`` 1, ``arsize`` and ``awsize`` 5, ``arburst``
+and ``awburst`` 1, lock 0, cache ``4'b0011`` and prot ``3'b000``. Beat 0 carries bytes 0 to 31 of the line.
 
 .. list-table::
    :header-rows: 1
@@ -181,21 +194,28 @@ and ``awburst`` 1, lock 0, cache ``4'b0011``, prot ``3'b000``. Beat 0 carries by
    * - rule
      - statement
    * - refill IDs
-     - ``arid`` is ``{bank, slot}``, with ``bank`` the line address modulo 4 and ``slot`` a miss-queue entry; an
-       ``arid`` is reused only after both beats of its earlier refill have been received
+     - ``arid`` is ``{bank, slot}``, with ``bank`` the line address modulo 4 and ``slot`` a miss-queue entry. An
+       ``arid`` is reused only after both beats of its earlier refill have been received.
    * - refill order
-     - a refill of a line is never issued while a write of that line is outstanding (from ``awvalid`` to its ``bvalid``)
+     - A refill of a line is never issued while a write of that line is outstanding (from ``awvalid`` to its
+       ``bvalid``).
    * - write bursts
-     - every W beat has ``wstrb`` all ones; the W beats of a burst follow its AW order; at most one write of a line is
-       outstanding at a time, and the 16 write IDs may complete in any order
+     - Every W beat has ``wstrb`` all ones, and the W beats of a burst follow its AW order. At most one write of a line
+       is outstanding at a time. The 16 write IDs may complete in any order.
+   * - write issue
+     - The AW of a burst is issued only after the AW and both W beats of the previous burst have been accepted, so one
+       burst is sent at a time and at most one starts in any five cycles (12.8 GB/s).
    * - read data
-     - R beats of different IDs may interleave; ``rready`` may be low for any number of cycles
+     - R beats of different IDs may interleave. ``rready`` comes from a register and is high while the master's
+       two-beat read buffer has room, and it may be low for any number of cycles.
    * - errors
-     - ``rresp`` SLVERR or DECERR on either beat makes the refill fail (section Errors on the request port);
-       ``bresp`` SLVERR or DECERR is counted and captured, and the line's data is not written again
+     - ``rresp`` SLVERR or DECERR on either beat makes the refill fail (section Errors on the request port).
+       ``bresp`` SLVERR or DECERR is counted and captured, and the failed burst is not retried. A line that was
+       evicted again during the burst is written again with its newer data. ``rresp`` and ``bresp`` EXOKAY count
+       as OKAY.
    * - reset
-     - ``rst_n`` is ARESETn: the fabric port must be reset with it; ``awvalid``, ``wvalid``, ``arvalid``, ``bready``
-       and ``rready`` are low from the moment ``rst_n`` is asserted
+     - ``rst_n`` is ARESETn, so the fabric port must be reset with it. ``awvalid``, ``wvalid``, ``arvalid``,
+       ``bready`` and ``rready`` are low from the moment ``rst_n`` is asserted.
 
 The master writes a line only when the victim buffer drains it. Dirty lines that stay in the banks are not written
 back, and there is no flush command.
@@ -205,7 +225,8 @@ Registers
 
 The AXI4-Lite slave takes one read and one write at a time, with a 12-bit byte address of which bits [1:0] are
 ignored. Writes obey ``wstrb`` byte by byte. A read or write of an address not listed returns SLVERR, and a write
-there changes nothing. ``awprot`` and ``arprot`` are ignored.
+there changes nothing. A write to a read-only register returns OKAY and changes nothing. ``awprot`` and ``arprot``
+are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +250,8 @@ there changes nothing. ``awprot`` and ``arprot`` are ignored.
      - ``DRAIN_THRESHOLD``
      - RW
      - ``VB_DEPTH/2``
-     - [7:0] victim occupancy at which draining starts; values above ``VB_DEPTH`` act as ``VB_DEPTH``
+     - [7:0] victim occupancy at which draining starts. Values above ``VB_DEPTH`` act as ``VB_DEPTH``, and 0 acts
+       as 1. Draining also goes on below the threshold while a dirty eviction is refused for lack of room.
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
@@ -239,17 +261,18 @@ there changes nothing. ``awprot`` and ``arprot`` are ignored.
      - ``ERROR_STATUS``
      - RW1C
      - 0
-     - [0] captured, [3:1] kind, [5:4] bank, [8] overflow; writing 1 to bit 0 clears the capture and overflow
+     - [0] captured, [3:1] kind, [5:4] bank, [8] overflow. Writing 1 to bit 0 clears the capture, kind, bank and
+       overflow.
    * - 0x014
      - ``ERROR_ADDR``
      - RO
      - 0
-     - [29:0] line address of the captured error
+     - [29:0] line address of the last captured error, kept after the capture is cleared
    * - 0x018
      - ``PARITY_INJECT``
      - WO
      -
-     - writing bit 0 as 1 arms a one-time parity flip in bank [5:4]; reads return 0
+     - writing bit 0 as 1 arms a one-time parity flip in bank [5:4], and reads return 0
    * - 0x01C
      - ``VB_OCCUPANCY``
      - RO
@@ -264,7 +287,7 @@ there changes nothing. ``awprot`` and ``arprot`` are ignored.
      - ``READ_MISSES``
      - RO
      - 0
-     - reads that missed in a bank, secondary misses included
+     - reads that missed in a bank, secondary misses and reads that found bad parity included
    * - 0x028
      - ``WRITE_HITS``
      - RO
@@ -321,11 +344,14 @@ the counter held at some edge between the read's address handshake and its data 
 
 Error capture codes in ``ERROR_STATUS[3:1]`` are 1 read error, 2 write error, 3 parity error of a clean line and 4 lost
 data (parity error of a dirty line). The first error after the capture is cleared is captured with its kind, bank and
-line address. An error that comes while a capture is held sets the overflow bit and is only counted. ``s_axil_irq`` is
+line address. An error that comes while a capture is held sets the overflow bit and is only counted. When several
+errors come in one cycle, the first in this order is captured and the others set the overflow bit: read error, write
+error, then for each bank from 0 its lost data and its parity error. ``s_axil_irq`` is
 high while a capture is held whose kind is enabled in ``IRQ_ENABLE``.
 
-An armed parity flip makes the next tag write of that bank store a word with inverted parity. That happens when a
-line is installed, a clean sector is first written, or a line is invalidated. The next lookup of that set then finds
+An armed parity flip makes the next tag write of that bank store its words with inverted parity. That happens when a
+line is installed, a clean sector is first written, or a line is invalidated. A tag write carries one word, or several
+when changes to more than one way of a set were waiting together. The next lookup of that set then finds
 the bad word, as described in section Errors on the request port. A second arm before the flip has been used has no
 further effect.
 
@@ -343,14 +369,16 @@ Resets
      - 8 cycles of ``clk``
      - banks (all lines are lost, dirty ones too), steering, victim buffer (its lines are lost), write combiner, host
        master and counters
-     - the registers keep working; counters read 0; the capture is kept; a parity arm is lost
+     - The registers keep working and the capture is kept. Counters and ``VB_OCCUPANCY`` read 0, and a parity arm
+       is lost.
    * - ``reg_rst_n``
      - 8 cycles of ``reg_clk_out`` (16 of ``clk``)
      - the register block: configuration to its reset values, the capture and ``s_axil_irq`` cleared
-     - the core keeps running with the reset values of the configuration; errors meanwhile are counted, not captured
+     - The core keeps running with the reset values of the configuration. Errors meanwhile are counted but not
+       captured.
    * - both
      - 16 cycles of ``clk``
-     - all of the above; required at power-up
+     - all of the above, required at power-up
      -
 
 ``clk`` must run throughout. Each reset is asserted asynchronously and may be released at any time. From the moment
