@@ -18,7 +18,18 @@ Resets
 ``rst_n`` is the ARESETn of the AXI4 master interface. The host fabric port that the master connects to must be reset
 together with it, so that no transaction crosses a core reset. ``reg_rst_n`` resets only the register block. At
 power-up both resets are asserted together for at least 16 cycles of ``clk``. Later, either may be asserted alone for
-its minimum length (interface manual, section Resets).
+its minimum length (interface manual, section Resets). After the release of ``rst_n`` the request port stays closed for
+about 75 cycles while the banks clear their tags.
+
+Host memory
+-----------
+
+The AXI4 master needs a fabric that returns, for a read issued after the write response of a write to the same
+address, the data of that write. The cache relies on it, because it issues the refill of a line only once the
+writeback of that line has been answered on B. Write and read responses may return in any order across IDs. EXOKAY is
+taken as OKAY, and SLVERR and DECERR as errors (interface manual, section Host memory master). The master sends one
+write burst at a time, so writebacks reach at most 12.8 GB/s whatever the fabric accepts. ``rready`` may stay low
+while the cache has no room for read data, and the fabric must hold its R beats meanwhile.
 
 Port timing
 -----------
