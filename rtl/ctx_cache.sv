@@ -439,6 +439,8 @@ module ctx_cache
   );
 
   ctx_cache_bus_merge u_bus_merge (
+    .clk             (clk),
+    .rst_n           (core_reset_n),
     .bank_evict_valid(bank_evict_valid),
     .bank_evict_addr (bank_evict_addr),
     .bank_evict_mask (bank_evict_mask),

@@ -1,6 +1,9 @@
 module ctx_cache_bus_merge
   import ctx_pkg::*;
 (
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+
   input  logic [BANKS-1:0]                       bank_evict_valid,
   input  logic [BANKS-1:0][BANK_ADDR_WIDTH-1:0]  bank_evict_addr,
   input  logic [BANKS-1:0][SECTORS-1:0]          bank_evict_mask,
@@ -39,6 +42,14 @@ module ctx_cache_bus_merge
       miss_valid = miss_valid | bank_miss_valid[b];
       miss_addr = miss_addr | bank_miss_addr[b];
       miss_slot = miss_slot | bank_miss_slot[b];
+    end
+  end
+
+  // the victim buffer grants one bank at a time on each bus
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((bank_evict_valid & (bank_evict_valid - 1'b1)) == '0);
+      assert ((bank_miss_valid & (bank_miss_valid - 1'b1)) == '0);
     end
   end
 

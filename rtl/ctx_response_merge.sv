@@ -54,9 +54,18 @@ module ctx_response_merge
     error_q <= merged_error;
   end
 
+  // The whole response is gated, because the port promises zeros while rsp_valid is low and a response can sit
+  // in the register for two edges after rst_n is asserted.
   assign rsp_valid = valid_q & port_rst_n;
-  assign rsp_id = id_q;
-  assign rsp_rdata = data_q;
-  assign rsp_error = error_q;
+  assign rsp_id = id_q & {REQ_ID_WIDTH{port_rst_n}};
+  assign rsp_rdata = data_q & {LINE_WIDTH{port_rst_n}};
+  assign rsp_error = error_q & port_rst_n;
+
+  // bank responses never meet
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((bank_rsp_valid & (bank_rsp_valid - 1'b1)) == '0);
+    end
+  end
 
 endmodule
