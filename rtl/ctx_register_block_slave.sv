@@ -77,6 +77,7 @@ module ctx_register_block_slave
   logic                          aw_held_q;
   logic                          w_held_q;
   logic                          bvalid_q;
+  logic                          written_q;
   logic [1:0]                    bresp_q;
   logic [INDEX_WIDTH-1:0]        write_index_q;
   logic [7:0]                    write_byte_q;
@@ -93,7 +94,6 @@ module ctx_register_block_slave
   logic                          write_byte0;
   logic                          clear;
   logic                          arm;
-  logic                          arm_q;
   logic                          transfer;
   logic                          held;
   logic                          capture;
@@ -131,7 +131,7 @@ module ctx_register_block_slave
   assign do_write = aw_held_q & w_held_q;
   assign aw_held_next = aw_accept | (aw_held_q & !do_write);
   assign w_held_next = w_accept | (w_held_q & !do_write);
-  assign bvalid_next = do_write | (bvalid_q & !b_done);
+  assign bvalid_next = written_q | (bvalid_q & !b_done);
 
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
@@ -140,10 +140,12 @@ module ctx_register_block_slave
       aw_held_q <= 1'b0;
       w_held_q <= 1'b0;
       bvalid_q <= 1'b0;
+      written_q <= 1'b0;
       bresp_q <= RESP_OKAY;
     end else begin
-      awready_q <= !aw_held_next & !bvalid_next;
-      wready_q <= !w_held_next & !bvalid_next;
+      awready_q <= !aw_held_next & !do_write & !bvalid_next;
+      wready_q <= !w_held_next & !do_write & !bvalid_next;
+      written_q <= do_write;
       aw_held_q <= aw_held_next;
       w_held_q <= w_held_next;
       bvalid_q <= bvalid_next;
@@ -167,7 +169,7 @@ module ctx_register_block_slave
   assign write_listed = write_index_q < INDEX_END;
   assign write_byte0 = do_write & write_strobe_q;
   assign clear = write_byte0 & (write_index_q == INDEX_ERROR_STATUS) & write_byte_q[0];
-  assign arm = write_byte0 & (write_index_q == INDEX_PARITY_INJECT) & write_byte_q[0];
+  assign arm = written_q & write_strobe_q & (write_index_q == INDEX_PARITY_INJECT) & write_byte_q[0];
 
   // configuration
   always_ff @(posedge reg_clk) begin
@@ -186,16 +188,9 @@ module ctx_register_block_slave
 
   assign drain_threshold = drain_threshold_q;
 
-  // An arm waits one edge before it reaches the core, so that a write taken in the two edges between the raw
-  // reset and the synchronized one never arms a bank.
-  always_ff @(posedge reg_clk) begin
-    if (!rst_n) begin
-      arm_q <= 1'b0;
-    end else begin
-      arm_q <= arm;
-    end
-  end
-
+  // An arm takes effect one edge after the write, with its response, so that a write taken in the two edges
+  // between the raw reset and the synchronized one never arms a bank, and so that the bank is armed before any
+  // request that follows the response.
   always_ff @(posedge reg_clk) begin
     if (arm) begin
       inject_bank_q <= write_byte_q[5:4];
@@ -207,7 +202,7 @@ module ctx_register_block_slave
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       inject_toggle_q <= inject_seen & core_rst_n;
-    end else if (arm_q) begin
+    end else if (arm) begin
       inject_toggle_q <= !inject_toggle_q;
     end
   end
