@@ -209,9 +209,9 @@ def check_bank_macros(report, block):
     report.check("macro placement", problems)
 
 
-def check_top_macros(report, block, target):
-    core = block.getCoreArea()
+def check_top_macros(report, block, settings, target):
     die = block.getDieArea()
+    north_reach = int((settings.get("die_margin", 0) + 1.0) * block.getDbUnitsPerMicron())
     problems = []
     banks = sorted([inst for inst in block.getInsts() if inst.getMaster().getName() == "ctx_bank"],
                    key=lambda inst: natural_key(plain(inst.getName())))
@@ -221,7 +221,7 @@ def check_top_macros(report, block, target):
     for index, inst in enumerate(banks):
         if plain(inst.getName()) != f"u_bank{index}":
             problems.append(f"partition {index} is {plain(inst.getName())}")
-        if core.yMax() - inst.getBBox().yMax() > 1000:
+        if die.yMax() - inst.getBBox().yMax() > north_reach:
             problems.append(f"{plain(inst.getName())} is not on the north edge")
     xs = [inst.getBBox().xMin() for inst in banks]
     if xs != sorted(xs):
@@ -561,7 +561,7 @@ def main():
         check_bank_macros(report, block)
         check_bank_pins(report, block, settings, target)
     else:
-        strip_top = check_top_macros(report, block, target)
+        strip_top = check_top_macros(report, block, settings, target)
         check_top_pins(report, block, target, strip_top)
     check_chains(report, block, settings, args.level, target, args.chains)
 

@@ -21,7 +21,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
-# no full-adder map, no ABC inside the generic pass, the speed script after mapping
+# no full-adder map, no ABC inside the generic pass, the speed script after mapping; the area script
+# maps for delay too, but at about half again the area and with more SLVT cells than the 32% allowed
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0

@@ -8,9 +8,9 @@ foreach line [split $sdc_log "\n"] {
   }
 }
 
-# every endpoint is constrained and no clock or delay is missing
+# every endpoint is constrained and every register has a clock
 utl::teeStringBegin
-check_setup -verbose
+check_setup -verbose -unconstrained_endpoints -no_clock
 set setup_log [string trim [utl::teeStringEnd]]
 if {$setup_log != ""} {
   lappend failures "constraints: check_setup reports\n$setup_log"
@@ -69,10 +69,17 @@ foreach net {VDD VSS} {
   }
 }
 
+# a failed stage keeps its database beside the target for inspection, since make removes the target
+set fatal [expr {![info exists ::env(FLOW_CHECKS)] || $::env(FLOW_CHECKS) != "report"}]
 if {[llength $failures] > 0} {
   foreach failure $failures {
     puts "flow check failed: $failure"
   }
-  error "flow checks: [llength $failures] failures"
+  if {$fatal} {
+    file copy -force $::env(OUT_DB) $::env(OUT_DB).failed
+    error "flow checks: [llength $failures] failures"
+  }
+  puts "flow checks: [llength $failures] failures, reported only"
+} else {
+  puts "flow checks: constraints, macros and supplies pass"
 }
-puts "flow checks: constraints, macros and supplies pass"

@@ -52,7 +52,7 @@ puts $report [format "  cell area %.1f um2, macro area %.1f um2, core %.1f um2, 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 utl::teeStringBegin
-global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $out/congestion.rpt -verbose
 set route_log [utl::teeStringEnd]
 puts $report "\nglobal routing"
 foreach line [split $route_log "\n"] {
@@ -74,9 +74,9 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Layers/M5" visible false
 gui::set_display_controls "Layers/M6" visible false
 gui::set_display_controls "Layers/M7" visible false
-save_image -area $area -width 1000 $out/placement.png
+save_image -area $area -width 700 $out/placement.png
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
-save_image -area $area -width 1000 $out/congestion.png
+save_image -area $area -width 700 $out/congestion.png
