@@ -122,8 +122,10 @@ module ctx_bank
   logic [3:0][5:0] slot_set;
   logic [3:0][3:0] slot_mask;
   logic [3:0][3:0][WORD_WIDTH-1:0] slot_word;
+  logic [3:0][3:0] slot_parity;
+  logic [3:0][3:0] slot_bad;
   logic [3:0] slot_pending_next;
-  logic parity_armed;
+  logic commit_inject;
   logic tag_available;
   logic [1:0] tag_index;
   logic [1:0] tag_count;
@@ -218,7 +220,9 @@ module ctx_bank
     .slot_set           (slot_set),
     .slot_mask          (slot_mask),
     .slot_word          (slot_word),
-    .parity_armed       (parity_armed),
+    .slot_parity        (slot_parity),
+    .slot_bad           (slot_bad),
+    .commit_inject      (commit_inject),
     .lru_value          (lru_value),
     .commit             (commit),
     .lru_set            (lru_set),
@@ -251,6 +255,7 @@ module ctx_bank
     .tag_rdata     (tag_rdata),
     .entry_valid   (entry_valid),
     .commit        (commit),
+    .commit_inject (commit_inject),
     .data_enable   (data_enable),
     .data_write    (data_write),
     .data_addr     (data_addr),
@@ -343,8 +348,10 @@ module ctx_bank
     .slot_set         (slot_set),
     .slot_mask        (slot_mask),
     .slot_word        (slot_word),
+    .slot_parity      (slot_parity),
+    .slot_bad         (slot_bad),
     .slot_pending_next(slot_pending_next),
-    .parity_armed     (parity_armed),
+    .commit_inject    (commit_inject),
     .available        (tag_available),
     .available_index  (tag_index),
     .available_count  (tag_count)

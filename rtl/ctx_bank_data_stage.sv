@@ -22,6 +22,8 @@ module ctx_bank_data_stage
   logic any_parity_error;
   logic read_error;
   logic hit;
+  logic hit_bad;
+  logic retry;
   logic miss;
   logic allocate;
   logic full_write;
@@ -37,6 +39,8 @@ module ctx_bank_data_stage
   logic [1:0] hit_way;
   logic [1:0] victim_way;
   logic [1:0] error_way;
+  logic [3:0] own_way;
+  logic [3:0] bad_way;
   logic [WORD_WIDTH-1:0] hit_word;
   logic [WORD_WIDTH-1:0] victim_word;
   logic [WORD_WIDTH-1:0] error_word;
@@ -62,18 +66,24 @@ module ctx_bank_data_stage
   assign write = stage3_op.kind == OP_WRITE;
   assign lookup = read || write;
 
+  assign hit_way = stage3_result.hit_way;
+  assign victim_way = stage3_result.victim_way;
+
+  // a replay reads its own way, which holds its fill, whatever the parity of its tag word; the bad word stays
+  // for the next lookup of a new request to find
   always_comb begin
-    hit_way = 2'd0;
-    victim_way = 2'd0;
+    own_way = '0;
+    if (stage3_op.replay && stage3_op.own_way) begin
+      own_way[stage3_op.way] = 1'b1;
+    end
+  end
+
+  assign bad_way = stage3_result.parity_error & ~own_way;
+
+  always_comb begin
     error_way = 2'd0;
     for (int w = 3; w >= 0; w--) begin
-      if (stage3_result.hit[w]) begin
-        hit_way = 2'(w);
-      end
-      if (stage3_result.victim[w]) begin
-        victim_way = 2'(w);
-      end
-      if (stage3_result.parity_error[w]) begin
+      if (bad_way[w]) begin
         error_way = 2'(w);
       end
     end
@@ -86,10 +96,14 @@ module ctx_bank_data_stage
 
   // outcome of a lookup
   assign any_hit = |stage3_result.hit;
-  assign any_parity_error = |stage3_result.parity_error;
+  assign any_parity_error = |bad_way;
   assign read_error = read && any_parity_error;
-  assign hit = lookup && !read_error && !stage3_result.secondary && any_hit;
+  assign hit_bad = any_hit && bad_way[hit_way];
+  assign hit = lookup && !read_error && !stage3_result.secondary && any_hit && !hit_bad;
   assign miss = lookup && !read_error && !stage3_result.secondary && !any_hit;
+
+  // a write already sent to a way of bad parity waits in the miss queue and looks up again
+  assign retry = write && !stage3_result.secondary && hit_bad;
   assign allocate = miss && !stage3_result.all_barred;
   assign full_write = write && stage3_op.mask == 4'hF;
   assign dirty_change = |(stage3_op.mask & ~hit_word[26:23]);
@@ -111,11 +125,12 @@ module ctx_bank_data_stage
 
     // tag update
     if (lookup) begin
-      commit.tag_mask = stage3_result.parity_error;
+      commit.tag_mask = bad_way;
     end
     if (hit && write && dirty_change) begin
       commit.tag_mask[hit_way] = 1'b1;
       commit.tag_word[hit_way] = {hit_word[26:23] | stage3_op.mask, 1'b1, tag};
+      commit.tag_bad[hit_way] = stage3_result.parity_error[hit_way];
     end
     if (install_now) begin
       commit.tag_mask[victim_way] = 1'b1;
@@ -134,7 +149,7 @@ module ctx_bank_data_stage
     commit.lru_value = lru_touch(stage3_result.lru, hit ? hit_way : victim_way);
 
     // miss queue
-    commit.create = !stage3_op.replay && (miss || (lookup && !read_error && stage3_result.secondary));
+    commit.create = !stage3_op.replay && (miss || retry || (lookup && !read_error && stage3_result.secondary));
     commit.allocate = allocate;
     commit.retire = stage3_op.replay || stage3_op.kind == OP_ERROR;
     commit.free = (stage3_op.replay && (hit || read_error)) || stage3_op.kind == OP_ERROR;

@@ -28,7 +28,9 @@ module ctx_bank_lookup_stage
   input  logic [3:0][5:0]                    slot_set,
   input  logic [3:0][3:0]                    slot_mask,
   input  logic [3:0][3:0][WORD_WIDTH-1:0]    slot_word,
-  input  logic                               parity_armed,
+  input  logic [3:0][3:0]                    slot_parity,
+  input  logic [3:0][3:0]                    slot_bad,
+  input  logic                               commit_inject,
   input  logic [2:0]                         lru_value,
   input  commit_t                            commit,
   output logic [5:0]                         lru_set,
@@ -90,6 +92,7 @@ module ctx_bank_lookup_stage
       op.mask = entry_mask[entry_index];
       op.id = entry_id[entry_index];
       op.way = entry_way[entry_index];
+      op.own_way = entry_way_valid[entry_index];
       op.fill_entry = descriptor.index[0];
       op.beat = fill_beat[descriptor.index[0]];
       op.error = fill_error[descriptor.index[0]];
@@ -108,7 +111,7 @@ module ctx_bank_lookup_stage
       tag_enable[w] = lookup || tag_write[w];
       tag_wdata[w] = '0;
       if (!clearing) begin
-        tag_wdata[w] = {^slot_word[op.index][w] ^ parity_armed, slot_word[op.index][w]};
+        tag_wdata[w] = {slot_parity[op.index][w], slot_word[op.index][w]};
       end
     end
   end
@@ -131,11 +134,13 @@ module ctx_bank_lookup_stage
       for (int j = 0; j < 4; j++) begin
         if (slot_hit[j] && slot_mask[j][w]) begin
           context_next.forward_valid[w] = 1'b1;
+          context_next.forward_bad[w] = slot_bad[j][w];
           context_next.forward_word[w] = slot_word[j][w];
         end
       end
       if (commit.tag_update && commit_same_set && commit.tag_mask[w]) begin
         context_next.forward_valid[w] = 1'b1;
+        context_next.forward_bad[w] = commit.tag_bad[w] || commit_inject;
         context_next.forward_word[w] = commit.tag_word[w];
       end
     end

@@ -23,6 +23,7 @@ package ctx_bank_pkg;
     logic [3:0] mask;
     logic [5:0] id;
     logic [1:0] way;
+    logic own_way;
     logic fill_entry;
     logic beat;
     logic error;
@@ -37,6 +38,7 @@ package ctx_bank_pkg;
   // hazard view gathered ahead of the tag compare
   typedef struct packed {
     logic [3:0] forward_valid;
+    logic [3:0] forward_bad;
     logic [3:0][WORD_WIDTH-1:0] forward_word;
     logic [3:0] match;
     logic set_ahead;
@@ -47,8 +49,9 @@ package ctx_bank_pkg;
   typedef struct packed {
     logic [3:0][WORD_WIDTH-1:0] word;
     logic [3:0] hit;
+    logic [1:0] hit_way;
     logic [3:0] parity_error;
-    logic [3:0] victim;
+    logic [1:0] victim_way;
     logic all_barred;
     logic secondary;
     logic [3:0] match;
@@ -62,6 +65,7 @@ package ctx_bank_pkg;
     logic tag_update;
     logic [3:0] tag_mask;
     logic [3:0][WORD_WIDTH-1:0] tag_word;
+    logic [3:0] tag_bad;
     logic lru_update;
     logic [2:0] lru_value;
     logic create;

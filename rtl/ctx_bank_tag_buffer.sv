@@ -10,8 +10,10 @@ module ctx_bank_tag_buffer
   output logic [3:0][5:0]                 slot_set,
   output logic [3:0][3:0]                 slot_mask,
   output logic [3:0][3:0][WORD_WIDTH-1:0] slot_word,
+  output logic [3:0][3:0]                 slot_parity,
+  output logic [3:0][3:0]                 slot_bad,
   output logic [3:0]                      slot_pending_next,
-  output logic                            parity_armed,
+  output logic                            commit_inject,
   output logic                            available,
   output logic [1:0]                      available_index,
   output logic [1:0]                      available_count
@@ -22,6 +24,8 @@ module ctx_bank_tag_buffer
   logic [3:0] waiting;
   logic [1:0] target;
   logic [3:0][3:0] mask_next;
+  logic parity_armed;
+  logic [3:0] bad;
 
   // one slot per set: a new update of a pending set joins its slot
   always_comb begin
@@ -57,12 +61,18 @@ module ctx_bank_tag_buffer
     end
   end
 
+  // an armed parity flip goes to the next update that enters the buffer
+  assign commit_inject = parity_armed && commit.tag_update;
+  assign bad = commit.tag_bad | {4{commit_inject}};
+
   always_ff @(posedge clk) begin
     if (commit.tag_update) begin
       slot_set[target] <= commit.set;
       for (int w = 0; w < 4; w++) begin
         if (commit.tag_mask[w]) begin
           slot_word[target][w] <= commit.tag_word[w];
+          slot_parity[target][w] <= ^commit.tag_word[w] ^ bad[w];
+          slot_bad[target][w] <= bad[w];
         end
       end
     end
@@ -94,7 +104,7 @@ module ctx_bank_tag_buffer
   always_ff @(posedge clk) begin
     if (reset) begin
       parity_armed <= 1'b0;
-    end else if (stage1_op.kind == OP_TAG_WRITE) begin
+    end else if (commit.tag_update) begin
       parity_armed <= inject;
     end else if (inject) begin
       parity_armed <= 1'b1;

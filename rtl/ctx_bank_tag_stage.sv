@@ -9,6 +9,7 @@ module ctx_bank_tag_stage
   input  logic [3:0][TAG_WORD_WIDTH-1:0] tag_rdata,
   input  logic [3:0]                     entry_valid,
   input  commit_t                        commit,
+  input  logic                           commit_inject,
   output logic [3:0]                     data_enable,
   output logic [3:0]                     data_write,
   output logic [7:0]                     data_addr,
@@ -19,8 +20,11 @@ module ctx_bank_tag_stage
   result_t result;
   logic [21:0] tag;
   logic [3:0] alternate_valid;
+  logic [3:0] alternate_bad;
   logic [3:0][WORD_WIDTH-1:0] alternate_word;
-  logic [3:0] line_valid;
+  logic [3:0] word_valid;
+  logic [3:0] raw_hit;
+  logic [3:0] alternate_hit;
   logic [3:0] barred;
   logic [3:0] free_way;
   logic [3:0] qualified;
@@ -59,9 +63,11 @@ module ctx_bank_tag_stage
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       alternate_valid[w] = stage2_context.forward_valid[w];
+      alternate_bad[w] = stage2_context.forward_bad[w];
       alternate_word[w] = stage2_context.forward_word[w];
       if (stage2_context.set_ahead && commit.tag_update && commit.tag_mask[w]) begin
         alternate_valid[w] = 1'b1;
+        alternate_bad[w] = commit.tag_bad[w] || commit_inject;
         alternate_word[w] = commit.tag_word[w];
       end
     end
@@ -78,15 +84,18 @@ module ctx_bank_tag_stage
     end
   end
 
-  // compare
+  // compare; the forwarded word is compared apart, so that only one bit a way is selected after the macro,
+  // and parity is checked beside it and acts one cycle later, off the data macro address path
   always_comb begin
     result = '0;
     for (int w = 0; w < 4; w++) begin
+      raw_hit[w] = tag_rdata[w][TAG_VALID_BIT] && tag_rdata[w][21:0] == tag;
+      alternate_hit[w] = alternate_word[w][TAG_VALID_BIT] && alternate_word[w][21:0] == tag;
       result.word[w] = alternate_valid[w] ? alternate_word[w] : tag_rdata[w][WORD_WIDTH-1:0];
-      result.parity_error[w] = !alternate_valid[w] && (^tag_rdata[w]);
-      line_valid[w] = result.word[w][TAG_VALID_BIT] && !result.parity_error[w];
-      result.hit[w] = line_valid[w] && result.word[w][21:0] == tag;
-      free_way[w] = !line_valid[w] && !barred[w];
+      result.parity_error[w] = alternate_valid[w] ? alternate_bad[w] : ^tag_rdata[w];
+      word_valid[w] = result.word[w][TAG_VALID_BIT];
+      result.hit[w] = alternate_valid[w] ? alternate_hit[w] : raw_hit[w];
+      free_way[w] = !word_valid[w] && !barred[w];
     end
     result.match = qualified;
     result.secondary = !stage2_op.replay && (|qualified);
@@ -113,11 +122,6 @@ module ctx_bank_tag_stage
   assign lru_way = lru_choice(lru, barred);
   assign victim_way = any_free ? free_first : lru_way;
   assign access_way = any_hit ? hit_way : victim_way;
-
-  always_comb begin
-    result.victim = '0;
-    result.victim[victim_way] = 1'b1;
-  end
 
   // data macro inputs
   always_comb begin
@@ -159,6 +163,8 @@ module ctx_bank_tag_stage
 
   always_ff @(posedge clk) begin
     stage3_result <= result;
+    stage3_result.hit_way <= hit_way;
+    stage3_result.victim_way <= victim_way;
   end
 
 endmodule
