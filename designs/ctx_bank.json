@@ -73,13 +73,17 @@
       "tb"
     ],
     "data": [
-      "tests/cases/bench"
+      "tests/cases/workload.stim",
+      "tests/cases/workload.expect",
+      "tests/cases/ordering.stim",
+      "tests/cases/ordering.expect"
     ],
     "instance": "dut.u_bank0",
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload"
-    ]
+    ],
+    "seconds": 10
   },
   "spec": "doc/specification.rst",
   "model": "model/ctx_model.py",

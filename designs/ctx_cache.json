@@ -80,12 +80,23 @@
       "tb"
     ],
     "data": [
-      "tests/cases/bench"
+      "tests/cases/workload.stim",
+      "tests/cases/workload.expect",
+      "tests/cases/ordering.stim",
+      "tests/cases/ordering.expect"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ordering",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=review_victim",
+      "+test=review_order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,1023 @@
+// runs of the bench, included into ctx_cache_tb
+
+// stimulus and expected results written by the reference model
+localparam int OP_READ = 0;
+localparam int OP_WRITE = 1;
+localparam int OP_QUIESCE = 2;
+localparam int OP_EXPECT_REG = 3;
+localparam int OP_EXPECT_SUM = 4;
+localparam int OP_REG_WRITE = 5;
+localparam int OP_MEMORY = 6;
+localparam int OP_FIGURES = 7;
+localparam int OP_END = 15;
+
+logic [79:0] stimulus [16384];
+
+task automatic set_memory_parameter(int index, int value);
+  case (index)
+    0: u_memory.aw_ready_percent = value;
+    1: u_memory.w_ready_percent = value;
+    2: u_memory.ar_ready_percent = value;
+    3: u_memory.r_valid_percent = value;
+    4: u_memory.b_valid_percent = value;
+    5: u_memory.read_latency_min = value;
+    6: u_memory.read_latency_max = value;
+    7: u_memory.b_delay_min = value;
+    8: u_memory.b_delay_max = value;
+    9: u_memory.r_interleave = value[0];
+    10: u_requester.bubble_percent = value;
+    default: fail($sformatf("unknown memory parameter %0d", index));
+  endcase
+endtask
+
+task automatic print_figures();
+  real hits_gbps;
+  real misses_gbps;
+  longint hit_cycles;
+  longint miss_cycles;
+  wait_quiet();
+  hit_cycles = u_requester.window_end[1] - u_requester.window_start[1] + 1;
+  miss_cycles = u_requester.window_end[2] - u_requester.window_start[2] + 1;
+  if (u_requester.window_start[1] < 0 || u_requester.window_end[1] < 0 || hit_cycles <= 0) begin
+    fail("hit window not measured");
+  end else begin
+    hits_gbps = 64.0 * u_requester.window_count[1] / (hit_cycles * period_ns);
+    $display("FIGURE throughput_gbps %0.2f", hits_gbps);
+    $display("FIGURE read_hit_latency_cycles %0d", u_requester.window_max_latency[1]);
+    $display("workload: %0d requests (%0d reads) in %0d cycles", u_requester.window_count[1],
+             u_requester.window_reads[1], hit_cycles);
+  end
+  if (u_requester.window_start[2] >= 0 && u_requester.window_end[2] >= 0 && miss_cycles > 0) begin
+    misses_gbps = 64.0 * u_requester.window_count[2] / (miss_cycles * period_ns);
+    $display("FIGURE throughput_misses_gbps %0.2f", misses_gbps);
+    $display("FIGURE read_latency_misses_cycles %0d", u_requester.window_max_latency[2]);
+  end
+endtask
+
+task automatic test_file(string stimulus_file, string expected_file);
+  int index;
+  int read_index;
+  logic [7:0] op;
+  logic [3:0] flags;
+  logic [3:0] mask;
+  logic [29:0] line;
+  logic [31:0] address;
+  logic [31:0] value;
+  logic [31:0] data;
+  logic [31:0] other;
+  request_t request;
+  for (int i = 0; i < 16384; i++) stimulus[i] = {8'(OP_END), 72'h0};
+  $readmemh(stimulus_file, stimulus);
+  u_requester.load_expected(expected_file);
+  index = 0;
+  read_index = 0;
+  forever begin
+    op = stimulus[index][79:72];
+    flags = stimulus[index][71:68];
+    mask = stimulus[index][67:64];
+    address = stimulus[index][63:32];
+    value = stimulus[index][31:0];
+    line = address[29:0];
+    if (op == OP_END) break;
+    case (op)
+      OP_READ, OP_WRITE: begin
+        request.write = (op == OP_WRITE);
+        request.mask = request.write ? mask : 4'h0;
+        request.line = line;
+        request.data = request.write ? seed_line(value) : '0;
+        request.expect_mode = EXPECT_DATA;
+        request.has_alternate = 1'b0;
+        request.alternate = '0;
+        request.file_index = request.write ? -1 : read_index;
+        request.window = flags[0] ? 1 : (flags[1] ? 2 : 0);
+        request.window_first = flags[2];
+        request.window_last = flags[3];
+        if (!request.write) read_index++;
+        void'(u_requester.push(request));
+      end
+      OP_QUIESCE: wait_quiet();
+      OP_EXPECT_REG: begin
+        wait_quiet();
+        reg_read(address[11:0], data);
+        if (data != value) fail($sformatf("register %h reads %0d, the reference model expects %0d", address[11:0],
+                                          data, value));
+      end
+      OP_EXPECT_SUM: begin
+        wait_quiet();
+        reg_read(address[11:0], data);
+        reg_read(address[23:12], other);
+        if (data + other != value)
+          fail($sformatf("registers %h and %h sum to %0d, the reference model expects %0d", address[11:0],
+                         address[23:12], data + other, value));
+      end
+      OP_REG_WRITE: reg_write(address[11:0], value);
+      OP_MEMORY: set_memory_parameter(address, value);
+      OP_FIGURES: print_figures();
+      default: fail($sformatf("unknown stimulus operation %0d at %0d", op, index));
+    endcase
+    index++;
+  end
+  wait_quiet();
+  check_counters(stimulus_file);
+endtask
+
+// random mix over colliding lines with random host memory stalls
+task automatic threshold_process(int count);
+  int choices [9];
+  choices = '{0, 1, 2, 4, 8, vb_depth / 2, vb_depth - 1, vb_depth, 255};
+  repeat (count) begin
+    wait_cycles(random_range(200, 700));
+    set_threshold(choices[random_range(0, 8)]);
+  end
+endtask
+
+task automatic test_random();
+  int requests;
+  memory_random();
+  u_requester.bubble_percent = 10;
+  if (threshold_setting >= 0) begin
+    make_pool(2, 12, 20);
+    set_threshold(threshold_setting);
+    check_reg(REG_DRAIN_THRESHOLD, 32'hff, threshold_setting, "DRAIN_THRESHOLD");
+    requests = 2500;
+  end else begin
+    make_pool(2, 7, 20);
+    requests = 3000;
+    fork
+      threshold_process(8);
+    join_none
+  end
+  for (int i = 0; i < requests; i++) begin
+    while (u_requester.queue.size() > 8) @(posedge clk);
+    random_request();
+    if (random_range(0, 99) < 3) wait_cycles(random_range(1, 30));
+  end
+  wait_quiet();
+  check_counters("random mix");
+  if (threshold_setting >= 0) check_reg(REG_DRAIN_THRESHOLD, 32'hff, threshold_setting, "DRAIN_THRESHOLD");
+  read_back_pool();
+  drain_all();
+  memory_defaults();
+  u_requester.bubble_percent = 0;
+  read_back_pool();
+  check_counters("random mix after drain");
+endtask
+
+// register map
+task automatic test_register_map();
+  logic [11:0] unlisted [4];
+  logic [31:0] data;
+  logic [1:0] resp;
+  bit lost;
+  check_reg(REG_ID + 1, 32'hffff_ffff, ID_VALUE, "ID at offset 1");
+  check_reg(REG_ID + 3, 32'hffff_ffff, ID_VALUE, "ID at offset 3");
+  check_reg(REG_DRAIN_THRESHOLD, 32'hff, vb_depth / 2, "DRAIN_THRESHOLD after reset");
+  check_reg(REG_IRQ_ENABLE, 32'hf, 0, "IRQ_ENABLE after reset");
+  check_reg(REG_ERROR_STATUS, 32'h1ff, 0, "ERROR_STATUS after reset");
+  check_reg(REG_ERROR_ADDR, 32'h3fff_ffff, 0, "ERROR_ADDR after reset");
+  check_reg(REG_PARITY_INJECT, 32'hffff_ffff, 0, "PARITY_INJECT");
+  check_reg(REG_VB_OCCUPANCY, 32'hff, 0, "VB_OCCUPANCY after reset");
+  for (int offset = REG_READ_HITS; offset <= REG_LOST_DATA; offset += 4)
+    check_reg(offset, 32'hffff_ffff, 0, $sformatf("counter %h after reset", offset));
+
+  // byte strobes
+  reg_write(REG_DRAIN_THRESHOLD, 32'h5a);
+  check_reg(REG_DRAIN_THRESHOLD, 32'hff, 32'h5a, "DRAIN_THRESHOLD written");
+  u_axil.write(REG_DRAIN_THRESHOLD, 32'hffff_ff11, 4'b1110, resp, lost);
+  check_reg(REG_DRAIN_THRESHOLD, 32'hff, 32'h5a, "DRAIN_THRESHOLD after a write without byte 0");
+  reg_write(REG_IRQ_ENABLE, 32'hf);
+  check_reg(REG_IRQ_ENABLE, 32'hf, 32'hf, "IRQ_ENABLE written");
+  reg_write(REG_IRQ_ENABLE, 32'h0);
+
+  // addresses not listed
+  unlisted = '{12'h050, 12'h100, 12'h7fc, 12'hffc};
+  for (int i = 0; i < 4; i++) begin
+    logic [11:0] address;
+    address = unlisted[i];
+    u_axil.read(address, data, resp, lost);
+    if (lost || resp != 2'b10) fail($sformatf("read of unlisted %h answered %0d", address, resp));
+    u_axil.write(address, 32'h0000_0003, 4'hf, resp, lost);
+    if (lost || resp != 2'b10) fail($sformatf("write of unlisted %h answered %0d", address, resp));
+  end
+  check_reg(REG_DRAIN_THRESHOLD, 32'hff, 32'h5a, "DRAIN_THRESHOLD after writes of unlisted addresses");
+  check_reg(REG_IRQ_ENABLE, 32'hf, 0, "IRQ_ENABLE after writes of unlisted addresses");
+
+  // read-only registers answer OKAY and keep their values
+  reg_write(REG_ID, 32'h0);
+  check_reg(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after a write");
+  reg_write(REG_READ_HITS, 32'h55);
+  check_reg(REG_READ_HITS, 32'hffff_ffff, 0, "READ_HITS after a write");
+  reg_write(REG_ERROR_STATUS, 32'h0);
+  check_reg(REG_ERROR_STATUS, 32'h1ff, 0, "ERROR_STATUS after writing 0");
+  set_threshold(vb_depth / 2);
+endtask
+
+task automatic check_irq(bit expected, string name);
+  wait_cycles(8);
+  if (s_axil_irq != expected) fail($sformatf("%s: s_axil_irq %0d, expected %0d", name, s_axil_irq, expected));
+endtask
+
+task automatic test_errors();
+  logic [29:0] line_p, line_q, line_d, line_m, line_m2, line_m3, line_m4, line_m5, line_n;
+  int set;
+  int number;
+  logic [31:0] data;
+
+  test_register_map();
+
+  // refill error under a write miss and two reads
+  u_memory.read_latency_min = 30;
+  u_memory.read_latency_max = 30;
+  line_p = fresh_line(2, fresh_set(2));
+  u_memory.inject_r_error(line_p, 1, 2'b10);
+  void'(write_line(line_p, 4'b0001));
+  void'(read_line(line_p, EXPECT_ERROR));
+  void'(read_line(line_p, EXPECT_ERROR));
+  wait_quiet();
+  u_requester.set_line(line_p, u_requester.host_line(line_p));
+  check_capture(KIND_READ, 2, line_p, 1'b0, "refill error");
+  check_irq(1'b0, "refill error, interrupt disabled");
+  reg_write(REG_IRQ_ENABLE, 32'h1);
+  check_irq(1'b1, "refill error, read errors enabled");
+  reg_write(REG_IRQ_ENABLE, 32'he);
+  check_irq(1'b0, "refill error, other kinds enabled");
+  read_spaced(line_p);
+
+  // a second refill error while the capture is held
+  line_q = fresh_line(1, fresh_set(1));
+  u_memory.inject_r_error(line_q, 0, 2'b11);
+  void'(read_line(line_q, EXPECT_ERROR));
+  wait_quiet();
+  check_capture(KIND_READ, 2, line_p, 1'b1, "second refill error");
+  read_spaced(line_q);
+  reg_write(REG_IRQ_ENABLE, 32'h1);
+  check_irq(1'b1, "overflow");
+  clear_capture();
+  check_irq(1'b0, "after clear");
+  check_reg(REG_READ_ERRORS, 32'hffff_ffff, 2, "READ_ERRORS");
+  memory_defaults();
+
+  // write error of a drained line
+  set_threshold(1);
+  set = fresh_set(3);
+  line_d = fresh_line(3, set);
+  u_memory.inject_b_error(line_d, 2'b10);
+  write_spaced(line_d, 4'hf);
+  flush_set(3, set, 7);
+  wait_quiet();
+  check_capture(KIND_WRITE, 3, line_d, 1'b0, "write error");
+  reg_write(REG_IRQ_ENABLE, 32'h2);
+  check_irq(1'b1, "write error enabled");
+  reg_write(REG_IRQ_ENABLE, 32'h0);
+  check_irq(1'b0, "write error disabled");
+  clear_capture();
+  check_reg(REG_WRITE_ERRORS, 32'hffff_ffff, 1, "WRITE_ERRORS");
+  read_spaced(line_d);
+  read_spaced(line_d);
+  set_threshold(vb_depth / 2);
+
+  // parity error of a clean line, found by its own read
+  wait_quiet();
+  reg_write(REG_IRQ_ENABLE, 32'h4);
+  line_m = fresh_line(1, fresh_set(1));
+  reg_write(REG_PARITY_INJECT, 32'h1 | (1 << 4));
+  read_spaced(line_m);
+  void'(read_line(line_m, EXPECT_ERROR));
+  wait_quiet();
+  parity_expected++;
+  check_capture(KIND_PARITY, 1, line_m, 1'b0, "parity error");
+  check_irq(1'b1, "parity error enabled");
+  clear_capture();
+  check_irq(1'b0, "parity error cleared");
+  read_spaced(line_m);
+
+  // parity error found by a read of another line of the set
+  set = fresh_set(1);
+  line_m2 = fresh_line(1, set);
+  line_m3 = fresh_line(1, set);
+  reg_write(REG_PARITY_INJECT, 32'h1 | (1 << 4));
+  read_spaced(line_m2);
+  void'(read_line(line_m3, EXPECT_ERROR));
+  wait_quiet();
+  parity_expected++;
+  reg_read(REG_ERROR_STATUS, data);
+  if (data[8:0] != capture_value(KIND_PARITY, 1, 1'b0))
+    fail($sformatf("parity error of another line: ERROR_STATUS %h", data));
+  check_reg(REG_ERROR_ADDR, 32'h3fff_ffff, line_m2, "parity error of another line: ERROR_ADDR");
+  clear_capture();
+  check_reg(REG_ERROR_ADDR, 32'h3fff_ffff, line_m2, "ERROR_ADDR kept after a clear");
+  read_spaced(line_m3);
+  read_spaced(line_m2);
+
+  // a write whose set held the bad word goes on
+  set = fresh_set(1);
+  line_m2 = fresh_line(1, set);
+  line_m3 = fresh_line(1, set);
+  reg_write(REG_PARITY_INJECT, 32'h1 | (1 << 4));
+  read_spaced(line_m2);
+  write_spaced(line_m3, 4'b1001);
+  parity_expected++;
+  check_capture(KIND_PARITY, 1, line_m2, 1'b0, "parity error found by a write");
+  clear_capture();
+  read_spaced(line_m3);
+  read_spaced(line_m2);
+
+  // a second arm before the first is used has no effect
+  line_m4 = fresh_line(1, fresh_set(1));
+  line_m5 = fresh_line(1, fresh_set(1));
+  reg_write(REG_PARITY_INJECT, 32'h1 | (1 << 4));
+  reg_write(REG_PARITY_INJECT, 32'h1 | (1 << 4));
+  read_spaced(line_m4);
+  read_spaced(line_m5);
+  read_spaced(line_m5);
+  void'(read_line(line_m4, EXPECT_ERROR));
+  wait_quiet();
+  parity_expected++;
+  check_capture(KIND_PARITY, 1, line_m4, 1'b0, "double arm");
+  clear_capture();
+  read_spaced(line_m4);
+
+  // parity error of a dirty line loses its data
+  reg_write(REG_IRQ_ENABLE, 32'h8);
+  line_n = fresh_line(3, fresh_set(3));
+  write_spaced(line_n, 4'b0001);
+  reg_write(REG_PARITY_INJECT, 32'h1 | (3 << 4));
+  write_spaced(line_n, 4'b0010);
+  void'(read_line(line_n, EXPECT_ERROR));
+  wait_quiet();
+  lost_expected++;
+  check_capture(KIND_LOST, 3, line_n, 1'b0, "lost data");
+  check_irq(1'b1, "lost data enabled");
+  clear_capture();
+  u_requester.set_line(line_n, u_requester.host_line(line_n));
+  read_spaced(line_n);
+  reg_write(REG_IRQ_ENABLE, 32'h0);
+
+  check_counters("errors");
+endtask
+
+// the victim buffer: drains, victim hits, merges and the write response rules
+task automatic test_drain_threshold();
+  logic [29:0] first_lines [4];
+  logic [29:0] lines [4];
+  longint aw_start;
+  int aw_index;
+  int sets [4];
+  bit found;
+  logic [31:0] data;
+  drain_all();
+  set_threshold(4);
+  aw_start = u_memory.aw_count;
+  aw_index = u_memory.aw_lines.size();
+  for (int i = 0; i < 4; i++) begin
+    sets[i] = fresh_set(i);
+    fill_set_dirty(i, sets[i], lines);
+    if (i == 0) first_lines = lines;
+    write_spaced(fresh_line(i, sets[i]), 4'hf);
+    wait_quiet(60);
+    if (i < 3) begin
+      check_reg(REG_VB_OCCUPANCY, 32'hff, i + 1, "VB_OCCUPANCY below the threshold");
+      if (u_memory.aw_count != aw_start) fail($sformatf("write burst below the drain threshold (%0d entries)", i + 1));
+    end
+  end
+  if (u_memory.aw_count == aw_start) begin
+    fail("no write burst when the occupancy reached the drain threshold");
+  end else begin
+    found = 1'b0;
+    foreach (first_lines[i])
+      if (u_memory.aw_lines[aw_index] == first_lines[i]) found = 1'b1;
+    if (!found) fail($sformatf("first drain wrote line %h, not the oldest entry", u_memory.aw_lines[aw_index]));
+  end
+  reg_read(REG_VB_OCCUPANCY, data);
+  if (data[7:0] > 3) fail($sformatf("VB_OCCUPANCY %0d after draining at threshold 4", data[7:0]));
+endtask
+
+task automatic test_victim_hit_and_merge();
+  logic [29:0] lines [4];
+  logic [29:0] line_x;
+  longint ar_start;
+  logic [31:0] hits_before, hits_after;
+  int set;
+  int aw_index;
+  int writes_of_x;
+  logic [511:0] last_data;
+
+  // victim hits need no refill
+  set_threshold(255);
+  set = fresh_set(1);
+  fill_set_dirty(1, set, lines);
+  write_spaced(fresh_line(1, set), 4'hf);
+  wait_quiet();
+  reg_read(REG_VICTIM_HITS, hits_before);
+  ar_start = u_memory.ar_count;
+  foreach (lines[i]) read_spaced(lines[i]);
+  wait_quiet();
+  reg_read(REG_VICTIM_HITS, hits_after);
+  if (u_memory.ar_count != ar_start) fail("refill issued for a line held in the victim buffer");
+  if (hits_after < hits_before + 1) fail("VICTIM_HITS did not count the victim hit");
+
+  // a repeat eviction merges into its entry
+  set = fresh_set(2);
+  line_x = fresh_line(2, set);
+  write_spaced(line_x, 4'hf);
+  flush_set(2, set, 7);
+  read_spaced(line_x);
+  write_spaced(line_x, 4'b0100);
+  flush_set(2, set);
+  wait_quiet();
+  aw_index = u_memory.aw_lines.size();
+  drain_all();
+  writes_of_x = 0;
+  for (int i = aw_index; i < u_memory.aw_lines.size(); i++)
+    if (u_memory.aw_lines[i] == line_x) writes_of_x++;
+  if (writes_of_x != 1) fail($sformatf("line %h written %0d times after its merge, expected once", line_x, writes_of_x));
+  if (u_requester.host_line(line_x) != u_requester.line_value(line_x))
+    fail("merged line in host memory differs from its last write");
+  read_spaced(line_x);
+endtask
+
+// a hit read of a draining entry while its write response arrives
+task automatic test_hit_across_response(int delay, bit error);
+  logic [29:0] line_x;
+  logic [29:0] churn [4];
+  int set;
+  int churn_set;
+  int number;
+  set = 40 + (delay % 4);
+  line_x = fresh_line(1, set);
+  write_spaced(line_x, 4'hf);
+  u_memory.hold_b_line = line_x;
+  u_memory.hold_b_line_on = 1'b1;
+  if (error) u_memory.inject_b_error(line_x, 2'b10);
+  flush_set(1, set);
+  wait_write_done(line_x);
+  churn_set = 44 + (delay % 4);
+  void'(read_line(fresh_line(1, fresh_set(1))));
+  void'(read_line(fresh_line(1, fresh_set(1))));
+  // a write error that frees the entry before the lookup loses the line, so the host copy is also right
+  if (error) number = u_requester.push_read_or(line_x, u_requester.host_line(line_x));
+  else number = read_line(line_x);
+  for (int i = 0; i < 4; i++) void'(write_line(fresh_line(3, churn_set), 4'hf));
+  wait_accepted(number);
+  wait_cycles(delay);
+  u_memory.hold_b_line_on = 1'b0;
+  u_memory.release_b_line(line_x);
+  wait_quiet();
+  write_spaced(line_x, 4'hf);
+endtask
+
+// a repeat eviction of a line whose burst is out, around its write response
+task automatic test_merge_across_response(int delay, bit error);
+  logic [29:0] line_x;
+  int set;
+  int number;
+  set = 32 + (delay % 8);
+  line_x = fresh_line(0, set);
+  write_spaced(line_x, 4'hf);
+  u_memory.hold_b_line = line_x;
+  u_memory.hold_b_line_on = 1'b1;
+  if (error) u_memory.inject_b_error(line_x, 2'b10);
+  flush_set(0, set);
+  wait_write_done(line_x);
+  read_spaced(line_x);
+  write_spaced(line_x, 4'b0010);
+  for (int i = 0; i < 3; i++) write_spaced(fresh_line(0, set), 4'hf);
+  number = write_line(fresh_line(0, set), 4'hf);
+  wait_accepted(number);
+  wait_cycles(delay);
+  u_memory.hold_b_line_on = 1'b0;
+  u_memory.release_b_line(line_x);
+  wait_quiet(60);
+  if (u_requester.host_line(line_x) != u_requester.line_value(line_x))
+    fail($sformatf("merge %0d cycles before the write response (error %0d): host memory lacks the last write of %h",
+                   delay, error, line_x));
+  read_spaced(line_x);
+endtask
+
+task automatic test_review_victim();
+  test_drain_threshold();
+  test_victim_hit_and_merge();
+  set_threshold(1);
+  u_memory.read_latency_min = 3;
+  u_memory.read_latency_max = 3;
+  for (int delay = 0; delay < 12; delay++) begin
+    test_hit_across_response(delay, 1'b0);
+    test_hit_across_response(delay, 1'b1);
+  end
+  for (int delay = 0; delay < 16; delay++) begin
+    test_merge_across_response(delay, 1'b0);
+    test_merge_across_response(delay, 1'b1);
+  end
+  memory_defaults();
+  drain_all();
+  check_counters("victim buffer");
+endtask
+
+// ordering cases with the victim buffer full and write responses held
+task automatic release_later(int cycles);
+  wait_cycles(cycles);
+  u_memory.hold_b_all = 1'b0;
+  u_memory.release_b_all();
+endtask
+
+task automatic fill_victim_buffer();
+  logic [31:0] data;
+  logic [29:0] lines [4];
+  int needed;
+  int bank;
+  int set;
+  reg_read(REG_VB_OCCUPANCY, data);
+  needed = vb_depth - data[7:0];
+  bank = 1;
+  set = fresh_set(bank);
+  fill_set_dirty(bank, set, lines);
+  for (int i = 0; i < needed; i++) begin
+    if (i > 0 && i % 12 == 0) begin
+      bank = bank == 3 ? 1 : bank + 1;
+      set = fresh_set(bank);
+      fill_set_dirty(bank, set, lines);
+    end
+    void'(write_line(fresh_line(bank, set), 4'hf));
+  end
+  wait_requests();
+  wait_occupancy(vb_depth, 200);
+endtask
+
+task automatic test_full_buffer_order();
+  logic [29:0] set_a [4];
+  logic [29:0] set_b [4];
+  logic [29:0] dirty_first [2];
+  logic [29:0] clean [2][3];
+  logic [29:0] new_e, new_f, new_p [2];
+  int sets [4];
+  set_threshold(255);
+  wait_quiet();
+  for (int i = 0; i < 4; i++) sets[i] = fresh_set(0);
+  fill_set_dirty(0, sets[0], set_a);
+  fill_set_dirty(0, sets[1], set_b);
+  for (int k = 0; k < 2; k++) begin
+    dirty_first[k] = fresh_line(0, sets[2 + k]);
+    write_spaced(dirty_first[k], 4'hf);
+    for (int i = 0; i < 3; i++) begin
+      clean[k][i] = fresh_line(0, sets[2 + k]);
+      read_spaced(clean[k][i]);
+    end
+  end
+  for (int i = 0; i < 3; i++) read_spaced(clean[1][i]);
+  wait_quiet();
+
+  u_memory.hold_b_all = 1'b1;
+  fill_victim_buffer();
+  fork
+    release_later(300);
+  join_none
+  new_e = fresh_line(0, sets[0]);
+  new_f = fresh_line(0, sets[1]);
+  void'(write_line(new_e, 4'hf));
+  void'(write_line(new_f, 4'hf));
+  for (int k = 0; k < 2; k++) begin
+    new_p[k] = fresh_line(0, sets[2 + k]);
+    void'(read_line(new_p[k]));
+    void'(read_line(dirty_first[k]));
+  end
+  foreach (set_a[i]) void'(read_line(set_a[i]));
+  foreach (set_b[i]) void'(read_line(set_b[i]));
+  void'(read_line(new_e));
+  void'(read_line(new_f));
+  wait_quiet(60, 40000);
+  drain_all();
+  foreach (set_a[i]) void'(read_line(set_a[i]));
+  foreach (set_b[i]) void'(read_line(set_b[i]));
+  for (int k = 0; k < 2; k++) begin
+    void'(read_line(dirty_first[k]));
+    void'(read_line(new_p[k]));
+    foreach (clean[k][i]) void'(read_line(clean[k][i]));
+  end
+  wait_quiet();
+endtask
+
+// a way whose miss-queue entry still waits must not be chosen again
+task automatic test_way_in_use();
+  logic [29:0] lines [4];
+  logic [29:0] line_a, line_c, line_d;
+  int set;
+  u_memory.read_latency_min = 60;
+  u_memory.read_latency_max = 60;
+  for (int variant = 0; variant < 2; variant++) begin
+    set = fresh_set(2);
+    fill_set_dirty(2, set, lines);
+    wait_quiet();
+    line_a = fresh_line(2, set);
+    line_c = fresh_line(2, set);
+    line_d = fresh_line(2, set);
+    void'(read_line(line_a));
+    if (variant == 1) void'(write_line(line_a, 4'b0010));
+    void'(read_line(lines[3]));
+    if (variant == 0) void'(write_line(line_c, 4'hf));
+    void'(read_line(lines[3]));
+    void'(read_line(line_d));
+    if (variant == 0) void'(read_line(line_c));
+    void'(read_line(line_d));
+    void'(read_line(line_a));
+    foreach (lines[i]) void'(read_line(lines[i]));
+    wait_quiet();
+  end
+  memory_defaults();
+endtask
+
+// all four banks evicting while the victim buffer is near full
+task automatic test_four_bank_evictions();
+  logic [29:0] recent [4][$];
+  logic [29:0] lines [4];
+  int sets [4];
+  int bank;
+  int pick;
+  set_threshold(255);
+  memory_random();
+  u_memory.b_delay_min = 20;
+  u_memory.b_delay_max = 80;
+  for (int b = 0; b < 4; b++) begin
+    sets[b] = fresh_set(b);
+    fill_set_dirty(b, sets[b], lines);
+    foreach (lines[i]) recent[b].push_back(lines[i]);
+  end
+  for (int i = 0; i < 1200; i++) begin
+    while (u_requester.queue.size() > 8) @(posedge clk);
+    bank = i % 4;
+    pick = random_range(0, 99);
+    if (pick < 70 || recent[bank].size() < 8) begin
+      logic [29:0] line;
+      line = fresh_line(bank, sets[bank]);
+      void'(write_line(line, 4'hf));
+      recent[bank].push_back(line);
+      if (recent[bank].size() > 24) void'(recent[bank].pop_front());
+    end else if (pick < 85) begin
+      void'(read_line(recent[bank][random_range(0, recent[bank].size() - 1)]));
+    end else begin
+      void'(write_line(recent[bank][random_range(0, recent[bank].size() - 1)], random_mask()));
+    end
+  end
+  wait_quiet(60, 40000);
+  memory_defaults();
+  drain_all();
+  for (int b = 0; b < 4; b++)
+    foreach (recent[b][i]) void'(read_line(recent[b][i]));
+  wait_quiet();
+endtask
+
+task automatic test_review_order();
+  test_full_buffer_order();
+  test_way_in_use();
+  test_four_bank_evictions();
+  check_counters("ordering reviews");
+endtask
+
+// resets of the core alone
+task automatic start_traffic(int sets_per_bank, int tags);
+  make_pool(sets_per_bank, tags, 50);
+  traffic_on = 1'b1;
+endtask
+
+task automatic core_reset_with_access(real length_ns, real phase_ns);
+  void'(read_line(traffic_lines[random_range(0, traffic_lines.size() - 1)]));
+  core_reset_pulse(length_ns, phase_ns);
+  wait_ready(300);
+endtask
+
+task automatic test_reset_in_transfer(bit refill, int offset);
+  logic [29:0] line_x;
+  int set;
+  int waited;
+  wait_quiet();
+  set_threshold(1);
+  u_memory.w_ready_percent = 50;
+  u_memory.aw_ready_percent = 60;
+  u_memory.r_valid_percent = 50;
+  u_memory.b_delay_min = 3;
+  u_memory.b_delay_max = 3;
+  set = fresh_set(offset % 4);
+  line_x = fresh_line(offset % 4, set);
+  if (refill) begin
+    void'(read_line(line_x));
+    waited = 0;
+    while (!m_axi_arvalid && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+  end else begin
+    write_spaced(line_x, 4'hf);
+    for (int i = 0; i < 3; i++) write_spaced(fresh_line(offset % 4, set), 4'hf);
+    void'(write_line(fresh_line(offset % 4, set), 4'hf));
+    waited = 0;
+    while (!m_axi_awvalid && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+  end
+  if (waited >= 200) fail("no transfer to reset in");
+  wait_cycles(offset);
+  void'(read_line(line_x));
+  core_reset_pulse(8.0 * period_ns, random_phase());
+  wait_ready(300);
+  wait_quiet();
+  memory_defaults();
+  read_spaced(line_x);
+endtask
+
+task automatic test_reset_core();
+  logic [31:0] data;
+  logic [31:0] value;
+  logic [29:0] line;
+  int number;
+
+  // mid-traffic at the minimum length, the first at mid-cycle with a request offered
+  memory_random();
+  set_threshold(2);
+  start_traffic(3, 6);
+  for (int i = 0; i < 6; i++) begin
+    wait_cycles(random_range(150, 400));
+    core_reset_with_access(8.0 * period_ns, i == 0 ? 0.5 * period_ns : random_phase());
+  end
+  traffic_on = 1'b0;
+  wait_quiet();
+  memory_defaults();
+  check_counters("after core resets");
+
+  // in each beat of a write burst and of a refill
+  for (int offset = 0; offset < 8; offset++) test_reset_in_transfer(1'b0, offset);
+  for (int offset = 0; offset < 6; offset++) test_reset_in_transfer(1'b1, offset);
+
+  // the capture survives, counters read 0 and a parity arm is lost
+  line = fresh_line(2, fresh_set(2));
+  u_memory.inject_r_error(line, 0, 2'b10);
+  void'(read_line(line, EXPECT_ERROR));
+  wait_quiet();
+  check_capture(KIND_READ, 2, line, 1'b0, "before core reset");
+  reg_write(REG_PARITY_INJECT, 32'h1);
+  fork
+    core_reset_pulse(40.0 * period_ns, random_phase());
+    begin
+      wait_cycles(12);
+      check_reg(REG_READ_ERRORS, 32'hffff_ffff, 0, "READ_ERRORS during core reset");
+      check_reg(REG_READ_MISSES, 32'hffff_ffff, 0, "READ_MISSES during core reset");
+      check_capture(KIND_READ, 2, line, 1'b0, "during core reset");
+      check_reg(REG_DRAIN_THRESHOLD, 32'hff, 1, "DRAIN_THRESHOLD during core reset");
+    end
+  join
+  wait_ready(300);
+  check_capture(KIND_READ, 2, line, 1'b0, "after core reset");
+  line = fresh_line(0, fresh_set(0));
+  read_spaced(line);
+  read_spaced(line);
+  check_reg(REG_PARITY_ERRORS, 32'hffff_ffff, 0, "PARITY_ERRORS after an arm lost to core reset");
+  clear_capture();
+
+  // a counter read crossing from the core
+  for (int offset = 0; offset < 8; offset++) begin
+    logic [1:0] resp;
+    bit lost;
+    line = fresh_line(1, fresh_set(1));
+    read_spaced(line);
+    read_spaced(line);
+    wait_quiet();
+    reg_read(REG_READ_HITS, value);
+    fork
+      u_axil.read(REG_READ_HITS, data, resp, lost);
+      begin
+        while (!s_axil_arvalid) @(posedge clk);
+        wait_cycles(offset);
+        core_reset_pulse(8.0 * period_ns, random_phase());
+      end
+    join
+    if (lost || (data != value && data != 0))
+      fail($sformatf("READ_HITS read across a core reset gave %0d (lost %0d), expected %0d or 0", data, lost, value));
+    wait_ready(300);
+  end
+
+  // a register write crossing to the core
+  for (int offset = 0; offset < 8; offset++) begin
+    logic [29:0] lines [4];
+    longint aw_start;
+    int set;
+    set_threshold(255);
+    fork
+      reg_write(REG_DRAIN_THRESHOLD, 1);
+      begin
+        while (!s_axil_awvalid) @(posedge clk);
+        wait_cycles(offset);
+        core_reset_pulse(8.0 * period_ns, random_phase());
+      end
+    join
+    wait_ready(300);
+    check_reg(REG_DRAIN_THRESHOLD, 32'hff, 1, "DRAIN_THRESHOLD written across a core reset");
+    aw_start = u_memory.aw_count;
+    set = fresh_set(3);
+    fill_set_dirty(3, set, lines);
+    write_spaced(fresh_line(3, set), 4'hf);
+    wait_quiet(100);
+    if (u_memory.aw_count == aw_start) fail("threshold written across a core reset not used by the core");
+  end
+
+  // an error capture crossing from the core
+  for (int offset = 0; offset < 10; offset++) begin
+    longint error_cycle;
+    line = fresh_line(2, fresh_set(2));
+    u_memory.inject_r_error(line, 1, 2'b10);
+    error_cycle = u_memory.r_error_cycle;
+    void'(read_line(line, EXPECT_ERROR));
+    while (u_memory.r_error_cycle == error_cycle) @(posedge clk);
+    wait_cycles(offset);
+    core_reset_pulse(8.0 * period_ns, random_phase());
+    wait_ready(300);
+    reg_read(REG_ERROR_STATUS, data);
+    if (data[0] ? data[8:0] != capture_value(KIND_READ, 2, 1'b0) : data[8])
+      fail($sformatf("ERROR_STATUS %h after a core reset in an error transfer", data));
+    if (data[0]) check_reg(REG_ERROR_ADDR, 32'h3fff_ffff, line, "ERROR_ADDR after a core reset in an error transfer");
+    check_reg(REG_READ_ERRORS, 32'hffff_ffff, 0, "READ_ERRORS after a core reset");
+    reg_write(REG_ERROR_STATUS, 32'h1);
+  end
+  memory_defaults();
+  check_counters("core reset");
+endtask
+
+// resets of the register block, and of both
+task automatic test_reset_reg();
+  logic [31:0] data;
+  logic [31:0] hits_before;
+  logic [31:0] value;
+  logic [29:0] line;
+  logic [1:0] resp;
+  bit lost;
+
+  // alone in mid-traffic, two of them a picosecond before a register clock edge
+  memory_random();
+  start_traffic(3, 6);
+  for (int i = 0; i < 6; i++) begin
+    longint accepted;
+    wait_cycles(random_range(100, 300));
+    set_threshold(3);
+    reg_write(REG_IRQ_ENABLE, 32'hf);
+    reg_read(REG_READ_HITS, hits_before);
+    accepted = u_requester.total_accepted;
+    if (i < 2) begin
+      @(posedge reg_clk_out);
+      #(2.0 * period_ns - 0.001);
+      reg_rst_n = 1'b0;
+    end else begin
+      @(posedge clk);
+      #(random_phase());
+      reg_rst_n = 1'b0;
+    end
+    fork
+      begin
+        #(16.0 * period_ns);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        u_axil.read(REG_ID, data, resp, lost);
+        if (lost || resp != 2'b00 || data != ID_VALUE)
+          fail($sformatf("ID read offered through a register reset gave %h (resp %0d, lost %0d)", data, resp, lost));
+      end
+    join
+    wait_cycles(40);
+    if (u_requester.total_accepted == accepted) fail("requests stopped during a register reset");
+    check_reg(REG_DRAIN_THRESHOLD, 32'hff, vb_depth / 2, "DRAIN_THRESHOLD after register reset");
+    check_reg(REG_IRQ_ENABLE, 32'hf, 0, "IRQ_ENABLE after register reset");
+    check_reg(REG_ERROR_STATUS, 32'h1ff, 0, "ERROR_STATUS after register reset");
+    reg_read(REG_READ_HITS, data);
+    if (data < hits_before) fail("READ_HITS went back across a register reset");
+  end
+  traffic_on = 1'b0;
+  wait_quiet();
+  memory_defaults();
+  check_counters("after register resets");
+
+  // errors during a register reset are counted, not captured
+  begin
+    longint error_cycle;
+    logic [31:0] errors_before;
+    reg_read(REG_READ_ERRORS, errors_before);
+    u_memory.read_latency_min = 20;
+    u_memory.read_latency_max = 20;
+    line = fresh_line(1, fresh_set(1));
+    u_memory.inject_r_error(line, 0, 2'b10);
+    error_cycle = u_memory.r_error_cycle;
+    @(posedge clk);
+    #(random_phase());
+    reg_rst_n = 1'b0;
+    void'(read_line(line, EXPECT_ERROR));
+    while (u_memory.r_error_cycle == error_cycle) @(posedge clk);
+    wait_cycles(20);
+    reg_rst_n = 1'b1;
+    wait_quiet();
+    check_reg(REG_ERROR_STATUS, 32'h1ff, 0, "ERROR_STATUS after an error during register reset");
+    check_reg(REG_READ_ERRORS, 32'hffff_ffff, errors_before + 1, "READ_ERRORS after an error during register reset");
+    memory_defaults();
+  end
+
+  // both together at the minimum length from mid-traffic, accesses offered through
+  memory_random();
+  start_traffic(3, 6);
+  for (int i = 0; i < 4; i++) begin
+    wait_cycles(random_range(150, 350));
+    void'(read_line(traffic_lines[random_range(0, traffic_lines.size() - 1)]));
+    fork
+      begin
+        if (i == 3) begin
+          @(posedge clk);
+          #(random_phase());
+          rst_n = 1'b0;
+          #(3.0 * period_ns);
+          reg_rst_n = 1'b0;
+          #(16.0 * period_ns);
+          reg_rst_n = 1'b1;
+          #(5.0 * period_ns);
+          rst_n = 1'b1;
+        end else begin
+          both_reset_pulse(16.0 * period_ns, random_phase());
+        end
+      end
+      begin
+        wait (!reg_rst_n);
+        u_axil.read(REG_DRAIN_THRESHOLD, data, resp, lost);
+        if (lost || resp != 2'b00 || data[7:0] != vb_depth / 2)
+          fail($sformatf("DRAIN_THRESHOLD read offered through both resets gave %h (lost %0d)", data, lost));
+      end
+    join
+    wait_ready(300);
+  end
+  traffic_on = 1'b0;
+  wait_quiet();
+  memory_defaults();
+  check_counters("after both resets");
+
+  // a register write crossing to the core
+  for (int offset = 0; offset < 16; offset++) begin
+    realtime release_time;
+    realtime done_time;
+    set_threshold(vb_depth / 2);
+    fork
+      begin
+        u_axil.write(REG_DRAIN_THRESHOLD, 7, 4'hf, resp, lost);
+        done_time = $realtime;
+      end
+      begin
+        while (!s_axil_awvalid) @(posedge clk);
+        wait_cycles(offset);
+        @(posedge clk);
+        #(random_phase());
+        reg_rst_n = 1'b0;
+        #(16.0 * period_ns);
+        reg_rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+    reg_read(REG_DRAIN_THRESHOLD, data);
+    if (!lost && done_time > release_time) value = 7;
+    else value = vb_depth / 2;
+    if (data[7:0] != value)
+      fail($sformatf("DRAIN_THRESHOLD %0d after a register reset %0d cycles into its write, expected %0d", data[7:0],
+                     offset, value));
+  end
+
+  // a counter read crossing from the core
+  line = fresh_line(0, fresh_set(0));
+  read_spaced(line);
+  read_spaced(line);
+  wait_quiet();
+  reg_read(REG_READ_HITS, value);
+  for (int offset = 0; offset < 12; offset++) begin
+    fork
+      u_axil.read(REG_READ_HITS, data, resp, lost);
+      begin
+        while (!s_axil_arvalid) @(posedge clk);
+        wait_cycles(offset);
+        reg_reset_pulse(16.0 * period_ns, random_phase());
+      end
+    join
+    if (!lost && data != value)
+      fail($sformatf("READ_HITS read across a register reset gave %0d, expected %0d", data, value));
+  end
+
+  // an error capture crossing from the core
+  for (int offset = 0; offset < 12; offset++) begin
+    longint error_cycle;
+    logic [31:0] errors_before;
+    reg_read(REG_READ_ERRORS, errors_before);
+    line = fresh_line(2, fresh_set(2));
+    u_memory.inject_r_error(line, 1, 2'b10);
+    error_cycle = u_memory.r_error_cycle;
+    void'(read_line(line, EXPECT_ERROR));
+    while (u_memory.r_error_cycle == error_cycle) @(posedge clk);
+    wait_cycles(offset);
+    reg_reset_pulse(16.0 * period_ns, random_phase());
+    wait_quiet();
+    reg_read(REG_ERROR_STATUS, data);
+    if (data[0] ? data[8:0] != capture_value(KIND_READ, 2, 1'b0) : data[8])
+      fail($sformatf("ERROR_STATUS %h after a register reset in an error transfer", data));
+    if (data[0]) check_reg(REG_ERROR_ADDR, 32'h3fff_ffff, line, "ERROR_ADDR after a register reset in an error transfer");
+    check_reg(REG_READ_ERRORS, 32'hffff_ffff, errors_before + 1, "READ_ERRORS across a register reset");
+    reg_write(REG_ERROR_STATUS, 32'h1);
+  end
+  check_counters("register reset");
+endtask
