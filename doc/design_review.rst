@@ -1,0 +1,198 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it in
+ordinary operation, at its limits, with errors and mode changes, and against its budgets. A second set of cases came
+from a later reading of the plan, and a third from the protocol models. Each row gives the failing case, its
+severity, the change made, and the test or run that covers it. Test names are runs of the top-level testbench,
+described in the verification manual, or recorded runs of the flow.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A victim entry whose burst is out is hit by a miss whose fill waits for credit. The write response frees the
+       entry, a new eviction takes it, and the late fill delivers the other line's data. A merge in the cycle of the
+       write response was also lost.
+     - serious
+     - A pending hit read blocks the free, and so does a lookup hit compared in the cycle before the response. A
+       merge during the burst, or in the cycle before the response, makes the entry drain again.
+     - run ``test=review_victim`` (hit across the write response and merge across it, over 12 and 16 delays, with and without errors); the protocol models for the pending hit read
+   * - With a one-bit slot grant registered at the bank pin, a replayed read in one bank and a read hit in another
+       reached the response merge together, and a request collided with a granted operation.
+     - serious
+     - Slot requests and grants carry the slot kind, and a grant and a request reach the input register at the same
+       edge. A bank that asked for a slot gets no request in its grant cycle, and at most one operation that returns
+       a response starts per cycle.
+     - assertion in the response merge that two bank responses never meet, in every bench run
+   * - With miss and eviction valid/ready across registered pins, a bank saw ready two cycles late and launched
+       beats with nowhere to land, or sent one twice.
+     - serious
+     - Requests and grants on shared OR buses, with the granted beats arriving at a fixed offset in reserved cycles.
+     - run ``test=review_order`` (all four banks evicting with the victim buffer near full)
+   * - With the eviction buffer full, the victim read of dirty line X was deferred. A write miss of Y to the same way
+       wrote first, and the eviction carried Y's bytes as X.
+     - serious
+     - A way's data write waits until its old line has been read out.
+     - run ``test=review_order`` (ordering with the victim buffer full and write responses held), and the protocol models
+   * - Hits in flight hold miss-queue credits, so with three misses outstanding a bank took 4 requests in 5 cycles.
+     - minor
+     - None. The limit of 4 - k requests in five cycles is stated, and the throughput target is for hit traffic.
+     - run ``test=workload``, second figure: 43.72 GB/s with misses outstanding
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A core reset in mid-burst left AXI transactions half done: the fabric took new beats as the old burst's, a
+       reused ARID took old data, and a stale write response freed a new entry.
+     - serious
+     - ``rst_n`` is the ARESETn of the master interface, and its valid and ready outputs are low from assertion.
+     - run ``test=reset_core`` (a reset in each beat of a write burst and of a refill) with the AXI4 protocol checker
+   * - The reset synchronizers and the divider could not be built from scan flops: an unreset divider stays unknown,
+       and a divider held by either reset stops the other domain's clock or never releases.
+     - serious
+     - Synchronizers and divider use flops with an asynchronous clear, outside the chains and bypassed in test
+       mode. The divider is cleared only while both resets are asserted.
+     - runs ``test=reset_core`` and ``test=reset_reg``; the four-state reset simulation is not written yet
+   * - A flipped tag bit of a dirty line made reads miss and return stale data, wrote the line back over another
+       line, or returned the wrong line on a false hit.
+     - serious
+     - Bad parity in any way of a set invalidates that way without writeback, returns ``rsp_error`` to a read and
+       reports lost data if the way was dirty.
+     - run ``test=errors``, whose parity part fails and is listed as open
+   * - An error refill under a write miss installed error data that a later eviction wrote over good memory, and a
+       failed writeback was freed silently.
+     - serious
+     - An R error leaves the way invalid, returns ``rsp_error`` to waiting reads and drops waiting writes. Every R
+       and B error is counted and captured, and raises ``s_axil_irq`` when enabled.
+     - run ``test=errors`` (refill errors under a write miss and reads, write error of a drained line)
+   * - A drain threshold above the reachable occupancy stopped all draining, so evictions waited for ever and
+       ``req_ready`` stayed low.
+     - serious
+     - The threshold saturates at ``VB_DEPTH``, so a full buffer drains, and the buffer also drains while a dirty
+       eviction is refused for lack of room.
+     - run ``test=review_victim`` (largest drain threshold with a miss-heavy sequence), and the protocol models
+   * - 130 ps of request-port slack at 400 ps left 10 ps at 520 ps, and port buffers at the revision A pins would
+       need replacing.
+     - minor
+     - At least 150 ps of slack at 400 ps, and port buffers beside the port registers.
+     - the revision B sign-off run, not made yet
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - With responses merged only at the west edge and per-bank eviction and miss buses, about 2,740 wires crossed
+       the cut east of bank 0, more than the strip's usable M4 and M6 tracks.
+     - serious
+     - One response bus ORed in at each bank, one shared eviction bus and one shared miss bus, which give about
+       1,700 wires at the busiest cut in a strip of about 118 um.
+     - global routing of the placed top (runs, top placement record)
+   * - The plan's storage needs about 5,200 scan flops, 61% of the planned 3,100 um2 of partition cells.
+     - serious
+     - The partition area is derived from the flop count, about 3,550 um2 of cells and 18,300 um2 of core at 52%,
+       and the die grows to about 536 x 268 um.
+     - cell area and utilization of the placed partition (runs, partition placement record)
+   * - Clock trunk buffers every 60 um cost about 31 ps a stage, putting the farthest partition pin at about 330 ps
+       and leaving 15 ps for skew within 595 ps.
+     - serious
+     - Trunk buffers about every 150 um, and insertion delay budgeted as the mean plus half the skew.
+     - the flat insertion-delay and skew check, written but not yet run on a built clock tree
+   * - Repeaters and port buffers add several thousand placed cells that synthesis does not count.
+     - minor
+     - ``VB_DEPTH`` is set from the synthesized count, and the placed count is reported beside it.
+     - the target table of the README
+
+Later cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Read A misses and picks dirty B as its victim, but the eviction buffer is full, so B's read is deferred. Read B
+       then misses with a clean victim and sends its miss message at once. Host memory returns the old line, and the
+       bank then holds a stale clean copy.
+     - serious
+     - A miss message waits until every eviction caused by its own or an earlier miss of the bank has been sent,
+       and deferred victim reads are made in miss order.
+     - run ``test=review_order``, and the protocol models
+   * - A full-line write miss needs no fill, so its way was not protected. A later miss in the set took that way
+       and evicted the old bytes as the new line.
+     - serious
+     - Allocation never takes a way that any miss-queue entry refers to.
+     - run ``test=review_order`` (a way whose miss-queue entry still waits), and the protocol models
+   * - An asynchronously asserted reset of one domain reached synchronous-reset flops between edges, while the
+       other domain sampled them over a one-period path.
+     - serious
+     - Reset assertion is synchronized as well as release, and the raw resets only gate port handshakes.
+     - runs ``test=reset_reg`` and ``test=reset_core`` (a reset in each cycle of a transfer between the clocks); the crossings check at sign-off, not yet run
+   * - An error on B freed an entry unconditionally, losing a later merge or a pending hit read.
+     - serious
+     - A B error is counted and captured, and the entry then follows the normal free rule.
+     - run ``test=review_victim`` (write errors with a pending hit read and with a later merge), and the protocol models
+   * - ``req_ready`` came from a register with a synchronous reset, so a request was accepted at the first edge
+       after ``rst_n`` was asserted and then dropped.
+     - serious
+     - ``req_ready`` and ``rsp_valid`` are forced low by the raw ``rst_n``, and the gate is inside the port budgets.
+     - run ``test=reset_core`` (a request offered at the moment of assertion)
+
+Cases found by the protocol models
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The plan made the miss-queue check in the input stage. Read A misses and allocates way 0, and a second read A
+       one cycle behind it finds no entry there, because the first entry becomes valid only after that stage. It
+       misses as a primary and takes way 1, so line A is in two ways.
+     - serious
+     - Every new request writes its address into its own miss-queue entry in its input stage, and the address
+       compare is made there. The compare stage qualifies the match with the entry valid bits, counting the entry
+       that the operation directly ahead creates.
+     - runs ``test=ordering`` and ``test=random`` (back-to-back requests to one line), and the protocol models
+   * - Entry A is draining, and a lookup of A hits it in the cycle in which A's write response frees it. The hit read
+       then reads a freed entry, which another eviction may already hold.
+     - serious
+     - An entry that its write response frees is not visible to a lookup or eviction of that cycle, so the lookup
+       misses and refills the line that the burst has written. A lookup hit compared in the cycle before blocks the
+       free.
+     - run ``test=review_victim``, and the protocol models
+   * - A bank holds a clean copy of line L from a victim hit, and the burst of L's entry fails. The entry is freed.
+       Reads of L return the failed burst's data from the bank copy, and once that copy is replaced, host memory's
+       older data. No single value of the line can be stated.
+     - minor
+     - The interface manual states that after a write error each sector not written since may read as either
+       value, and that the order is free.
+     - run ``test=review_victim`` (either value accepted after a write error), and the protocol models
