@@ -22,8 +22,8 @@ Parameters
      - value
      - meaning
    * - ``VB_DEPTH``
-     - 32 (accepted 16 to 64)
-     - victim buffer entries, set after the first synthesis from the cell count
+     - 16 (accepted 16 to 64)
+     - victim buffer entries, set from the first synthesis (section Cell counts)
    * - ``MQ_DEPTH``
      - 4
      - miss-queue entries per bank, equal to the request credits of a bank
@@ -701,6 +701,20 @@ Sizes
      - four partitions of 126 um with three channels of 8 um and two side margins, partition height 146 um and a
        strip of 118 um
      - about 536 x 268 um
+
+Cell counts
+~~~~~~~~~~~
+
+The planned sizes were 22,000 cells for the partition and 16,000 for the top's own logic, 104,000 in all. The first
+synthesis (ORFS synthesis at the slow corner, buffers included) gave 22,381 cells for the partition and 28,309 for the
+top's own logic with ``VB_DEPTH`` 32, or 24,530 with ``VB_DEPTH`` 16. The depth moves the total by only about 4,000
+cells between 16 and 32, so the smallest accepted depth, 16, brings the total nearest 104,000. With the partition's
+later RTL the synthesized counts are 22,514 for the partition and 24,106 for the top, 114,162 in all. The partition
+is on its estimate. The top's own logic stays about 50% above its estimate, because the victim buffer, write combiner
+and host master alone take about 16,000 cells at depth 16, and the request port, response register and counters add
+about 7,600. The planned size of the top's own logic is therefore corrected to 24,000 cells, and the planned total to
+114,000. The placed counts, which add the strip's repeaters and port buffers, are given in the runs.
+
 
 Timing budgets
 ~~~~~~~~~~~~~~
