@@ -8,6 +8,12 @@ set sdc_log [utl::teeStringEnd]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+# repair runs on the stitched netlist read back from the database, because in the placement
+# session repair_design crashed on the nets that the stitch had changed
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+
 detailed_placement
 optimize_mirroring
 set violations [check_placement -verbose]

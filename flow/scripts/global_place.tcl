@@ -16,8 +16,6 @@ global_placement -timing_driven -density $place_density
 source $::env(FLOW_DIR)/scripts/$scan_stitch_script
 
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin 0
 global_connect
 
 report_design_area
