@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with
+placement parasitics and ideal clocks, mode ``func``. Hold is before clock-tree synthesis and hold repair. No run has
+reached detailed routing, so no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - partition, first RTL
+     - ``ctx_bank``
+     - detailed placement
+     - +21.2
+     - 0
+     - -11.3
+     - 0
+     - not run
+     - 3,910
+     - first placement of the partition, superseded by the next row
+   * - partition, flow commit 4904c78
+     - ``ctx_bank``
+     - detailed placement
+     - +23.1
+     - 0
+     - -6.7
+     - 0
+     - not run
+     - 3,910
+     - ``ctx_bank_place/record.rst``
+   * - top, ``VB_DEPTH`` 32
+     - ``ctx_cache``
+     - detailed placement
+     - -141.0
+     - -590.3
+     - +12.6
+     - not read
+     - not run
+     - not read
+     - superseded; the worst paths were the raw ``rst_n`` gates of the AXI4 valid and ready outputs
+   * - top, ``VB_DEPTH`` 16, with setup repair after placement
+     - ``ctx_cache``
+     - detailed placement
+     - -42.3
+     - -134.7
+     - +12.7
+     - not read
+     - not run
+     - 4,867
+     - pictures in ``ctx_cache_place/``; worst paths are the raw ``rst_n`` gates of the AXI4 valid and ready outputs
