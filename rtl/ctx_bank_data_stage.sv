@@ -69,8 +69,8 @@ module ctx_bank_data_stage
   assign hit_way = stage3_result.hit_way;
   assign victim_way = stage3_result.victim_way;
 
-  // a replay reads its own way, which holds its fill, whatever the parity of its tag word; the bad word stays
-  // for the next lookup of a new request to find
+  // a replay reads its own way, which holds its fill, whatever the parity of its tag word, and the bad word
+  // stays for the next lookup of a new request to find
   always_comb begin
     own_way = '0;
     if (stage3_op.replay && stage3_op.own_way) begin

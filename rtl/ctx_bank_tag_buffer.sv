@@ -27,7 +27,7 @@ module ctx_bank_tag_buffer
   logic parity_armed;
   logic [3:0] bad;
 
-  // one slot per set: a new update of a pending set joins its slot
+  // a new update of a pending set joins its slot
   always_comb begin
     target = commit.index;
     for (int j = 3; j >= 0; j--) begin

@@ -84,8 +84,8 @@ module ctx_bank_tag_stage
     end
   end
 
-  // compare; the forwarded word is compared apart, so that only one bit a way is selected after the macro,
-  // and parity is checked beside it and acts one cycle later, off the data macro address path
+  // the forwarded word is compared apart, so that only one bit a way is selected after the macro, and parity
+  // is checked beside the compare and acts one cycle later, off the data macro address path
   always_comb begin
     result = '0;
     for (int w = 0; w < 4; w++) begin
