@@ -38,6 +38,16 @@ reached detailed routing, so no DRC count exists yet.
      - not run
      - 3,910
      - ``ctx_bank_place/record.rst``
+   * - partition, bank RTL d44741a, repair in the detailed-placement session (b90172d)
+     - ``ctx_bank``
+     - detailed placement
+     - +12.4
+     - 0
+     - not read
+     - not read
+     - not run
+     - 4,007
+     - the parity check moved off the data-macro address path; figures in the README
    * - top, ``VB_DEPTH`` 32
      - ``ctx_cache``
      - detailed placement
