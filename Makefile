@@ -106,8 +106,8 @@ $(B)/reports/timing_%.txt: $(B)/detail_place.odb constraints/ctx_bank_%.sdc flow
 	$(call run,LEVEL=ctx_bank IN_DB=$< SDC=constraints/ctx_bank_$*.sdc MODE=$* REPORT=$@ \
 	  $(OPENROAD) flow/scripts/report_timing.tcl,$(B)/logs/report_$*.log)
 
-$(B)/reports/placement.txt: $(B)/detail_place.odb flow/scripts/report_place.tcl
-	$(call run,LEVEL=ctx_bank IN_DB=$< REPORT_DIR=$(CURDIR)/$(B)/reports \
+$(B)/reports/placement.txt: $(B)/detail_place.odb flow/scripts/report_place.tcl constraints/ctx_bank_func.sdc
+	$(call run,LEVEL=ctx_bank IN_DB=$< REPORT_DIR=$(CURDIR)/$(B)/reports SDC=constraints/ctx_bank_func.sdc \
 	  $(OPENROAD_GUI) flow/scripts/report_place.tcl -exit,$(B)/logs/report_place.log)
 
 # timing views of the placed partition, one corner a session
@@ -205,8 +205,8 @@ $(T)/reports/timing_%.txt: $(T)/detail_place.odb constraints/ctx_cache_%.sdc flo
 	$(call run,LEVEL=ctx_cache IN_DB=$< SDC=constraints/ctx_cache_$*.sdc MODE=$* REPORT=$@ \
 	  $(OPENROAD) flow/scripts/report_timing.tcl,$(T)/logs/report_$*.log)
 
-$(T)/reports/placement.txt: $(T)/detail_place.odb flow/scripts/report_place.tcl
-	$(call run,LEVEL=ctx_cache IN_DB=$< REPORT_DIR=$(CURDIR)/$(T)/reports \
+$(T)/reports/placement.txt: $(T)/detail_place.odb flow/scripts/report_place.tcl constraints/ctx_cache_func.sdc
+	$(call run,LEVEL=ctx_cache IN_DB=$< REPORT_DIR=$(CURDIR)/$(T)/reports SDC=constraints/ctx_cache_func.sdc \
 	  $(OPENROAD_GUI) flow/scripts/report_place.tcl -exit,$(T)/logs/report_place.log)
 
 check-floorplan-top: $(T)/detail_place.odb scripts/check_floorplan.py flow/ctx_cache/settings.tcl

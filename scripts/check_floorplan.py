@@ -234,14 +234,18 @@ def check_top_macros(report, block, settings, target):
         if channel > target["max_channel_um"] or channel <= 0:
             problems.append(f"a channel of {channel:.2f} um, the limit is {target['max_channel_um']} um")
     strip_top = min(inst.getBBox().yMin() for inst in banks)
-    for inst in macros_of(block, "fakeram7_64x256"):
+    victims = macros_of(block, "fakeram7_64x256")
+    for inst in victims:
         box = inst.getBBox()
         if box.yMax() > strip_top:
             problems.append(f"{plain(inst.getName())} is not in the strip")
         if box.xMin() < die.xMin() + 3 * die.dx() / 4:
             problems.append(f"{plain(inst.getName())} is not at the strip's east end")
-        if inst.getOrient() not in ("R0", "MX"):
-            problems.append(f"{plain(inst.getName())} is {inst.getOrient()}, its pins must face west")
+    # a mirrored pair whose pin edges face a shared channel
+    victims.sort(key=lambda inst: inst.getBBox().xMin())
+    if [inst.getOrient() for inst in victims] != ["MY", "R0"]:
+        problems.append(f"victim macros are {[inst.getOrient() for inst in victims]} west to east, "
+                        f"their pins must face a shared channel (MY, R0)")
     report.check("macro placement", problems)
     return strip_top
 

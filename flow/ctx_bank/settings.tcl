@@ -34,3 +34,4 @@ set min_clock_layer M4
 
 # placement
 set place_density 0.60
+set place_routability 0

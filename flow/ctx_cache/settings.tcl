@@ -9,7 +9,7 @@ set die_margin 4.0
 set partition_channel 8.0
 set core_margin 0.54
 set macro_halo 2.0
-set victim_macro_gap 4.0
+set victim_channel 16.0
 set victim_east_band 36.0
 
 # pins
@@ -42,3 +42,5 @@ set min_clock_layer M4
 
 # placement
 set place_density 0.60
+# the strip's buses crowd the rows just below the partitions, so cells there are spread by congestion
+set place_routability 1

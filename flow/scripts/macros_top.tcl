@@ -23,8 +23,9 @@ for {set index 0} {$index < 4} {incr index} {
 set strip_top [expr {$partition_y - round($macro_halo * $dbu)}]
 puts [format "macros: strip of %.2f um below the partitions" [expr {double($partition_y - [$core yMin]) / $dbu}]]
 
-# victim data macros in a column at the strip's east end, pins facing west to the victim buffer,
-# beat 0 above beat 1, with a band east of them for the AXI4 port registers
+# victim data macros side by side on the south edge of the strip's east end, as a mirrored pair whose pin
+# edges face a shared channel, beat 0 to the west; the strip above them stays open for the buses that come
+# down from the east partition, and a band east of them holds the AXI4 port registers
 set victim_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] == "fakeram7_64x256"} {
@@ -37,13 +38,12 @@ if {[llength $victim_macros] != 2} {
 }
 set victim [$db findMaster fakeram7_64x256]
 set track_step 48
-set victim_x [expr {[$core xMax] - round($victim_east_band * $dbu) - [$victim getWidth]}]
-set victim_top [expr {$partition_y - round(($victim_macro_gap + $macro_halo) * $dbu)}]
-foreach name $victim_macros {
-  set y [expr {$track_step * (($victim_top - [$victim getHeight]) / $track_step)}]
-  place_macro -macro_name $name -location [list [expr {double($victim_x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -orientation R0
-  set victim_top [expr {$y - round($victim_macro_gap * $dbu)}]
+set victim_y [expr {$track_step * (([$core yMin] + $track_step - 1) / $track_step)}]
+set east_x [expr {[$core xMax] - round($victim_east_band * $dbu) - [$victim getWidth]}]
+set west_x [expr {$east_x - round($victim_channel * $dbu) - [$victim getWidth]}]
+foreach name $victim_macros x [list $west_x $east_x] orient {MY R0} {
+  place_macro -macro_name $name -location [list [expr {double($x) / $dbu}] [expr {double($victim_y) / $dbu}]] \
+    -orientation $orient
 }
 
 foreach inst [$block getInsts] {

@@ -60,6 +60,15 @@ foreach line [split $route_log "\n"] {
     puts $report "  $line"
   }
 }
+
+# timing with the parasitics of the global routes, in the functional mode
+read_sdc $::env(SDC)
+estimate_parasitics -global_routing
+utl::teeStringBegin
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+set routed_timing [utl::teeStringEnd]
+puts $report "\ntiming at $corner, mode func, global-route parasitics\n$routed_timing"
 close $report
 
 # pictures
@@ -80,3 +89,7 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
 save_image -area $area -width 700 $out/congestion.png
+gui::set_display_controls "Heat Maps/Routing Congestion" visible false
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_heatmap Placement ShowLegend 1
+save_image -area $area -width 700 $out/density.png

@@ -19,11 +19,11 @@ section $report "corner $corner, mode $::env(MODE), placement parasitics" $summa
 
 # endpoints by slack, then the worst paths in full
 utl::teeStringBegin
-report_checks -path_delay max -group_path_count 25 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 25 -endpoint_path_count 1 -sort_by_slack -format end
 set endpoints [utl::teeStringEnd]
 section $report "worst setup endpoints" $endpoints
 utl::teeStringBegin
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} -digits 1
 set paths [utl::teeStringEnd]
 section $report "worst setup paths" $paths
 
