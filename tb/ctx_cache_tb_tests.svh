@@ -136,6 +136,7 @@ task automatic test_random();
   memory_random();
   u_requester.bubble_percent = 10;
   if (threshold_setting >= 0) begin
+    $display("cover COVER_L5: threshold %0d", threshold_setting);
     make_pool(2, 12, 20);
     set_threshold(threshold_setting);
     check_reg(REG_DRAIN_THRESHOLD, 32'hff, threshold_setting, "DRAIN_THRESHOLD");
@@ -217,15 +218,23 @@ task automatic check_irq(bit expected, string name);
   if (s_axil_irq != expected) fail($sformatf("%s: s_axil_irq %0d, expected %0d", name, s_axil_irq, expected));
 endtask
 
+task automatic check_parity_counts();
+  wait_quiet(60);
+  check_reg(REG_PARITY_ERRORS, 32'hffff_ffff, parity_expected, "PARITY_ERRORS");
+  check_reg(REG_LOST_DATA, 32'hffff_ffff, lost_expected, "LOST_DATA");
+endtask
+
 task automatic test_errors();
   logic [29:0] line_p, line_q, line_d, line_m, line_m2, line_m3, line_m4, line_m5, line_n;
   int set;
   int number;
   logic [31:0] data;
 
+  $display("cover register map");
   test_register_map();
 
   // refill error under a write miss and two reads
+  $display("cover COVER_L4");
   u_memory.read_latency_min = 30;
   u_memory.read_latency_max = 30;
   line_p = fresh_line(2, fresh_set(2));
@@ -277,14 +286,17 @@ task automatic test_errors();
   set_threshold(vb_depth / 2);
 
   // parity error of a clean line, found by its own read
+  $display("cover COVER_L3");
   wait_quiet();
   reg_write(REG_IRQ_ENABLE, 32'h4);
   line_m = fresh_line(1, fresh_set(1));
+  wait_quiet(60);
   reg_write(REG_PARITY_INJECT, 32'h1 | (1 << 4));
   read_spaced(line_m);
   void'(read_line(line_m, EXPECT_ERROR));
   wait_quiet();
   parity_expected++;
+  check_parity_counts();
   check_capture(KIND_PARITY, 1, line_m, 1'b0, "parity error");
   check_irq(1'b1, "parity error enabled");
   clear_capture();
@@ -295,11 +307,13 @@ task automatic test_errors();
   set = fresh_set(1);
   line_m2 = fresh_line(1, set);
   line_m3 = fresh_line(1, set);
+  wait_quiet(60);
   reg_write(REG_PARITY_INJECT, 32'h1 | (1 << 4));
   read_spaced(line_m2);
   void'(read_line(line_m3, EXPECT_ERROR));
   wait_quiet();
   parity_expected++;
+  check_parity_counts();
   reg_read(REG_ERROR_STATUS, data);
   if (data[8:0] != capture_value(KIND_PARITY, 1, 1'b0))
     fail($sformatf("parity error of another line: ERROR_STATUS %h", data));
@@ -313,10 +327,12 @@ task automatic test_errors();
   set = fresh_set(1);
   line_m2 = fresh_line(1, set);
   line_m3 = fresh_line(1, set);
+  wait_quiet(60);
   reg_write(REG_PARITY_INJECT, 32'h1 | (1 << 4));
   read_spaced(line_m2);
   write_spaced(line_m3, 4'b1001);
   parity_expected++;
+  check_parity_counts();
   check_capture(KIND_PARITY, 1, line_m2, 1'b0, "parity error found by a write");
   clear_capture();
   read_spaced(line_m3);
@@ -325,27 +341,38 @@ task automatic test_errors();
   // a second arm before the first is used has no effect
   line_m4 = fresh_line(1, fresh_set(1));
   line_m5 = fresh_line(1, fresh_set(1));
+  wait_quiet(60);
   reg_write(REG_PARITY_INJECT, 32'h1 | (1 << 4));
   reg_write(REG_PARITY_INJECT, 32'h1 | (1 << 4));
   read_spaced(line_m4);
+  wait_quiet(60);
+  check_reg(REG_ERROR_STATUS, 32'h1ff, 0, "ERROR_STATUS after the install under a double arm");
   read_spaced(line_m5);
   read_spaced(line_m5);
+  wait_quiet(60);
+  check_reg(REG_ERROR_STATUS, 32'h1ff, 0, "ERROR_STATUS after the second line under a double arm");
   void'(read_line(line_m4, EXPECT_ERROR));
   wait_quiet();
   parity_expected++;
   check_capture(KIND_PARITY, 1, line_m4, 1'b0, "double arm");
+  check_parity_counts();
   clear_capture();
   read_spaced(line_m4);
+  wait_quiet(60);
+  check_reg(REG_ERROR_STATUS, 32'h1ff, 0, "ERROR_STATUS after the refill of the bad line");
+  check_parity_counts();
 
   // parity error of a dirty line loses its data
   reg_write(REG_IRQ_ENABLE, 32'h8);
   line_n = fresh_line(3, fresh_set(3));
   write_spaced(line_n, 4'b0001);
+  wait_quiet(60);
   reg_write(REG_PARITY_INJECT, 32'h1 | (3 << 4));
   write_spaced(line_n, 4'b0010);
   void'(read_line(line_n, EXPECT_ERROR));
   wait_quiet();
   lost_expected++;
+  check_parity_counts();
   check_capture(KIND_LOST, 3, line_n, 1'b0, "lost data");
   check_irq(1'b1, "lost data enabled");
   clear_capture();
@@ -495,15 +522,19 @@ task automatic test_merge_across_response(int delay, bit error);
 endtask
 
 task automatic test_review_victim();
+  $display("cover drain threshold");
   test_drain_threshold();
+  $display("cover victim hit and merge");
   test_victim_hit_and_merge();
   set_threshold(1);
   u_memory.read_latency_min = 3;
   u_memory.read_latency_max = 3;
+  $display("cover COVER_O1 COVER_I4 COVER_M2 COVER_M3: hit read across the write response");
   for (int delay = 0; delay < 12; delay++) begin
     test_hit_across_response(delay, 1'b0);
     test_hit_across_response(delay, 1'b1);
   end
+  $display("cover COVER_O1 COVER_I4: merge across the write response");
   for (int delay = 0; delay < 16; delay++) begin
     test_merge_across_response(delay, 1'b0);
     test_merge_across_response(delay, 1'b1);
@@ -665,9 +696,78 @@ task automatic test_four_bank_evictions();
   wait_quiet();
 endtask
 
+// the protocol models' counterexamples that the ports can show
+task automatic test_model_cases();
+  logic [29:0] lines [4];
+  logic [29:0] line_a, line_b;
+  int set;
+  u_memory.read_latency_min = 4;
+  u_memory.read_latency_max = 4;
+
+  // a second request of a missing line one cycle behind the first
+  $display("cover COVER_M1");
+  for (int variant = 0; variant < 4; variant++) begin
+    set = fresh_set(variant);
+    line_a = fresh_line(variant, set);
+    void'(read_line(line_a));
+    if (variant[0]) void'(write_line(line_a, 4'b0100));
+    else void'(read_line(line_a));
+    void'(write_line(line_a, 4'b0001));
+    void'(read_line(line_a));
+    wait_quiet();
+    flush_set(variant, set);
+    read_spaced(line_a);
+  end
+
+  // tag words still waiting in the tag write buffer
+  for (int gap = 0; gap < 6; gap++) begin
+    set = fresh_set(gap % 4);
+    line_a = fresh_line(gap % 4, set);
+    line_b = fresh_line(gap % 4, set);
+    void'(write_line(line_a, 4'b0011));
+    void'(read_line(line_b));
+    wait_cycles(gap);
+    void'(read_line(line_b));
+    void'(write_line(line_a, 4'b1000));
+    void'(read_line(line_a));
+    void'(write_line(line_b, 4'b0100));
+    void'(read_line(line_b));
+    wait_quiet();
+    flush_set(gap % 4, set);
+    read_spaced(line_a);
+    read_spaced(line_b);
+  end
+
+  // a write miss of one sector, then the rest of the line from its fill
+  for (int mask = 1; mask < 15; mask++) begin
+    line_a = fresh_line(mask % 4, fresh_set(mask % 4));
+    void'(write_line(line_a, mask));
+    void'(read_line(line_a));
+  end
+  wait_quiet();
+
+  // a lookup of an evicted line in the cycles around its allocation in the victim buffer
+  for (int gap = 0; gap < 8; gap++) begin
+    set = fresh_set(gap % 4);
+    fill_set_dirty(gap % 4, set, lines);
+    foreach (lines[i]) void'(read_line(lines[i]));
+    wait_quiet();
+    line_b = fresh_line(gap % 4, set);
+    void'(read_line(line_b));
+    wait_cycles(gap);
+    foreach (lines[i]) void'(read_line(lines[i]));
+    wait_quiet();
+  end
+  memory_defaults();
+endtask
+
 task automatic test_review_order();
+  test_model_cases();
+  $display("cover COVER_O4 COVER_I1: victim buffer full");
   test_full_buffer_order();
+  $display("cover COVER_I2: way in use");
   test_way_in_use();
+  $display("cover COVER_O3 COVER_O2: four banks evicting");
   test_four_bank_evictions();
   check_counters("ordering reviews");
 endtask
@@ -731,6 +831,7 @@ task automatic test_reset_core();
   int number;
 
   // mid-traffic at the minimum length, the first at mid-cycle with a request offered
+  $display("cover COVER_I5 and core resets in mid-traffic");
   memory_random();
   set_threshold(2);
   start_traffic(3, 6);
@@ -744,6 +845,7 @@ task automatic test_reset_core();
   check_counters("after core resets");
 
   // in each beat of a write burst and of a refill
+  $display("cover COVER_L1");
   for (int offset = 0; offset < 8; offset++) test_reset_in_transfer(1'b0, offset);
   for (int offset = 0; offset < 6; offset++) test_reset_in_transfer(1'b1, offset);
 
@@ -753,6 +855,7 @@ task automatic test_reset_core();
   void'(read_line(line, EXPECT_ERROR));
   wait_quiet();
   check_capture(KIND_READ, 2, line, 1'b0, "before core reset");
+  wait_quiet(60);
   reg_write(REG_PARITY_INJECT, 32'h1);
   fork
     core_reset_pulse(40.0 * period_ns, random_phase());
@@ -850,6 +953,7 @@ task automatic test_reset_reg();
   bit lost;
 
   // alone in mid-traffic, two of them a picosecond before a register clock edge
+  $display("cover COVER_I3 COVER_L2 and register resets in mid-traffic");
   memory_random();
   start_traffic(3, 6);
   for (int i = 0; i < 6; i++) begin

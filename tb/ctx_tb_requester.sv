@@ -360,10 +360,15 @@ module ctx_tb_requester
       default: good = !rsp_error && data_good;
     endcase
     if (record.has_alternate && !rsp_error && rsp_rdata == record.alternate) good = 1'b1;
-    if (!good)
-      report($sformatf("read %0d of line %h (id %0d): error %0d, data %h..., expected mode %0d data %h...",
-                       record.number, record.line, rsp_id, rsp_error, rsp_rdata[511:448],
-                       record.expect_mode, record.expected[511:448]));
+    if (!good) begin
+      int differing;
+      differing = 0;
+      for (int s = 3; s >= 0; s--)
+        if (rsp_rdata[128*s +: 128] != record.expected[128*s +: 128]) differing = s;
+      report($sformatf("read %0d of line %h (id %0d): error %0d, sector %0d %h, expected mode %0d sector %h",
+                       record.number, record.line, rsp_id, rsp_error, differing, rsp_rdata[128*differing +: 128],
+                       record.expect_mode, record.expected[128*differing +: 128]));
+    end
     if (record.file_index >= 0) begin
       word = expected_words[record.file_index];
       if (rsp_error != word[512] || rsp_rdata != word[511:0])
