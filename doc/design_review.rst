@@ -45,7 +45,7 @@ Ordinary operation
    * - Hits in flight hold miss-queue credits, so with three misses outstanding a bank took 4 requests in 5 cycles.
      - minor
      - None. The limit of 4 - k requests in five cycles is stated, and the throughput target is for hit traffic.
-     - run ``test=workload``, second figure: 43.72 GB/s with misses outstanding
+     - run ``test=workload``, second figure: 34.52 GB/s with misses outstanding
 
 Limits, errors and mode changes
 -------------------------------

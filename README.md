@@ -23,7 +23,7 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 |---|---|---|---|---|
 | throughput, hits spread over the banks | at least 64 GB/s | 64.00 GB/s | met | bench `test=workload` under `signoff run --only lock,design,bench` (f799f48) |
 | read hit latency | at most 9 cycles | 6 cycles | met | same run |
-| throughput with misses outstanding | reported | 43.72 GB/s | reported | same run |
+| throughput with misses outstanding | reported | 34.52 GB/s | reported | same run (7b1aab4) |
 | bench runs | all pass | 8 of 9 pass; `test=errors` fails in its parity part | open, in `signoff/pending` | same run |
 | synthesized cells, four partitions and the top's own logic | about 104,000 | 114,162 (4 x 22,514 + 24,106) at `VB_DEPTH` 16 | top's plan corrected to 24,000 | flow synthesis (d44741a partition, b90172d top) |
 | partition cells | about 22,000 | 22,514 synthesized, 24,718 placed without taps | on estimate | `make bank` (working tree after d44741a) |
