@@ -44,8 +44,8 @@ module ctx_bank
   output logic         event_write_hit,
   output logic         event_write_miss,
   output logic         event_dirty_evict,
-  output logic         event_parity_error,
-  output logic         event_lost_data,
+  output logic [2:0]   event_parity_error,
+  output logic [2:0]   event_lost_data,
   output logic [27:0]  event_addr
 );
 

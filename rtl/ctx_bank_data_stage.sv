@@ -39,14 +39,22 @@ module ctx_bank_data_stage
   logic [1:0] hit_way;
   logic [1:0] victim_way;
   logic [1:0] error_way;
+  logic [1:0] lost_way;
   logic [3:0] own_way;
   logic [3:0] bad_way;
+  logic [3:0] dirty_way;
+  logic [3:0] clean_bad_way;
+  logic [3:0] dirty_bad_way;
   logic [WORD_WIDTH-1:0] hit_word;
   logic [WORD_WIDTH-1:0] victim_word;
   logic [WORD_WIDTH-1:0] error_word;
   logic [WORD_WIDTH-1:0] install_word;
   logic [21:0] tag;
   logic [5:0] set;
+
+  function automatic logic [2:0] count_ways(input logic [3:0] ways);
+    return 3'(ways[0]) + 3'(ways[1]) + 3'(ways[2]) + 3'(ways[3]);
+  endfunction
 
   function automatic logic [2:0] lru_touch(input logic [2:0] bits, input logic [1:0] way);
     logic [2:0] touched;
@@ -81,11 +89,29 @@ module ctx_bank_data_stage
   assign bad_way = stage3_result.parity_error & ~own_way;
 
   always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      dirty_way[w] = |stage3_result.word[w][26:23];
+    end
+  end
+
+  assign clean_bad_way = bad_way & ~dirty_way;
+  assign dirty_bad_way = bad_way & dirty_way;
+
+  // The event address is that of the lowest dirty bad word, else of the lowest bad word, because a lost line is
+  // captured ahead of a parity error of a clean word.
+  always_comb begin
     error_way = 2'd0;
+    lost_way = 2'd0;
     for (int w = 3; w >= 0; w--) begin
       if (bad_way[w]) begin
         error_way = 2'(w);
       end
+      if (dirty_bad_way[w]) begin
+        lost_way = 2'(w);
+      end
+    end
+    if (|dirty_bad_way) begin
+      error_way = lost_way;
     end
   end
 
@@ -188,8 +214,8 @@ module ctx_bank_data_stage
     commit.write_hit = write && !stage3_op.replay && hit;
     commit.write_miss = write && !stage3_op.replay && !hit;
     if (lookup && any_parity_error) begin
-      commit.lost_data = |error_word[26:23];
-      commit.parity_error = !commit.lost_data;
+      commit.parity_error = count_ways(clean_bad_way);
+      commit.lost_data = count_ways(dirty_bad_way);
       commit.event_addr = {error_word[21:0], set};
     end
   end

@@ -8,8 +8,8 @@ module ctx_bank_events
   output logic        event_read_miss,
   output logic        event_write_hit,
   output logic        event_write_miss,
-  output logic        event_parity_error,
-  output logic        event_lost_data,
+  output logic [2:0]  event_parity_error,
+  output logic [2:0]  event_lost_data,
   output logic [27:0] event_addr
 );
 
@@ -19,8 +19,8 @@ module ctx_bank_events
       event_read_miss <= 1'b0;
       event_write_hit <= 1'b0;
       event_write_miss <= 1'b0;
-      event_parity_error <= 1'b0;
-      event_lost_data <= 1'b0;
+      event_parity_error <= '0;
+      event_lost_data <= '0;
       event_addr <= '0;
     end else begin
       event_read_hit <= commit.read_hit;

@@ -93,8 +93,8 @@ package ctx_bank_pkg;
     logic read_miss;
     logic write_hit;
     logic write_miss;
-    logic parity_error;
-    logic lost_data;
+    logic [2:0] parity_error;
+    logic [2:0] lost_data;
     logic [27:0] event_addr;
   } commit_t;
 

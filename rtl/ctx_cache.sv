@@ -149,8 +149,8 @@ module ctx_cache
   logic [BANKS-1:0]                      bank_write_hit;
   logic [BANKS-1:0]                      bank_write_miss;
   logic [BANKS-1:0]                      bank_dirty_evict;
-  logic [BANKS-1:0]                      bank_parity_error;
-  logic [BANKS-1:0]                      bank_lost_data;
+  logic [BANKS-1:0][WORD_COUNT_WIDTH-1:0] bank_parity_error;
+  logic [BANKS-1:0][WORD_COUNT_WIDTH-1:0] bank_lost_data;
   logic [BANKS-1:0][BANK_ADDR_WIDTH-1:0] bank_event_addr;
   logic                                  victim_hit;
   logic                                  refill;
@@ -164,8 +164,8 @@ module ctx_cache
   logic [BANKS-1:0]                      bank_write_hit_q;
   logic [BANKS-1:0]                      bank_write_miss_q;
   logic [BANKS-1:0]                      bank_dirty_evict_q;
-  logic [BANKS-1:0]                      bank_parity_error_q;
-  logic [BANKS-1:0]                      bank_lost_data_q;
+  logic [BANKS-1:0][WORD_COUNT_WIDTH-1:0] bank_parity_error_q;
+  logic [BANKS-1:0][WORD_COUNT_WIDTH-1:0] bank_lost_data_q;
   logic [BANKS-1:0][BANK_ADDR_WIDTH-1:0] bank_event_addr_q;
   logic                                  victim_hit_q;
   logic                                  refill_q;

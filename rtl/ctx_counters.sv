@@ -12,8 +12,8 @@ module ctx_counters
   input  logic [BANKS-1:0]                      bank_write_hit,
   input  logic [BANKS-1:0]                      bank_write_miss,
   input  logic [BANKS-1:0]                      bank_dirty_evict,
-  input  logic [BANKS-1:0]                      bank_parity_error,
-  input  logic [BANKS-1:0]                      bank_lost_data,
+  input  logic [BANKS-1:0][WORD_COUNT_WIDTH-1:0] bank_parity_error,
+  input  logic [BANKS-1:0][WORD_COUNT_WIDTH-1:0] bank_lost_data,
   input  logic                                  victim_hit,
   input  logic                                  refill,
   input  logic                                  writeback,
@@ -23,7 +23,8 @@ module ctx_counters
   output logic [COUNTERS-1:0][COUNT_WIDTH-1:0]  count
 );
 
-  localparam int STEP_WIDTH = 4;
+  // PARITY_ERRORS can step by 16 in one cycle, four bad words in each bank
+  localparam int STEP_WIDTH = 5;
 
   logic [COUNTERS-1:0][STEP_WIDTH-1:0]  step;
   logic [COUNTERS-1:0][COUNT_WIDTH-1:0] count_q;

@@ -30,6 +30,9 @@ package ctx_pkg;
   localparam int MQ_INDEX_WIDTH = 2;
   localparam int FILL_CREDITS = 2;
 
+  // bad tag words that one lookup reports, 0 to WAYS
+  localparam int WORD_COUNT_WIDTH = 3;
+
   // slot kinds
   localparam logic [1:0] SLOT_NONE = 2'd0;
   localparam logic [1:0] SLOT_INTERNAL = 2'd1;

@@ -32,8 +32,8 @@ module ctx_register_block
 
   input  logic [COUNTERS-1:0][COUNT_WIDTH-1:0]  count,
   input  logic [7:0]                            occupancy,
-  input  logic [BANKS-1:0]                      bank_parity_error,
-  input  logic [BANKS-1:0]                      bank_lost_data,
+  input  logic [BANKS-1:0][WORD_COUNT_WIDTH-1:0] bank_parity_error,
+  input  logic [BANKS-1:0][WORD_COUNT_WIDTH-1:0] bank_lost_data,
   input  logic [BANKS-1:0][BANK_ADDR_WIDTH-1:0] bank_event_addr,
   input  logic                                  read_error,
   input  logic                                  write_error,

@@ -5,8 +5,8 @@ module ctx_register_block_capture
   input  logic                                  rst_n,
   input  logic                                  reg_rst_n,
 
-  input  logic [BANKS-1:0]                      bank_parity_error,
-  input  logic [BANKS-1:0]                      bank_lost_data,
+  input  logic [BANKS-1:0][WORD_COUNT_WIDTH-1:0] bank_parity_error,
+  input  logic [BANKS-1:0][WORD_COUNT_WIDTH-1:0] bank_lost_data,
   input  logic [BANKS-1:0][BANK_ADDR_WIDTH-1:0] bank_event_addr,
   input  logic                                  read_error,
   input  logic                                  write_error,
@@ -24,6 +24,7 @@ module ctx_register_block_capture
   localparam int SOURCES = 2 + 2 * BANKS;
 
   logic [SOURCES-1:0]                          source_valid;
+  logic [SOURCES-1:0]                          source_several;
   logic [SOURCES-1:0][2:0]                     source_kind;
   logic [SOURCES-1:0][BANK_INDEX_WIDTH-1:0]    source_bank;
   logic [SOURCES-1:0][LINE_ADDR_WIDTH-1:0]     source_addr;
@@ -43,6 +44,7 @@ module ctx_register_block_capture
 
   // error sources in capture order
   always_comb begin
+    source_several = '0;
     source_valid[0] = read_error;
     source_kind[0] = ERROR_READ;
     source_bank[0] = error_bank;
@@ -52,18 +54,21 @@ module ctx_register_block_capture
     source_bank[1] = error_bank;
     source_addr[1] = error_addr;
     for (int b = 0; b < BANKS; b++) begin
-      source_valid[2 + 2 * b] = bank_lost_data[b];
+      source_valid[2 + 2 * b] = bank_lost_data[b] != '0;
+      source_several[2 + 2 * b] = bank_lost_data[b] > WORD_COUNT_WIDTH'(1);
       source_kind[2 + 2 * b] = ERROR_LOST_DATA;
       source_bank[2 + 2 * b] = BANK_INDEX_WIDTH'(b);
       source_addr[2 + 2 * b] = {bank_event_addr[b], BANK_INDEX_WIDTH'(b)};
-      source_valid[3 + 2 * b] = bank_parity_error[b];
+      source_valid[3 + 2 * b] = bank_parity_error[b] != '0;
+      source_several[3 + 2 * b] = bank_parity_error[b] > WORD_COUNT_WIDTH'(1);
       source_kind[3 + 2 * b] = ERROR_PARITY;
       source_bank[3 + 2 * b] = BANK_INDEX_WIDTH'(b);
       source_addr[3 + 2 * b] = {bank_event_addr[b], BANK_INDEX_WIDTH'(b)};
     end
   end
 
-  // first error of the cycle; any further one is an overflow
+  // The first error of the cycle is captured and any further one is an overflow, including the second bad word of
+  // one source.
   always_comb begin
     found = 1'b0;
     extra = 1'b0;
@@ -78,6 +83,7 @@ module ctx_register_block_capture
         first_kind = source_kind[i];
         first_bank = source_bank[i];
         first_addr = source_addr[i];
+        extra = extra | source_several[i];
         found = 1'b1;
       end
     end
