@@ -3,10 +3,14 @@
 set sram_masters {fakeram_256x128 fakeram7_64x28}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
-set cts_cluster_size 20
-set cts_cluster_diameter 40
+set cts_cluster_size 16
+set cts_cluster_diameter 30
 # the top reads hold inside a partition 4 to 6 ps worse than the partition alone
-set hold_margin 10
+set hold_margin 20
+
+# at global route, hold is repaired again on the routes' parasitics; the routed partition of b589ac3 read
+# its SRAM write-data pins 19 ps worse than that estimate, so the margin covers the difference
+set grt_hold_margin 20
 
 # global routing: a quarter of each layer's tracks kept back for the detailed router
 set grt_adjustment 0.25

@@ -26,6 +26,7 @@ set scan_chains 4
 set scan_excluded {*u_sync* *divider*}
 set scan_stitch_script scan_stitch_bank.tcl
 set scan_band_height 5.4
+set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # routing
 set min_routing_layer M2

@@ -26,6 +26,10 @@ set trunk_offset 4.0
 # hold is read from the partition's timing views here, which give it 4 to 6 ps better than flat timing
 set hold_margin 15
 
+# at global route only what the routes' parasitics take away is given back, since 827 buffers to the full
+# margin overflowed the rows beside the victim SRAMs' pins
+set grt_hold_margin 3
+
 # global routing: a quarter of each layer's tracks kept back for the detailed router
 set grt_adjustment 0.25
 

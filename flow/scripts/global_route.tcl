@@ -27,12 +27,11 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/conge
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+# slew is repaired with a margin, since extraction of the routed layout reads it up to 2% higher
+repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-# hold was repaired to the full margin after the tree; here only what the routes' parasitics take away is
-# given back, to 3 ps, since 827 buffers to the full margin overflowed the rows beside the SRAMs' pins
-repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 40
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_after_repair.rpt -verbose
 

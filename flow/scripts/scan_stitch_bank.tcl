@@ -87,7 +87,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     odb::dbNet_destroy $net
     set net $input
   }
-  $port connect $previous
+
+  # a buffer of its own at the port, so that the chain's last flop drives no wire to the edge
+  set box [$port getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2 * $dbu)}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set net [odb::dbNet_create $block "scan_out_$chain"]
+  [$buffer findITerm Y] connect $net
+  $port connect $net
   puts "scan: chain $chain, [llength [lindex $chains $chain]] flops, output inverted [expr {[llength [lindex $chains $chain]] % 2 ? "yes" : "no"}]"
 }
 close $chain_file
