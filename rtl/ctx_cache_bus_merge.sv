@@ -45,9 +45,19 @@ module ctx_cache_bus_merge
     end
   end
 
+  // The assertions wait until rst_n has been low at three edges, so that the banks' reset stages have acted too. The
+  // flag is cleared by its initializer, because after a random power-up the reset's retiming flops can start low.
+  logic [2:0] reset_seen = 3'b000;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[1:0], 1'b1};
+    end
+  end
+
   // the victim buffer grants one bank at a time on each bus
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen[2]) begin
       assert ((bank_evict_valid & (bank_evict_valid - 1'b1)) == '0);
       assert ((bank_miss_valid & (bank_miss_valid - 1'b1)) == '0);
     end

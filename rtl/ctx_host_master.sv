@@ -228,8 +228,18 @@ module ctx_host_master (
   assign m_axi_arprot = 3'b000;
   assign m_axi_rready = rready_q && axi_rst_n;
 
+  // The assertions wait until rst_n has been low at three edges, so that the banks' reset stages have acted too. The
+  // flag is cleared by its initializer, because after a random power-up the reset's retiming flops can start low.
+  logic [2:0] reset_seen = 3'b000;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[1:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen[2]) begin
       assert (!(refill_push && queue_count_q == 5'(IDS)));
       assert (!(r_accept && second_valid_q && !refill_pop));
       assert (!(refill_pop && !head_valid_q));

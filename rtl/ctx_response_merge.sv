@@ -61,9 +61,19 @@ module ctx_response_merge
   assign rsp_rdata = data_q & {LINE_WIDTH{port_rst_n}};
   assign rsp_error = error_q & port_rst_n;
 
+  // The assertions wait until rst_n has been low at three edges, so that the banks' reset stages have acted too. The
+  // flag is cleared by its initializer, because after a random power-up the reset's retiming flops can start low.
+  logic [2:0] reset_seen = 3'b000;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[1:0], 1'b1};
+    end
+  end
+
   // bank responses never meet
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen[2]) begin
       assert ((bank_rsp_valid & (bank_rsp_valid - 1'b1)) == '0);
     end
   end

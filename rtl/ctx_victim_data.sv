@@ -101,8 +101,18 @@ module ctx_victim_data (
     .rdata (beat1_rdata)
   );
 
+  // The assertions wait until rst_n has been low at three edges, so that the banks' reset stages have acted too. The
+  // flag is cleared by its initializer, because after a random power-up the reset's retiming flops can start low.
+  logic [2:0] reset_seen = 3'b000;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[1:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen[2]) begin
       assert (!(evict_write && read_q));
       assert (!(hit_issue && drain_issue));
     end

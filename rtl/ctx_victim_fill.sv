@@ -224,8 +224,18 @@ module ctx_victim_fill (
   assign fill_error = fill_error_q;
   assign fill_data = fill_data_q;
 
+  // The assertions wait until rst_n has been low at three edges, so that the banks' reset stages have acted too. The
+  // flag is cleared by its initializer, because after a random power-up the reset's retiming flops can start low.
+  logic [2:0] reset_seen = 3'b000;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[1:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen[2]) begin
       for (int bank = 0; bank < 4; bank++) begin
         assert (!(hit_push && hit_push_bank == 2'(bank) && queue_count_q[bank] == 3'(QUEUE_DEPTH)));
         assert (credit_q[bank] != 2'd3);

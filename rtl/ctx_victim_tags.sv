@@ -268,8 +268,18 @@ module ctx_victim_tags #(
   assign entry_line = line_q;
   assign occupancy = occupancy_q;
 
+  // The assertions wait until rst_n has been low at three edges, so that the banks' reset stages have acted too. The
+  // flag is cleared by its initializer, because after a random power-up the reset's retiming flops can start low.
+  logic [2:0] reset_seen = 3'b000;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[1:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen[2]) begin
       assert ((free_other & (free_other - 1'b1)) == '0);
       assert (!(evict_valid && allocate_onehot_q == '0));
       assert (!(speculative_valid_q && evict_valid));

@@ -343,8 +343,18 @@ module ctx_write_combiner #(
   assign m_axi_wlast = w_last_q;
   assign m_axi_bready = bready_q && axi_rst_n;
 
+  // The assertions wait until rst_n has been low at three edges, so that the banks' reset stages have acted too. The
+  // flag is cleared by its initializer, because after a random power-up the reset's retiming flops can start low.
+  logic [2:0] reset_seen = 3'b000;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[1:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen[2]) begin
       assert (!(drain_push_first && drain_push_second && drain_push_first_index == drain_push_second_index));
       assert (queue_count_q <= (POINTER_WIDTH + 1)'(VB_DEPTH));
       assert (!(drain_issue && drain_stage1_q));
