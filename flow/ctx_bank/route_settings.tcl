@@ -6,11 +6,12 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 16
 set cts_cluster_diameter 30
 # the top reads hold inside a partition 4 to 6 ps worse than the partition alone
-set hold_margin 20
+set hold_margin 10
 
-# at global route, hold is repaired again on the routes' parasitics; the routed partition of b589ac3 read
-# its SRAM write-data pins 19 ps worse than that estimate, so the margin covers the difference
-set grt_hold_margin 20
+# at global route, hold is repaired again on the routes' parasitics to a small margin; the routed partition of
+# b589ac3 read its SRAM write-data pins 19 ps worse than that estimate, so the SRAM inputs get a margin of their own
+set grt_hold_margin 3
+set macro_hold_margin 22
 
 # global routing: a quarter of each layer's tracks kept back for the detailed router
 set grt_adjustment 0.25

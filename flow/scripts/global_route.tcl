@@ -32,6 +32,46 @@ repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 40
+
+# The SRAMs' data inputs lose more hold slack from here to the routed layout than other endpoints, and a
+# larger margin for the whole design takes more buffers than repair may add. Each SRAM input still under
+# its own margin gets a delay cell next to the pin, in up to three rounds.
+if {[info exists macro_hold_margin]} {
+  set delay_cell [lindex [get_lib_cells HB2xp67_ASAP7_75t_L] 0]
+  set delay_index 0
+  for {set round 0} {$round < 3} {incr round} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock] || [lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] == "NULL" || [[$iterm getMTerm] getName] == "clk"} {
+          continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set slack [get_property $pin slack_min]
+        if {$slack < $macro_hold_margin} {
+          lappend pins [list $iterm $slack]
+        }
+      }
+    }
+    puts "global route: round $round, [llength $pins] SRAM inputs under $macro_hold_margin ps of hold slack"
+    if {[llength $pins] == 0} {
+      break
+    }
+    foreach entry $pins {
+      lassign $entry iterm slack
+      lassign [$iterm getAvgXY] found x y
+      set name macro_hold_$delay_index
+      insert_buffer -buffer_cell [get_name $delay_cell] -net [[$iterm getNet] getName] \
+        -load_pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+        -location [list [expr {$x / 1000.0 - 2.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+      incr delay_index
+    }
+    estimate_parasitics -global_routing
+  }
+}
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_after_repair.rpt -verbose
 
