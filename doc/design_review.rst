@@ -215,9 +215,10 @@ Cases found in the bank's parity injection
        reports only the lowest-numbered way. When that is the empty word and the other holds a dirty line, the line
        is lost with no count in ``LOST_DATA`` and no capture, and ``PARITY_ERRORS`` counts one word of two.
      - serious
-     - Not made yet. Every bad word found must be counted and every dirty one reported as lost data. The RTL change
-       waits for a change after the RTL freeze.
-     - run ``test=parity_ways`` (a flip on a tag write of two ways), which fails and is listed as open
+     - Fixed in commit 403dad3. A lookup reports a count of clean and a count of dirty bad words, 0 to 4 each.
+       ``PARITY_ERRORS`` adds both and ``LOST_DATA`` the dirty one, and the capture takes the lost line first, with
+       the overflow set for every further word.
+     - run ``test=parity_ways`` (a flip on a tag write of two ways), which passes on 403dad3
    * - A second arm that reaches the bank in the cycle in which the first flip is used arms a new flip. The interface
        manual says only that an arm before the use has no further effect.
      - minor

@@ -170,7 +170,9 @@ its pin. After the release every bank clears its 64 tag sets and LRU bits, then 
 and ``req_ready`` rises once every bank has returned its first credit. Counted from the first ``clk`` edge after the
 release of ``rst_n``, that takes 3 edges of the synchronizer, 2 of the retiming flops, 2 of the bank reset stages, 64
 of the clear and 3 for the credit to reach the steering and raise ``req_ready``, so the first request is accepted at
-about the 74th edge. ``reg_rst_n`` resets the register block alone. The minimum lengths and the behaviour seen by the
+about the 74th edge. The RTL's assertions judge only after the core domain has seen its reset at three edges, as
+recorded by a flag that starts at 0 from its declaration, so that a random power-up state of the retiming flops cannot
+start them early. ``reg_rst_n`` resets the register block alone. The minimum lengths and the behaviour seen by the
 other domain are stated in the interface manual, section Resets.
 
 Pipeline
@@ -313,12 +315,16 @@ output and a bank input in the same cycle.
      - in
      - one-cycle pulse that makes the bank's next tag write store inverted parity
    * - ``event_read_hit``, ``event_read_miss``, ``event_write_hit``, ``event_write_miss``,
-       ``event_dirty_evict``, ``event_parity_error``, ``event_lost_data``
+       ``event_dirty_evict``
      - out
      - one-cycle pulses, one per event
+   * - ``event_parity_error[2:0]``, ``event_lost_data[2:0]``
+     - out
+     - for one cycle, the number of clean and of dirty tag words with bad parity that a lookup found (0 to 4
+       each), else zero
    * - ``event_addr[27:0]``
      - out
-     - bank line address of a parity error or lost line, valid with its event, else zero
+     - bank line address of a parity error or lost line, valid while either count is not zero, else zero
 
 ``evict_mask`` carries the dirty bits of the evicted line. The top registers it with the other eviction fields but
 does not use it, because the victim buffer keeps no dirty mask (section Victim buffer).
@@ -471,10 +477,11 @@ waiting on the line get ``rsp_error`` through response slots, in any order, and 
 their entries freed. A request of the line accepted after the failure waits for those entries, then misses and
 fetches the line again.
 
-A lookup that finds bad parity in a way of its set writes that way's tag word as zero, without a writeback. A read
-then returns ``rsp_error``, and a write goes on as a hit or a miss on the good ways. The lookup pulses
-``event_parity_error``, or ``event_lost_data`` if the word was dirty, with the word's line address. Where several ways
-of the set are bad, the lowest-numbered one is reported.
+A lookup that finds bad parity in ways of its set writes the tag word of every such way as zero, in one tag write and
+without a writeback. A read then returns ``rsp_error``, and a write goes on as a hit or a miss on the good ways. The
+lookup reports the number of bad clean words on ``event_parity_error`` and of bad dirty words on ``event_lost_data``.
+``event_addr`` gives the line address of the lowest-numbered dirty bad way, or of the lowest-numbered bad way if none
+is dirty. A bad word counts as dirty when any of its dirty bits is set.
 
 Victim buffer
 -------------
@@ -600,13 +607,16 @@ Register block and counters
 
 The counters run on the core clock and are reset by ``rst_n``. The register block runs on the register clock and is
 reset by ``reg_rst_n``. It reads the counters and the victim occupancy directly, as synchronous paths of one core
-period. Error events pass from the core domain to the capture register by a toggle handshake whose two halves each
+period. ``PARITY_ERRORS`` adds both counts of every bank and ``LOST_DATA`` the dirty counts, up to 16 words in one
+cycle. Error events pass from the core domain to the capture register by a toggle handshake whose two halves each
 reset to the other half's value, so that a reset of either domain alone neither loses a held error nor makes a false
-one. When several errors come in one core cycle, the first in this order is sent and the others set the overflow:
-read error, write error, then for each bank from 0 its lost data and its parity error. An error that comes while an
-earlier one is still on its way to the register domain is sent after it, as an overflow only. A parity arm reaches the
-core by a second toggle, one register clock edge after its write, and becomes a one-cycle ``inject_parity`` pulse to
-its bank. The register map is given in the interface manual, section Registers.
+one. A bank's lost data and its parity error are capture sources while their counts are not zero. When several errors
+come in one core cycle, the first in this order is sent and the others set the overflow: read error, write error, then
+for each bank from 0 its lost data and its parity error. A source that counts two or more words also sets the
+overflow, because only its first word is captured. An error that comes while an earlier one is still on its way to the
+register domain is sent after it, as an overflow only. A parity arm reaches the core by a second toggle, one register
+clock edge after its write, and becomes a one-cycle ``inject_parity`` pulse to its bank. The register map is given in
+the interface manual, section Registers.
 
 Known limits
 ------------

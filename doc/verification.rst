@@ -226,10 +226,35 @@ commit c5308af, whose verdict was SIGNOFF PARTIAL with every check that it ran p
      - under 40 s
      - 3.0 s
 
-``test=parity_ways`` came after that run. With it,
-``signoff run signoff/ctx_cache.toml --only lock,design,bench -j 4`` on the RTL last changed in commit f4fe789
-simulated the ten runs in 3.95 s together, and every run passed but ``test=parity_ways`` (section Known misses and
-weaknesses).
+``test=parity_ways`` came after that run. ``signoff run signoff/ctx_cache.toml --only lock,design,bench -j 4`` on
+commit 403dad3, where a lookup first reports every bad tag word, simulated the ten runs in 2.56 s together, and every
+run passed. The other figures above were unchanged.
+
+The assertions of the RTL are judged only after a reset has acted (specification, section Clocks and resets). To
+show it, the testbench was built by the bench check's own Verilator command, with ``--x-initial unique``, into a
+separate folder, and each of the ten runs was started from all ones (``+verilator+rand+reset+1``) and from random
+starts (``+verilator+rand+reset+2``) of seeds 1, 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - runs passed
+     - first failure
+   * - commit 403dad3
+     - 20 of 40
+     - every run from all ones (``ctx_victim_data.sv`` line 106) and from seed 2 (``ctx_cache_bus_merge.sv`` line 52)
+       at the first edge, 1000 ps
+   * - commit acf0f73
+     - 40 of 40
+     -
+
+The routed and synthesized partition netlists are older than commit 403dad3. The assertion change alone was therefore
+also applied to a copy of commit d7883dd and built with each netlist by the command of the gatesim check of the
+partition, into a separate folder, with the same 40 starts. On either netlist 36 runs passed and the four runs of
+``test=parity_ways`` failed only on the counts and capture that commit 403dad3 corrects (``PARITY_ERRORS`` 38 for 39
+at 21279 ns). No assertion failed. The gatesim check itself needs new partition netlists and was not run.
+
 
 Protocol models
 ---------------
@@ -263,8 +288,11 @@ Protocol models manual, and this manual adds no run of them.
 Mutants and coverage
 --------------------
 
-The mutant and coverage checks of ``signoff`` repeat every run of the testbench on the RTL, nine in the run above.
-Both are part of the function step of CI, which took 8 minutes 36 seconds on 8 threads in that run.
+The mutant and coverage checks of ``signoff`` repeat every run of the testbench on the RTL. The figures below are from
+``signoff run signoff/ctx_cache.toml --only lock,design,bench,rtl,mutants,coverage -j 4`` on commit acf0f73, with all
+ten runs, which took 12 minutes 50 seconds. In that run the rtl check could not run, because the top has no final
+layout yet. The function step of CI took 8 minutes 36 seconds on 8 threads in the run on commit c5308af, with nine
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -280,10 +308,10 @@ Both are part of the function step of CI, which took 8 minutes 36 seconds on 8 t
      - 19 of 20 (one more proved equivalent and drawn again)
    * - lines
      - 90%
-     - 99.86% (1,456 of 1,458)
+     - 100% (1,500 of 1,500)
    * - branches
      - 90%
-     - 99.01% (501 of 506)
+     - 99.24% (520 of 524)
 
 No coverage exclusion is used. The first mutant run after the error run passed, on commit c10f513, caught 24 of 30
 mutants over all modules and 18 of 20 in control logic. Five of its eight survivors led to the tests of commit
@@ -294,15 +322,15 @@ that every ID can be in use at once after each has been freed by its own respons
 unseen because no test checked which way a miss replaces. A fill error flag that the next beat on the fill bus
 overwrote went unseen because no refill error was placed beside good refills of other banks.
 
-The three mutants that still survive change only timing or idle macro reads, so no test that reads data or order
-can see them.
+The three mutants that survive in the run on commit acf0f73 are the same as in earlier runs. They change only timing
+or idle macro reads, so no test that reads data or order can see them.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - effect
-   * - ``ctx_bank_data_stage.sv`` line 114, the free test of the eviction buffer stuck at 0 in bank 0
+   * - ``ctx_bank_data_stage.sv`` line 140, the free test of the eviction buffer stuck at 0 in bank 0
      - Every dirty victim read is deferred to an internal slot, so a miss with a dirty victim sends its miss message
        a few cycles later.
    * - ``ctx_bank_slot_requester.sv`` line 48, slot kind 3 in place of 2 in bank 3
@@ -320,9 +348,6 @@ can see them.
    * - ``ctx_clock_mux.sv`` line 9, ``ctx_clock_reset.sv`` lines 91 and 92
      - ``test_mode`` is low in every run, because scan shift is tested on the netlists by the project's own scan shift
        simulation.
-   * - ``ctx_register_block_capture.sv`` lines 74 and 75
-     - No run makes two errors reach the capture in the same core cycle. Requests enter one per cycle, so two
-       lookups that find bad parity in two banks report one cycle apart at the least.
    * - ``ctx_victim_tags.sv`` line 204
      - A lookup never meets the allocation of its own line, because a bank asks for a miss grant only after its
        earlier evictions have been granted (specification, section Victim buffer).
@@ -339,11 +364,6 @@ Known misses and weaknesses
 - The testbench never asserts ``test_mode`` or ``scan_en``, so scan shift and the test bypass of the clocks and
   resets are not simulated here.
 - The gate-level runs of ``signoff`` (gatesim) have not been made, because no final netlist of the top exists yet.
-- ``test=parity_ways`` fails in its step with a flip on a tag write of two ways, and is listed as open. The next
-  lookup finds the empty word of way 0 and the dirty word of a line in way 1, invalidates both and reports only the
-  empty word. The RTL then counts one word in ``PARITY_ERRORS`` and none in ``LOST_DATA``, and captures a parity
-  error at line address 0x2 (tag 0, set 0, bank 2). The interface manual requires two words, one lost line, and the
-  capture of that line's lost data with the overflow set, so the loss goes uncounted and uncaptured.
 - The interface manual does not settle whether a second parity arm that reaches the bank in the cycle in which the
   first flip is used arms a new flip. ``test=parity_ways`` therefore accepts either outcome at that offset, and
   checks only that earlier arms have no effect and later ones arm a new flip. The RTL arms a new flip, at offset 3
@@ -352,6 +372,8 @@ Known misses and weaknesses
 - The interface manual gives no line address for a parity error found in an empty tag word, which a flip on an
   invalidation makes. The RTL reports tag 0 with the word's set and bank, and ``test=parity_ways`` prints
   ``ERROR_ADDR`` there without judging it.
-- The order in which errors of one core cycle are captured is not tested, for the reason given under coverage.
+- The capture order between errors of different sources in one core cycle is tested only within one bank, by the
+  lookup of ``test=parity_ways`` that finds a clean and a dirty bad word. Requests enter one per cycle, so two
+  lookups that find bad parity in two banks report one cycle apart at the least.
 - The runs use one seed each. The random runs draw their host memory settings and requests from ``+seed``, and a
   failure seen with another seed is not covered by CI.
