@@ -23,8 +23,9 @@ set sram_clock_buffer BUFx4_ASAP7_75t_L
 set trunk_step 150.0
 set trunk_offset 4.0
 
-# hold is read from the partition's timing views here, which give it 4 to 6 ps better than flat timing
-set hold_margin 15
+# hold is read from the partition's timing views here, which give it 4 to 6 ps better than flat timing, and the
+# routes take a few ps more
+set hold_margin 10
 
 # at global route only what the routes' parasitics take away is given back, since 827 buffers to the full
 # margin overflowed the rows beside the victim SRAMs' pins

@@ -212,6 +212,140 @@ foreach iterm $gate_clock_pins {
 }
 puts "cts: $gate_index clock gates on buffers of their own"
 
+# A gate behind a large register group comes out late from any leaf: its own tree adds levels that the free
+# registers don't have, and a feeder far from its tree net loads that net with a long branch. Each feeder
+# therefore moves to the upper tree net or trunk net from which its registers come out nearest to the free
+# registers' mean, and not after it, and stands next to that net's driver, so that it drives the long wire
+# alone. The wire's delay a micron is first taken at 0.5 ps and then measured for each gate, and the choice is
+# made again, three times; the balance step's delay buffers take up what is left early.
+proc ctx_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+proc ctx_gated_mean {net} {
+  set total 0.0
+  set count 0
+  foreach tree_net [ctx_tree_nets $net] {
+    foreach load [$tree_net getITerms] {
+      if {[string match *DF* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] == "CLK"} {
+        set total [expr {$total + [get_property [ctx_pin $load] arrival_max_rise]}]
+        incr count
+      }
+    }
+  }
+  return [list $count [expr {$total / max(1, $count)}]]
+}
+proc ctx_feed_candidates {} {
+  global trunk_nets top_net
+  set candidates {}
+  foreach net [concat $trunk_nets [ctx_tree_nets $top_net]] {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[string match clkgate_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[ctx_register_loads $net] > 0} {
+      continue
+    }
+    lassign [$inst getLocation] dx dy
+    lappend candidates [list $net [get_property [ctx_pin $driver] arrival_max_rise] $dx $dy]
+  }
+  return $candidates
+}
+set feed_buffer [[ord::get_db] findMaster $trunk_buffer]
+set feed_gates {}
+for {set index 0} {$index < $gate_index} {incr index} {
+  set feeder [$block findInst clkgate_$index]
+  foreach iterm [[[$feeder findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set gate_clock $iterm
+    }
+  }
+  lappend feed_gates [list $feeder $gate_clock]
+  set wire_delay($index) 0.5
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+for {set index 0} {$index < $gate_index} {incr index} {
+  lassign [lindex $feed_gates $index] feeder gate_clock
+  lassign [ctx_gated_mean [[[$gate_clock getInst] findITerm GCLK] getNet]] count gated_mean
+  set depth($index) [expr {$gated_mean - [get_property [ctx_pin $gate_clock] arrival_max_rise]}]
+}
+for {set round 0} {$round < 3} {incr round} {
+  lassign [ctx_gated_mean $top_net] free_count free_mean
+  set candidates [ctx_feed_candidates]
+  set moved 0
+  for {set index 0} {$index < $gate_index} {incr index} {
+    lassign [lindex $feed_gates $index] feeder gate_clock
+    set gate [$gate_clock getInst]
+    lassign [ctx_gated_mean [[$gate findITerm GCLK] getNet]] count gated_mean
+    if {$count == 0} {
+      continue
+    }
+    lassign [$gate_clock getAvgXY] found gx gy
+    # the wire delay a micron measured on the present feed
+    set feed_net [[$feeder findITerm A] getNet]
+    set feed_driver [$feed_net getFirstOutput]
+    lassign [[$feed_driver getInst] getLocation] fx fy
+    set length [expr {(abs($fx - $gx) + abs($fy - $gy)) / double($dbu)}]
+    if {$round > 0 && $length > 20.0} {
+      set measured [expr {($gated_mean - [get_property [ctx_pin $feed_driver] arrival_max_rise] - 25.0 - $depth($index)) / $length}]
+      set wire_delay($index) [expr {max(0.1, $measured)}]
+    }
+    if {$round > 0 && $gated_mean <= $free_mean + 5.0 && $gated_mean >= $free_mean - 60.0} {
+      continue
+    }
+    set best ""
+    set best_estimate -1e9
+    set earliest ""
+    set earliest_estimate 1e9
+    foreach candidate $candidates {
+      lassign $candidate net arrival dx dy
+      set distance [expr {(abs($dx - $gx) + abs($dy - $gy)) / double($dbu)}]
+      set estimate [expr {$arrival + 25.0 + $wire_delay($index) * $distance + $depth($index)}]
+      if {$estimate <= $free_mean - 5.0 && $estimate > $best_estimate} {
+        set best $candidate
+        set best_estimate $estimate
+      }
+      if {$estimate < $earliest_estimate} {
+        set earliest $candidate
+        set earliest_estimate $estimate
+      }
+    }
+    if {$best == ""} {
+      set best $earliest
+      set best_estimate $earliest_estimate
+    }
+    lassign $best net arrival dx dy
+    if {$net == $feed_net} {
+      continue
+    }
+    set distance [expr {(abs($dx - $gx) + abs($dy - $gy)) / double($dbu)}]
+    [$feeder findITerm A] disconnect
+    [$feeder findITerm A] connect $net
+    if {$distance > 30.0} {
+      $feeder swapMaster $feed_buffer
+      $feeder setLocation [expr {$dx + $dbu}] $dy
+    } else {
+      $feeder setLocation [expr {$gx - 2 * $dbu}] $gy
+    }
+    incr moved
+    puts "cts: round $round, [$gate getName]: $count registers at [format %.1f $gated_mean] ps,\
+      [format %.1f $depth($index)] ps below its gate, now fed from [$net getName] at [format %.1f $distance] um,\
+      estimated at [format %.1f $best_estimate] ps against [format %.1f $free_mean] ps"
+  }
+  estimate_parasitics -placement
+  puts "cts: round $round moved $moved feeders"
+}
+for {set index 0} {$index < $gate_index} {incr index} {
+  lassign [lindex $feed_gates $index] feeder gate_clock
+  lassign [ctx_gated_mean [[[$gate_clock getInst] findITerm GCLK] getNet]] count gated_mean
+  puts "cts: [[$gate_clock getInst] getName]: $count registers at [format %.1f $gated_mean] ps, fed from\
+    [[[$feeder findITerm A] getNet] getName]"
+}
+
 lassign [$divider_clock getAvgXY] found x y
 set net [ctx_new_buffer clkdivider $sram_clock_buffer [expr {$x - 2 * $dbu}] $y $trunk_root clkdivider]
 $divider_clock connect $net
