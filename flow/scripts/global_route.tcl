@@ -35,9 +35,10 @@ repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 40
 
 # The SRAMs' data inputs lose more hold slack from here to the routed layout than other endpoints, and a
 # larger margin for the whole design takes more buffers than repair may add. Each SRAM input still under
-# its own margin gets a delay cell next to the pin, in up to three rounds.
+# its own margin, with setup slack to spare, gets a delay cell next to the pin, in up to three rounds; a cell
+# that leaves its pin under 5 ps of setup slack is taken out again.
 if {[info exists macro_hold_margin]} {
-  set delay_cell [lindex [get_lib_cells HB2xp67_ASAP7_75t_L] 0]
+  set delay_cell HB1xp67_ASAP7_75t_L
   set delay_index 0
   for {set round 0} {$round < 3} {incr round} {
     set pins {}
@@ -50,9 +51,8 @@ if {[info exists macro_hold_margin]} {
           continue
         }
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        set slack [get_property $pin slack_min]
-        if {$slack < $macro_hold_margin} {
-          lappend pins [list $iterm $slack]
+        if {[get_property $pin slack_min] < $macro_hold_margin && [get_property $pin slack_max] > 40.0} {
+          lappend pins $iterm
         }
       }
     }
@@ -60,16 +60,29 @@ if {[info exists macro_hold_margin]} {
     if {[llength $pins] == 0} {
       break
     }
-    foreach entry $pins {
-      lassign $entry iterm slack
+    set inserted {}
+    foreach iterm $pins {
       lassign [$iterm getAvgXY] found x y
       set name macro_hold_$delay_index
-      insert_buffer -buffer_cell [get_name $delay_cell] -net [[$iterm getNet] getName] \
-        -load_pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      insert_buffer -buffer_cell $delay_cell -net [[$iterm getNet] getName] -load_pins [list $pin_name] \
         -location [list [expr {$x / 1000.0 - 2.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+      lappend inserted [list [[[[$iterm getNet] getFirstOutput] getInst] getName] $pin_name]
       incr delay_index
     }
     estimate_parasitics -global_routing
+    set removed {}
+    foreach entry $inserted {
+      lassign $entry name pin_name
+      if {[get_property [get_pins $pin_name] slack_max] < 5.0} {
+        lappend removed $name
+      }
+    }
+    if {[llength $removed] > 0} {
+      remove_buffers {*}$removed
+      estimate_parasitics -global_routing
+    }
+    puts "global route: round $round, [expr {[llength $inserted] - [llength $removed]}] delay cells kept, [llength $removed] taken out"
   }
 }
 detailed_placement
