@@ -42,9 +42,6 @@ set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DEC
 # take the signal layers
 set min_clock_layer M6
 
-# the trunk's double width and spacing is the only non-default rule of the top's clock
-set clock_rule_kept clock_trunk
-
 # the register clock's own tree, grown on the nets that clock its registers
 set register_clock reg_clk
 

@@ -66,3 +66,21 @@ while {[ctx_clock_mean $register_clock] < [ctx_top_register_arrival] - $toleranc
 }
 puts "cts: register clock's registers at [format %.1f [ctx_clock_mean $register_clock]] ps after $added delay\
   buffers, the core's at [format %.1f [ctx_top_register_arrival]] ps"
+
+# The builder gives its upper nets a rule of double spacing, and delay buffers on the trunk copy the trunk's.
+# Only nets driven by the trunk's own buffers keep a rule, since the global router otherwise drops the others
+# one net at a time in its overflow iterations and starts those iterations again after each.
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule == "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver != "NULL" && [string match clktrunk_* [[$driver getInst] getName]]} {
+    continue
+  }
+  $net setNonDefaultRule NULL
+  incr released
+}
+puts "cts: $released clock nets leave their non-default rule; the trunk keeps its own"

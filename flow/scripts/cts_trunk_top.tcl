@@ -176,19 +176,6 @@ clock_tree_synthesis -clk_nets [join $ctx_tree_nets " "] -sink_clustering_enable
   -balance_levels -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter
 
-# The builder gives its upper nets a rule of double spacing. Only the trunk keeps a rule, since the router
-# otherwise drops the others one net at a time in its overflow iterations and starts those iterations again
-# after each.
-set released 0
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule != "NULL" && [$rule getName] != $clock_rule_kept} {
-    $net setNonDefaultRule NULL
-    incr released
-  }
-}
-puts "cts: $released nets leave the builder's rule, and only $clock_rule_kept stays"
-
 set gate_index 0
 foreach iterm $gate_clock_pins {
   lassign [$iterm getAvgXY] found x y
