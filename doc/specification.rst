@@ -753,7 +753,8 @@ Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 
 In the partition, the tree builder grows the tree from the clock pin, with LVT buffers (BUFx4, BUFx8 and BUFx12)
-and leaf clusters of at most 20 registers within 40 um. Three steps follow it.
+and leaf clusters of at most 16 registers within 30 um, which keeps the leaf slew under the SDC's 60 ps. Three steps
+follow it.
 
 - The SRAMs leave the clock while the tree is built, since the builder would give them an earlier tree of their
   own. Each SRAM then gets a BUFx4 beside its clock pin, fed from the net that feeds the nearest leaf buffer of its
@@ -769,12 +770,18 @@ partition's clock pin hangs on the trunk segment that passes it, and a further B
 strip feeds the top's own registers. The trunk nets carry a rule of double width and spacing on M6 and M7, and the
 router keeps every clock net that drives no register on M6 and M7. The tree builder grows trees on the top's tap
 net, on every gated net and on the register clock. The clock gates leave the top's tap net while that tree is built
-and are then fed by a BUFx4 of their own from two levels above their nearest leaf. The divider's register leaves the tap net too and is fed by a BUFx4 from the riser, and the forwarded clock
+and are then fed by a buffer of their own. A gate's own tree adds levels that the free registers do not have (80 ps
+below a gate of 30 registers, up to 137 ps below one of 256 at SS), so each feeder is moved to the upper tree or
+trunk net from which the gate's registers come out nearest the free registers' mean and not after it, estimated
+from the net's arrival, the gate's own depth and a wire delay for each micron that is measured again on each of
+three rounds. A feeder more than 30 um from its gate is a BUFx12 beside the net's driver, so that the long wire to
+the gate hangs on it alone and not on the tree. The divider's register leaves the tap net too and is fed by a BUFx4 from the riser, and the forwarded clock
 ``reg_clk_out`` leaves from a BUFx4 on a leaf of the register clock's tree next to its port, so that it toggles with
 the register domain's registers. The gates are then balanced as in the partition. Delay buffers ahead of the taps
 bring the partitions' pins to the top's registers less the partition's own mean insertion delay, measured on the
 partition's views after its global route at SS, and delay buffers ahead of the divider bring the register clock's
-registers to the core's.
+registers to the core's. Only the nets driven by the trunk's buffers keep a non-default rule, since the global
+router drops the tree builder's rules one net at a time in its overflow iterations.
 
 Power grid
 ~~~~~~~~~~
