@@ -31,8 +31,9 @@ set hold_margin 10
 # margin overflowed the rows beside the victim SRAMs' pins
 set grt_hold_margin 3
 
-# global routing: a quarter of each layer's tracks kept back for the detailed router
-set grt_adjustment 0.25
+# global routing: 15% of each layer's tracks kept back for the detailed router; with a quarter, the strip's
+# global route was still overflowing after 15 of its extra iterations
+set grt_adjustment 0.15
 
 # decaps first, then fillers, all of the first flavour
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
