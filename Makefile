@@ -18,8 +18,9 @@ OPENROAD_GUI := xvfb-run -a openroad -gui -threads $(NUM_CORES) -no_init
 OPENROAD_PYTHON := openroad -python -no_init -exit
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# repair of the last timing misses on the routed database in the final stage (0 leaves the routed layout as it is)
-FINAL_REPAIR ?= 1
+# repair of the last timing misses on the routed database in the final stage (0 leaves the routed layout as it is);
+# off by default, since on the partition of b589ac3 the router's incremental run after it lost every route
+FINAL_REPAIR ?= 0
 
 # the victim-buffer depth is the RTL's own unless given here
 VB_DEPTH ?=
