@@ -13,6 +13,6 @@ ctx_bank,hold_slack_ns,-0.012909
 ctx_bank,period_ns,1
 ctx_bank,power_mw,50.0821
 ctx_bank,setup_slack_ns,0.014443
-ctx_bank,synth_cells,23670
+ctx_bank,synth_cells,23098
 ctx_bank,timed_endpoints,28206
 ctx_bank,wire_length_um,301687
