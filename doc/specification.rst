@@ -723,7 +723,10 @@ later RTL the synthesized counts are 22,514 for the partition and 24,106 for the
 is on its estimate. The top's own logic stays about 50% above its estimate, because the victim buffer, write combiner
 and host master alone take about 16,000 cells at depth 16, and the request port, response register and counters add
 about 7,600. The planned size of the top's own logic is therefore corrected to 24,000 cells, and the planned total to
-114,000. The placed counts, which add the strip's repeaters and port buffers, are given in the runs.
+114,000. On the RTL of acf0f73, whose lookup counts every bad tag word, the counts are 23,098 for the partition and
+24,175 for the top, 116,567 in all. The partition is then 5% over its estimate, so its planned size is corrected to
+23,000 cells, and the planned total to 116,000. The placed counts, which add the strip's repeaters and port buffers,
+are given in the runs.
 
 
 Timing budgets

@@ -89,3 +89,13 @@ The DRC column of the routed run is the router's own count and sign-off's drc ch
      - not run
      - 85,748 design area
      - ``ctx_cache_cts/record.rst``
+   * - partition rebuilt on the RTL of acf0f73, flow 471547e
+     - ``ctx_bank``
+     - GDS and sign-off
+     - -4.5 (extracted, sign-off; 3 endpoints)
+     - -11.6
+     - -9.3 at FF (5 endpoints)
+     - 0
+     - 0 routing violations; drc passes on 39 of 195 windows
+     - 4,690
+     - ``ctx_bank_rebuild/record.rst``

@@ -9,9 +9,11 @@ the top `ctx_cache` and the bank partition `ctx_bank`, hardened once and placed 
 
 ![top floorplan: four partitions along the north edge, the victim-buffer macros in the strip's east](runs/ctx_cache_place/floorplan_small.png)
 
-The design is **not signed off**. The partition `ctx_bank` is routed, with its GDS, and has had its whole sign-off
-run; the top `ctx_cache` has its clock tree built on its placed floorplan; its global route was stopped in the 15th of 50
-extra iterations against overflow, and its routing, GDS and sign-off run are not made. What is open is listed below and in `signoff/pending`.
+The design is **not signed off**. The partition `ctx_bank` was rebuilt from synthesis to GDS on the RTL of commit
+acf0f73 and has had its whole sign-off run (SIGNOFF FAIL with 21 checks passed; open are three setup endpoints at
+-4.5 ps, five hold endpoints at -9.3 ps and its mutant score). The top `ctx_cache` is being taken through routing on
+the frozen RTL of f4fe789 with the partition of the first routing (branch `layout-f4fe789`); on the present RTL it is
+placed and has its clock tree. What is open is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -21,25 +23,28 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 
 | target | specification | measured | status | run (commit) |
 |---|---|---|---|---|
-| throughput, hits spread over the banks | at least 64 GB/s | 64.00 GB/s | met | bench `test=workload` under `signoff run --only lock,design,bench` (c10f513) |
+| throughput, hits spread over the banks | at least 64 GB/s | 64.00 GB/s | met | partition sign-off run (471547e) |
 | read hit latency | at most 9 cycles | 6 cycles | met | same run |
 | throughput with misses outstanding | reported | 34.52 GB/s | reported | same run |
-| bench runs | all pass | 9 of 10 pass; `test=parity_ways` fails (a parity flip on a tag write of two ways loses a dirty line without count or capture) | open, in `signoff/pending` | `--only lock,design,bench` (97af6f4) |
-| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 before `test=parity_ways` was added; cannot run while it fails | open | `--only lock,design,bench,mutants,coverage` (c5308af) |
-| coverage, top | 90% of lines and branches | 99.86% lines, 99.01% branches before `test=parity_ways` was added; cannot run while it fails | open | same run |
-| coverage, partition | 90% of lines and branches | 91.0% lines, 88.5% branches with only the workload test in its bench; run again with every test | open | partition sign-off run (b589ac3) |
-| synthesized cells, four partitions and the top's own logic | about 104,000 | 114,162 (4 x 22,514 + 24,106) at `VB_DEPTH` 16 | top's plan corrected to 24,000 | flow synthesis (d44741a partition, b90172d top) |
-| partition utilization | 52% | 53.1% placed, 57% after the clock tree and hold repair | met at placement | `make bank` (41fe5a3 to b589ac3) |
+| bench runs | all pass | 10 of 10 pass | met | `--only lock,design,bench` (403dad3), CI in a fresh clone (094d468) |
+| mutants, top | 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 | met | `--only ...,mutants,coverage` (acf0f73), CI (094d468) |
+| mutants, partition | 85% of 30, 70% of 20 | 22 of 30 (73.3%), 16 of 20 | open, in `signoff/pending` | partition sign-off run (471547e) |
+| coverage, top | 90% of lines and branches | 100% lines, 99.24% branches | met | `--only ...,coverage` (acf0f73) |
+| coverage, partition | 90% of lines and branches | 100% lines, 100% branches | met | partition sign-off run (471547e) |
+| gate-level simulation, partition | every run, synthesized and routed, from three random starts and all ones | 40 of 40 | met | partition sign-off run (471547e) |
+| synthesized cells, four partitions and the top's own logic | about 104,000 | 116,567 (4 x 23,098 + 24,175) at `VB_DEPTH` 16 | plans corrected to 23,000 (partition) and 24,000 (top) | flow synthesis of both levels (acf0f73 RTL) |
+| partition utilization | 52% | 53% placed, 57% after the clock tree and hold repair | met at placement | `make bank` (471547e) |
 | top channels | at most 12 um | 8 um | met | top floorplan |
-| partition setup slack, routed | not negative | +14.4 ps (SS), +192.4 ps (FF) | met | partition sign-off run (b589ac3) |
-| partition hold slack, routed | not negative | -12.9 ps at FF on 66 of 13,217 endpoints (data SRAM write-data pins); +14.8 ps at SS | open | partition sign-off run |
-| partition DRC, LVS, antennas | clean | 0 router violations; the kit deck passes on the 39 of 195 windows that sign-off drew; LVS passes (metal and vias traced to pins, no device extraction in ASAP7); no antenna rules in ASAP7 | met | partition sign-off run |
-| partition static IR drop | 2.0% | 1.52% | met | partition sign-off run |
-| scan shift, partition | every chain shifts | 4 chains of 1,564 flops, 256 bits each, routed netlist | met | `scripts/scan_shift.py` on the sign-off run's netlist |
+| partition setup slack, routed | not negative | -4.5 ps at SS on 3 of 13,225 endpoints (tag SRAM write data behind hold delay cells) | open | partition sign-off run (471547e) |
+| partition hold slack, routed | not negative | -9.3 ps at FF on 5 endpoints (data SRAM address pins) | open | partition sign-off run (471547e) |
+| partition slew, clock-pin slew, port buffers | Liberty's 320 ps, the SDC's 60 ps on clock pins, a buffer at every port | 305.4 ps, 54.7 ps, pass | met | partition sign-off run (471547e) |
+| partition DRC, LVS, antennas | clean | 0 routing violations; the kit deck passes on the 39 of 195 windows that sign-off drew; LVS passes (metal and vias traced to pins, no device extraction in ASAP7); no antenna rules in ASAP7 | met | partition sign-off run (471547e) |
+| partition static IR drop | 2.0% | 1.52% | met | partition sign-off run (471547e) |
+| partition power at TT | reported | 50.3 mW | reported | partition sign-off run (471547e) |
+| scan shift, partition | every chain shifts | 4 chains of 1,564 flops, 256 bits each, on the first routing's netlist; not run on the rebuild | met on the first routing | `scripts/scan_shift.py` (b589ac3) |
 | four-state reset | no control output unknown | passes on the RTL and on the synthesized and placed netlists; not run on routed netlists | open for the routed netlists | `scripts/four_state_reset.py` |
-| placed setup WNS, top | about -50 ps or better at placement | -42.3 ps at the previous placement | met at placement | `make top` (b90172d) |
-| clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | in the top's clock-tree stage, on estimated wires: the top's free registers at 597 ps, gated ones up to 706 ps, partition pins at 404 to 417 ps, balanced to the partition's mean of 230.7 ps after its global route; the routed partition reads 173.9 ps from an ideal pin (flow) and 238 ps with the port's driving cell (sign-off) | not met on the estimate; flat script not run | top clock-tree stage (b589ac3) |
-| top setup and hold | not negative | after its clock tree and repair, on estimated wires: setup -11.1 ps at SS (`error_addr_q[14]`), besides -99.8 ps on `u_bank3/scan_en` in the flow SDC only; hold -188.1 ps at FF on `s_axil_wready` against the forwarded `reg_clk_out` | open | top clock-tree stage (5e56620), `runs/ctx_cache_cts/record.rst` |
+| top setup and hold | not negative | see the top's row in `runs/runs.rst` | open | `runs/ctx_cache_route/record.rst` |
+| clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | at the top's clock tree on the frozen RTL, on estimated wires at SS: free registers at 569 ps, gated ones at 559 to 593 ps, partition registers at 600.6 ps; flat script not run | flat script not run | top clock-tree stage, branch `layout-f4fe789` (58d2eef) |
 | SLVT share | at most 32% of cells | 4.2% partition, 5.7% top, placed | met at placement | earlier placements |
 | revision B ECO | signed off | | not run | |
 
@@ -47,18 +52,21 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 
 Closed: the specification, the interface manual, the verification manual and the review table; the two Murphi
 models (`make model`: both pass, and each of 13 versions with one rule removed fails); the whole RTL at full size;
-the testbench, with mutants and coverage in CI (both open while `test=parity_ways` fails, since they need every run to pass); constraints of both levels and modes; the flow of both levels from
-synthesis through the clock tree, routing, fill and GDS; the partition routed with no router violation and its whole
-sign-off run; the project's own scan shift and four-state reset simulations, and its floorplan check.
+the testbench, with mutants and coverage in CI; constraints of both levels and modes; the flow of both levels from
+synthesis through the clock tree, routing, fill and GDS; the partition routed with no routing violation and its
+whole sign-off run; the project's own scan shift and four-state reset simulations, and its floorplan check; CI,
+which passed all five steps in a fresh clone with an empty HOME at 094d468 in 19 minutes.
 
-RTL freeze: the RTL is frozen at commit f4fe789, the last commit that changed `rtl/`. Any later RTL change needs a reason from a report, a review or a failing test, given
-in its commit message; the failing bench run `test=parity_ways` is one.
+RTL freeze: the RTL was frozen at commit f4fe789. Two changes followed, each with its reason in its commit message:
+403dad3 (a lookup counts every bad tag word, for the failing bench run `test=parity_ways`) and acf0f73 (the RTL's
+assertions start only after a reset has acted, for the gate-level runs that failed at the first edge). The RTL is
+frozen again at acf0f73.
 
-Open: the parity case of two ways (a serious finding of the review table, with its failing test); the partition's
-hold misses at FF on the data SRAMs' write-data pins and its slew misses; the partition's branch coverage; the top's
-routing, GDS and sign-off run, its hold miss on the register clock's interface (`s_axil_wready`), and the flat
-clock insertion, which is over its limit on the estimate; the flat timing, insertion, skew and clock-slew scripts,
-which need the top's run; the revision B ECO.
+Open: the partition's last setup and hold endpoints and its mutant score; the top's routing and sign-off on the
+present RTL (the routed top on the frozen RTL is recorded in `runs/ctx_cache_route/record.rst`), its hold at FF on
+global-route parasitics, and the flat clock insertion; the flat timing, insertion, skew and clock-slew scripts,
+which need the top's sign-off run; an ECO stage on the routed database, since the final stage's repair lost every
+route and is off by default; the revision B ECO.
 
 ## Layout of the repository
 
