@@ -90,7 +90,8 @@
       "+test=reset_reg",
       "+test=review_victim",
       "+test=review_order",
-      "+test=parity_ways"
+      "+test=parity_ways",
+      "+test=bank_rules"
     ],
     "seconds": 10
   },

@@ -97,7 +97,8 @@
       "+test=reset_reg",
       "+test=review_victim",
       "+test=review_order",
-      "+test=parity_ways"
+      "+test=parity_ways",
+      "+test=bank_rules"
     ]
   },
   "spec": "doc/interface.rst",

@@ -717,6 +717,7 @@ module ctx_cache_tb;
       "review_victim": test_review_victim();
       "review_order": test_review_order();
       "parity_ways": test_parity_ways();
+      "bank_rules": test_bank_rules();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

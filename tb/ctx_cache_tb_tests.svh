@@ -1460,3 +1460,281 @@ task automatic test_parity_ways();
   $display("cover parity flip on a tag write of two ways");
   test_flip_on_two_ways();
 endtask
+
+// way choice in every set of every bank, judged by a model of the pseudo-LRU rule of the specification
+typedef struct {
+  logic [29:0] line [4];
+  bit          valid [4];
+  logic [2:0]  bits;
+  logic [29:0] gone [$];
+} set_model_t;
+
+set_model_t set_model [4][64];
+
+function automatic bit model_access(int bank, int set, logic [29:0] line);
+  int way;
+  way = -1;
+  for (int w = 0; w < 4; w++)
+    if (set_model[bank][set].valid[w] && set_model[bank][set].line[w] == line) way = w;
+  if (way >= 0) begin
+    set_model[bank][set].bits = lru_touch(set_model[bank][set].bits, way);
+    return 1'b0;
+  end
+  for (int w = 3; w >= 0; w--)
+    if (!set_model[bank][set].valid[w]) way = w;
+  if (way < 0) begin
+    way = lru_victim(set_model[bank][set].bits);
+    set_model[bank][set].gone.push_back(set_model[bank][set].line[way]);
+  end
+  set_model[bank][set].line[way] = line;
+  set_model[bank][set].valid[way] = 1'b1;
+  set_model[bank][set].bits = lru_touch(set_model[bank][set].bits, way);
+  return 1'b1;
+endfunction
+
+task automatic test_replacement_all_sets();
+  bit expected_miss [logic [29:0]];
+  int ar_index;
+  int missing;
+  for (int b = 0; b < 4; b++)
+    for (int s = 0; s < 64; s++) begin
+      set_model[b][s].bits = 3'd0;
+      set_model[b][s].gone.delete();
+      for (int w = 0; w < 4; w++) set_model[b][s].valid[w] = 1'b0;
+    end
+
+  // One read per set and step, so that the accesses of a set never overlap, and four steps at the end that read
+  // every line that the rule keeps. Bubbles between the requests vary the cycle of each access.
+  u_requester.bubble_percent = 20;
+  for (int step = 0; step < 20; step++) begin
+    expected_miss.delete();
+    ar_index = u_memory.ar_lines.size();
+    for (int s = 0; s < 64; s++)
+      for (int b = 0; b < 4; b++) begin
+        logic [29:0] line;
+        int pick;
+        pick = random_range(0, 99);
+        if (step >= 16) begin
+          line = set_model[b][s].line[step - 16];
+        end else if (step < 4 || pick < 25) begin
+          line = make_line(b, s, fresh_tag());
+        end else if (pick < 40 && set_model[b][s].gone.size() > 0) begin
+          line = set_model[b][s].gone[random_range(0, set_model[b][s].gone.size() - 1)];
+        end else begin
+          line = set_model[b][s].line[random_range(0, 3)];
+        end
+        if (model_access(b, s, line)) expected_miss[line] = 1'b1;
+        void'(read_line(line));
+      end
+    wait_quiet();
+    missing = expected_miss.size();
+    for (int i = ar_index; i < u_memory.ar_lines.size(); i++) begin
+      if (expected_miss.exists(u_memory.ar_lines[i])) begin
+        expected_miss.delete(u_memory.ar_lines[i]);
+      end else begin
+        fail($sformatf("way choice step %0d: refill of line %h, which the replacement rule keeps", step,
+                       u_memory.ar_lines[i]));
+      end
+    end
+    foreach (expected_miss[line])
+      fail($sformatf("way choice step %0d: no refill of line %h, which the replacement rule evicts", step, line));
+    if (step == 15) $display("way choice: %0d misses in the last random step, all as expected", missing);
+  end
+  u_requester.bubble_percent = 0;
+endtask
+
+// With no other traffic, a read miss takes the same time in every bank and at every phase, except for the cycle
+// that the turn between internal and response slots can add to its replay.
+task automatic test_idle_miss_latency();
+  longint fastest;
+  longint slowest;
+  longint latency;
+  int number;
+  memory_defaults();
+  fastest = -1;
+  slowest = -1;
+  for (int i = 0; i < 48; i++) begin
+    number = read_line(fresh_line(i % 4, fresh_set(i % 4)));
+    wait_quiet(0);
+    wait_cycles(random_range(1, 9));
+    latency = u_requester.response_latency[number];
+    if (fastest < 0 || latency < fastest) fastest = latency;
+    if (slowest < 0 || latency > slowest) slowest = latency;
+  end
+  $display("idle read miss: %0d to %0d cycles from acceptance to response", fastest, slowest);
+  if (slowest - fastest > 1) fail($sformatf("idle read misses took %0d to %0d cycles", fastest, slowest));
+endtask
+
+// a failed refill fails its own line only, while the other entries of the bank wait for good fills
+task automatic test_fill_error_beside_misses();
+  logic [29:0] lines [4];
+  u_memory.read_latency_min = 24;
+  u_memory.read_latency_max = 24;
+  for (int bank = 0; bank < 4; bank++)
+    for (int failing = 0; failing < 4; failing++) begin
+      for (int i = 0; i < 4; i++) lines[i] = fresh_line(bank, fresh_set(bank));
+      u_memory.inject_r_error(lines[failing], (bank + failing) % 2, 2'b10);
+      for (int i = 0; i < 4; i++) void'(read_line(lines[i], i == failing ? EXPECT_ERROR : EXPECT_DATA));
+      wait_quiet();
+      check_capture(KIND_READ, bank, lines[failing], 1'b0,
+                    $sformatf("refill error of entry %0d in bank %0d", failing, bank));
+      clear_capture();
+      read_spaced(lines[failing]);
+    end
+  memory_defaults();
+endtask
+
+// The eviction of line x waits in bank 0 for room in the full victim buffer, while a write hit takes a
+// miss-queue index between the miss that evicts x and the read of x. That read must not look up the victim buffer
+// before x has reached it.
+task automatic test_miss_behind_eviction();
+  logic [29:0] set_lines [4];
+  logic [29:0] clean_line, newcomer;
+  int set;
+  for (int variant = 0; variant < 2; variant++) begin
+    set_threshold(255);
+    wait_quiet();
+    set = fresh_set(0);
+    fill_set_dirty(0, set, set_lines);
+    clean_line = fresh_line(0, fresh_set(0));
+    read_spaced(clean_line);
+    u_memory.hold_b_all = 1'b1;
+    fill_victim_buffer();
+    fork
+      release_later(300);
+    join_none
+    newcomer = fresh_line(0, set);
+    if (variant == 0) begin
+      void'(read_line(newcomer));
+      void'(write_line(clean_line, 4'b0001));
+    end else begin
+      void'(write_line(clean_line, 4'b0001));
+      void'(read_line(newcomer));
+    end
+    void'(read_line(set_lines[0]));
+    wait_quiet(60, 40000);
+    drain_all();
+    foreach (set_lines[i]) void'(read_line(set_lines[i]));
+    void'(read_line(newcomer));
+    void'(read_line(clean_line));
+    wait_quiet();
+  end
+endtask
+
+// a miss that no eviction of its own or of an earlier miss holds is sent while a later miss's eviction waits
+task automatic test_miss_before_waiting_eviction();
+  logic [29:0] set_lines [4];
+  logic [29:0] early_line;
+  int number;
+  int waited;
+  int set;
+  set_threshold(255);
+  wait_quiet();
+  set = fresh_set(0);
+  fill_set_dirty(0, set, set_lines);
+  early_line = fresh_line(0, fresh_set(0));
+  u_memory.hold_b_all = 1'b1;
+  fill_victim_buffer();
+  fork
+    release_later(400);
+  join_none
+  number = read_line(early_line);
+  void'(read_line(fresh_line(0, set)));
+  waited = 0;
+  while (!u_requester.response_seen.exists(number) && waited < 200) begin
+    @(posedge clk);
+    waited++;
+  end
+  if (waited >= 200) fail("a read miss waited for the eviction of a later miss of its bank");
+  wait_quiet(60, 40000);
+  drain_all();
+  foreach (set_lines[i]) void'(read_line(set_lines[i]));
+  wait_quiet();
+endtask
+
+// four misses of one bank are outstanding together
+task automatic check_four_misses(int bank, string name);
+  longint ar_start;
+  u_memory.read_latency_min = 150;
+  u_memory.read_latency_max = 150;
+  wait_quiet(20);
+  ar_start = u_memory.ar_count;
+  for (int i = 0; i < 4; i++) void'(read_line(fresh_line(bank, fresh_set(bank))));
+  wait_cycles(80);
+  if (u_memory.ar_count - ar_start != 4)
+    fail($sformatf("%s: %0d refills of bank %0d outstanding, expected 4", name, u_memory.ar_count - ar_start, bank));
+  wait_quiet();
+  memory_defaults();
+endtask
+
+// tag writes of write hits close together, after which every miss-queue index is free again
+task automatic test_tag_write_crowd();
+  logic [29:0] lines [4];
+  for (int gap = 0; gap < 8; gap++)
+    for (int order = 0; order < 2; order++) begin
+      int bank;
+      bank = (gap + order) % 4;
+      for (int i = 0; i < 4; i++) begin
+        lines[i] = fresh_line(bank, fresh_set(bank));
+        void'(read_line(lines[i]));
+      end
+      wait_quiet(20);
+      if (order == 0) begin
+        void'(write_line(lines[0], 4'b0001));
+        void'(read_line(lines[1]));
+        void'(write_line(lines[2], 4'b0010));
+      end else begin
+        void'(read_line(lines[1]));
+        void'(write_line(lines[0], 4'b0001));
+        void'(write_line(lines[2], 4'b0010));
+      end
+      wait_cycles(gap);
+      void'(write_line(lines[3], 4'b0100));
+      check_four_misses(bank, $sformatf("tag writes with gap %0d, order %0d", gap, order));
+    end
+endtask
+
+// The reads that wait on failed refills of several banks at once are all ready together, and the banks compete
+// for response slots. Each read gets exactly one error response.
+task automatic test_failed_refill_crowd();
+  logic [29:0] lines [4];
+  for (int round = 0; round < 12; round++) begin
+    u_memory.read_latency_min = 16 + round % 3;
+    u_memory.read_latency_max = 16 + round % 3;
+    for (int b = 0; b < 4; b++) begin
+      lines[b] = fresh_line(b, fresh_set(b));
+      u_memory.inject_r_error(lines[b], (round + b) % 2, 2'b10);
+    end
+    for (int i = 0; i < 4; i++)
+      for (int b = 0; b < 4; b++) void'(read_line(lines[b], EXPECT_ERROR));
+    wait_quiet();
+    check_reg(REG_ERROR_STATUS, 32'h10f, 32'h103, $sformatf("ERROR_STATUS after failed refills of round %0d", round));
+    clear_capture();
+    foreach (lines[b]) void'(read_line(lines[b]));
+    wait_quiet();
+  end
+  memory_defaults();
+endtask
+
+task automatic test_bank_rules();
+  $display("cover way choice in every set");
+  test_replacement_all_sets();
+  check_counters("way choice in every set");
+  wait_quiet();
+  core_reset_pulse(8.0 * period_ns, random_phase());
+  wait_ready(300);
+  $display("cover idle miss latency");
+  test_idle_miss_latency();
+  $display("cover refill error beside other misses");
+  test_fill_error_beside_misses();
+  check_counters("refill errors beside other misses");
+  $display("cover miss before a waiting eviction");
+  test_miss_before_waiting_eviction();
+  $display("cover miss behind the eviction of its line");
+  test_miss_behind_eviction();
+  $display("cover tag writes close together");
+  test_tag_write_crowd();
+  $display("cover failed refills of four banks together");
+  test_failed_refill_crowd();
+  check_counters("bank rules");
+endtask
