@@ -193,6 +193,17 @@ Runs
        second arm offered at 24 offsets around the use of the first flip, and a flip on a tag write of two ways
        that holds an empty word below a dirty line, with the counters and the capture checked after each
      - 21,494
+   * - ``test=bank_rules``
+     - the way choice in all 64 sets of every bank over 20 steps of one read a set, judged by a model of the
+       pseudo-LRU rule with the refills that it predicts, with request bubbles so that the accesses fall in every
+       cycle phase, then after a ``rst_n`` pulse: 48 read misses of an idle cache, whose latencies may differ by
+       one cycle at most, a refill error of each miss-queue entry while the other three entries of its bank wait
+       for good fills, a read miss that must not wait for the eviction of a later miss of its bank held by a full
+       victim buffer, a read of a line whose eviction is held in the bank behind a full victim buffer, tag writes of
+       write hits close together in 16 timings, each followed by four misses of the bank that must all be
+       outstanding together, and 12 rounds of failed refills in all four banks at once, each with four reads
+       waiting that must get one error response each
+     - 31,154
 
 Every run starts with both resets asserted for 16 cycles and released at a random phase. In the reset runs the
 background traffic keeps a request offered through each reset, so that one is accepted in the first cycle in which
@@ -352,6 +363,72 @@ or idle macro reads, so no test that reads data or order can see them.
      - A lookup never meets the allocation of its own line, because a bank asks for a miss grant only after its
        earlier evictions have been granted (specification, section Victim buffer).
 
+Mutants of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's sign-off, ``signoff/ctx_bank.toml``, draws its mutants over the bank's modules and runs this
+testbench with the mutant in every bank copy. Before ``test=bank_rules`` its draw over all modules caught 22 of 30
+and its draw in control logic 16 of 20. The survivors, what each one changes at the ports, and the check that now
+sees it are given below. Each was confirmed by building the testbench with the mutated partition netlist of that
+sign-off run (Verilator, ``-O0``) and running ``test=bank_rules`` with the mutant selected and with none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - effect at the ports
+     - failing check
+   * - ``ctx_bank_miss_queue.sv`` line 252, the failed mark of the primary entry lost for entry 1
+     - A primary read in entry 1 whose refill fails is replayed, misses, fetches the line again and returns its data
+       in place of ``rsp_error``.
+     - refill error of entry 1, read answered without error
+   * - ``ctx_bank_miss_queue.sv`` line 244, the fill error mark of entry 2 inverted in its OR
+     - A failing refill beat of another entry marks entry 2, so its good fill is not installed and its read gets
+       ``rsp_error``.
+     - refill error of entry 0 or 1, read of entry 2 answered with ``rsp_error``
+   * - ``ctx_bank_tag_buffer.sv`` line 98, bit 1 of the count of waiting tag writes stuck at 0
+     - With slot 2 and slot 0 or 1 waiting, the bank asks for no slot, so the two tag writes and their request
+       credits stay held until other internal work comes.
+     - tag writes close together, only two misses of the bank outstanding
+   * - ``ctx_bank_lru.sv`` line 17, bit 1 of the LRU bits of set 59 inverted at its register
+     - The bit toggles in every cycle, so the choice between ways 0 and 1 of set 59 depends on the cycle parity of
+       the access.
+     - way choice in every set, a refill of a line that the rule keeps
+   * - ``ctx_bank_miss_queue.sv`` line 104, bit 0 of the index of the oldest miss message stuck at 1
+     - A miss message of entry 0 or 2 waits for the evictions counted for entry 1 or 3, so a miss can wait for the
+       eviction of a later miss.
+     - read miss still unanswered after 200 cycles while the later eviction is held
+   * - ``ctx_bank_miss_queue.sv`` lines 201 and 212, bit 2 of the mask that clears a replay mark stuck at 0
+     - Every new entry or retire of another entry clears the replay mark of entry 2, so entry 2 can be replayed twice
+       and its read answered twice.
+     - failed refills of four banks, a response with no read outstanding
+   * - ``ctx_bank_miss_queue.sv`` line 312, ``miss_req`` stuck at 1 (control draw)
+     - Every bank asks for a miss grant in every cycle, so an idle miss waits for the bank's turn of the round robin.
+     - idle misses took 37 to 41 cycles, where the design takes 40 or 41
+
+Without request bubbles every access of set 59 fell on the same cycle parity and the LRU mutant chose as the rule
+does, which is why the way choice test adds them. Two survivors change nothing at the ports of the top, so no test
+can catch them.
+
+- ``ctx_bank_events.sv`` line 17, the reset of ``event_read_miss`` lost. The register then loads the data stage's
+  read miss at the first edge of the bank's reset, and the data stage holds no operation at any later edge of it. The
+  bank receives its reset two edges after the counters and releases it two edges after them, and an event reaches
+  the counters two edges after it leaves the bank, so that pulse always meets the counters in reset. At the bank's own
+  pins the output differs, which is why the partition's proof cannot set it aside.
+- ``ctx_bank_lookup_stage.sv`` line 103, ``OP_FILL`` taken as ``OP_READ`` in the tag read enable. A fill beat then
+  reads the tag macros of its set, and no stage uses that read, because ``rd_out`` is used only in the cycle after
+  a lookup's own read.
+
+``signoff run signoff/ctx_bank.toml --only lock,design,bench,mutants -j 4`` on commit d1ebd4b, with the eleven
+runs, caught 28 of 30 mutants over all modules (three more proved equivalent and drawn again) and 17 of 20 in
+control logic. Its bench check passed every run, and the eleven runs simulated for 5.3 s together, 1.0 s of it in
+``test=bank_rules``. The three survivors of the control draw are left as they are. ``ctx_bank_miss_queue.sv`` line
+104 with the test of an empty miss-message order stuck at 1 matters only for a grant that finds nothing to send,
+which the victim buffer never gives. ``ctx_bank_data_stage.sv`` line 133 with the all-barred test stuck at 1
+matters only when every way is barred, which cannot happen (specification, section Way choice).
+``ctx_bank_data_stage.sv`` line 132, the retry taken for a secondary write in place of a primary one, changes only
+writes that hit a way with bad parity, and no run sees it.
+
 Known misses and weaknesses
 ---------------------------
 
@@ -360,7 +437,8 @@ Known misses and weaknesses
   case.
 - No run compares ``tests/cases`` with a new output of the generator.
 - Only hit latency and hit throughput have limits. Miss latency and the rate of misses are measured but not bounded,
-  which is why the surviving mutants above are not caught.
+  which is why the surviving mutants of the top listed above are not caught. ``test=bank_rules`` bounds only the
+  spread of the latency of read misses in an idle cache.
 - The testbench never asserts ``test_mode`` or ``scan_en``, so scan shift and the test bypass of the clocks and
   resets are not simulated here.
 - The gate-level runs of ``signoff`` (gatesim) have not been made, because no final netlist of the top exists yet.
