@@ -5,6 +5,9 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
+# the partition's detailed route is stamped with its thread count, since the router repeats exactly only at one
+# count; a top run may use another count without routing the partition again
+BANK_CORES ?= $(NUM_CORES)
 BUILD := build
 B := $(BUILD)/ctx_bank
 T := $(BUILD)/ctx_cache
@@ -14,6 +17,7 @@ export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
 OPENROAD := openroad -threads $(NUM_CORES) -no_init -exit
+OPENROAD_BANK := openroad -threads $(BANK_CORES) -no_init -exit
 OPENROAD_GUI := xvfb-run -a openroad -gui -threads $(NUM_CORES) -no_init
 OPENROAD_PYTHON := openroad -python -no_init -exit
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -127,14 +131,24 @@ $(B)/global_route.odb: $(B)/global_route.hash
 	  REPORT_DIR=$(B)/reports $(OPENROAD) flow/scripts/global_route.tcl,$(B)/logs/global_route.log)
 
 $(B)/route.hash: $(B)/global_route.odb $(bank_route_settings) flow/scripts/detail_route.tcl FORCE
-	@$(stamp) NUM_CORES=$(NUM_CORES)
+	@$(stamp) NUM_CORES=$(BANK_CORES)
 $(B)/route.odb: $(B)/route.hash
 	$(call run,LEVEL=ctx_bank IN_DB=$(B)/global_route.odb OUT_DB=$@ REPORT_DIR=$(B)/reports \
-	  $(OPENROAD) flow/scripts/detail_route.tcl,$(B)/logs/route.log)
+	  $(OPENROAD_BANK) flow/scripts/detail_route.tcl,$(B)/logs/route.log)
 
-$(B)/final.odb: $(B)/route.odb flow/scripts/final.tcl flow/scripts/load_corners.tcl $(bank_route_settings) $(bank_flow_sdc)
+# the ECO stage: threshold-voltage swaps for the last misses, on the routed layout's extraction
+$(B)/reports/route.spef: $(B)/route.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
+	$(call run,LEVEL=ctx_bank IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(B)/logs/extract.log)
+$(B)/eco_swaps.txt: $(B)/route.odb $(B)/reports/route.spef flow/scripts/eco.tcl flow/scripts/load_corners.tcl \
+  $(bank_route_settings) \
+  $(bank_flow_sdc)
+	$(call run,LEVEL=ctx_bank IN_DB=$< SPEF=$(B)/reports/route.spef OUT=$@ SDC=constraints/ctx_bank_flow.sdc \
+	  $(OPENROAD) flow/scripts/eco.tcl,$(B)/logs/eco.log)
+
+$(B)/final.odb: $(B)/route.odb $(B)/eco_swaps.txt flow/scripts/final.tcl flow/scripts/rename_nets.tcl flow/scripts/load_corners.tcl \
+  $(bank_route_settings) $(bank_flow_sdc)
 	$(call run,LEVEL=ctx_bank IN_DB=$< OUT_DB=$@ SDC=constraints/ctx_bank_flow.sdc REPORT_DIR=$(B)/reports \
-	  FINAL_REPAIR=$(FINAL_REPAIR) $(OPENROAD) flow/scripts/final.tcl,$(B)/logs/final.log)
+	  ECO_SWAPS=$(B)/eco_swaps.txt FINAL_REPAIR=$(FINAL_REPAIR) $(OPENROAD) flow/scripts/final.tcl,$(B)/logs/final.log)
 $(B)/final.def $(B)/final.v: $(B)/final.odb
 
 $(B)/final.gds: $(B)/final.def flow/scripts/gds.sh
@@ -301,10 +315,18 @@ $(T)/route.odb: $(T)/route.hash
 	$(call run,LEVEL=ctx_cache IN_DB=$(T)/global_route.odb OUT_DB=$@ REPORT_DIR=$(T)/reports \
 	  $(OPENROAD) flow/scripts/detail_route.tcl,$(T)/logs/route.log)
 
-$(T)/final.odb: $(T)/route.odb flow/scripts/final.tcl flow/scripts/load_corners.tcl $(top_route_settings) $(top_all_views) \
-  $(top_flow_sdc)
+$(T)/reports/route.spef: $(T)/route.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
+	$(call run,LEVEL=ctx_cache IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(T)/logs/extract.log)
+$(T)/eco_swaps.txt: $(T)/route.odb $(T)/reports/route.spef flow/scripts/eco.tcl flow/scripts/load_corners.tcl \
+  $(top_route_settings) \
+  $(top_all_views) $(top_flow_sdc)
+	$(call run,LEVEL=ctx_cache IN_DB=$< SPEF=$(T)/reports/route.spef OUT=$@ SDC=constraints/ctx_cache_flow.sdc \
+	  $(OPENROAD) flow/scripts/eco.tcl,$(T)/logs/eco.log)
+
+$(T)/final.odb: $(T)/route.odb $(T)/eco_swaps.txt flow/scripts/final.tcl flow/scripts/rename_nets.tcl flow/scripts/load_corners.tcl \
+  $(top_route_settings) $(top_all_views) $(top_flow_sdc)
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ SDC=constraints/ctx_cache_flow.sdc REPORT_DIR=$(T)/reports \
-	  FINAL_REPAIR=$(FINAL_REPAIR) $(OPENROAD) flow/scripts/final.tcl,$(T)/logs/final.log)
+	  ECO_SWAPS=$(T)/eco_swaps.txt FINAL_REPAIR=$(FINAL_REPAIR) $(OPENROAD) flow/scripts/final.tcl,$(T)/logs/final.log)
 $(T)/final.def $(T)/final.v: $(T)/final.odb
 
 $(T)/final.gds: $(T)/final.def $(B)/final.gds flow/scripts/gds.sh

@@ -34,6 +34,14 @@ set grt_hold_margin 3
 # global routing: 15% of each layer's tracks kept back for the detailed router; with a quarter, the strip's
 # global route was still overflowing after 15 of its extra iterations
 set grt_adjustment 0.15
+# M6 and M7 lose a fifth of their tracks to the straps already; with 15% more kept back, the strip's bus band
+# under the partitions still overflowed M6 and M7 by 182 after 50 extra iterations on the placement of acf0f73
+set grt_layer_adjustments {M6 0.05 M7 0.05}
+# On that placement the global route still ended with an overflow of 264 (182 on M6, 79 on M7, at most 2 and 3
+# tracks in a cell) after 30 extra iterations and 17 minutes. The top's global route may end so after 20
+# iterations; the detailed router takes the last overflow, and its violation count is the check
+set grt_allow_congestion 1
+set grt_congestion_iterations 20
 
 # decaps first, then fillers, all of the first flavour
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L

@@ -14,16 +14,29 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
-# a net named as an instance makes a netlist that other tools cannot read (the clock stages named each new
-# buffer's output net after the buffer); such a net is renamed, which leaves its wires as they are
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] != "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
+source $::env(FLOW_DIR)/scripts/rename_nets.tcl
 puts "final: $renamed nets renamed apart from instances"
+
+# the ECO stage's threshold-voltage swaps: each instance must still have the master that the stage read
+set swapped 0
+if {[info exists ::env(ECO_SWAPS)]} {
+  set in [open $::env(ECO_SWAPS)]
+  foreach line [split [read $in] "\n"] {
+    if {[string trim $line] == "" || [string index $line 0] == "#"} {
+      continue
+    }
+    # split on blanks, not read as a Tcl list, which would drop the backslashes of escaped names
+    lassign [split [string trim $line] " "] name old new
+    set inst [$block findInst $name]
+    if {$inst == "NULL" || [[$inst getMaster] getName] != $old} {
+      error "final: the ECO swap of $name from $old does not match the database"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $new]
+    incr swapped
+  }
+  close $in
+}
+puts "final: $swapped threshold-voltage swaps of the ECO stage applied"
 
 # every supply pin on its net, every net routed, then the hand-off views of the routed layout; they are written
 # ahead of extraction, which drops the router's patches

@@ -20,7 +20,13 @@ set report_dir $::env(REPORT_DIR)
 
 source $::env(FLOW_DIR)/scripts/pins_off_corners.tcl
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_global_route.rpt -verbose
+# a level may let the global route end with a small overflow, for the detailed router to settle (its setting
+# gives the reason and the figures)
+set grt_args {-congestion_iterations 50}
+if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+  set grt_args [list -congestion_iterations $grt_congestion_iterations -allow_congestion]
+}
+global_route {*}$grt_args -congestion_report_file $report_dir/congestion_global_route.rpt -verbose
 
 # repair on global-route parasitics, then legalisation and a whole global route again, which here takes
 # a minute where the incremental route of the many slightly moved cells took over twenty
@@ -86,7 +92,7 @@ if {[info exists macro_hold_margin]} {
   }
 }
 detailed_placement
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_after_repair.rpt -verbose
+global_route {*}$grt_args -congestion_report_file $report_dir/congestion_after_repair.rpt -verbose
 
 set violations [check_placement -verbose]
 if {$violations > 0} {
