@@ -27,6 +27,8 @@ if {[info exists eco_margins]} {
   lassign $eco_margins eco_setup_margin eco_hold_margin
 }
 set max_swaps_per_end 12
+# slew is repaired to 3% under the Liberty's 320 ps, since sign-off's extraction reads it a little higher
+set eco_slew_limit 310.0
 
 proc eco_flavour {master_name} {
   if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master_name -> base vt]} {
@@ -131,6 +133,83 @@ proc eco_own_clock_buffer {end_pin} {
 }
 
 set swaps {}
+
+# the worst slew at the loads of a cell's output nets
+proc eco_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set pin [get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
+        if {$pin != ""} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+# Pins over the slew limit: the cell that drives each such net takes a faster flavour, which drives harder,
+# where every path through it keeps its hold margin; up to two rounds, L to SL
+proc eco_repair_slew {} {
+  global eco_slew_limit eco_hold_margin swaps
+  for {set round 0} {$round < 2} {incr round} {
+    set_max_transition $eco_slew_limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin == ""} {
+          continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        set driver [$net getFirstOutput]
+        if {$driver != "NULL" && [lsearch -exact $drivers [$driver getInst]] < 0} {
+          lappend drivers [$driver getInst]
+        }
+      }
+    }
+    puts "eco: slew round $round, [llength $drivers] cells drive pins over $eco_slew_limit ps"
+    if {[llength $drivers] == 0} {
+      return 0
+    }
+    set left 0
+    foreach inst $drivers {
+      set old [[$inst getMaster] getName]
+      set new [eco_next $old faster]
+      set before [eco_load_slew $inst]
+      if {$new == ""} {
+        puts "eco: slew [$inst getName] ($old) has no faster flavour: [format %.1f $before] ps"
+        incr left
+        continue
+      }
+      set outputs [eco_output_pins $inst]
+      set hold_before [eco_pins_slack $outputs slack_min]
+      set design_before [sta::worst_slack -min]
+      set tns_before [sta::total_negative_slack -min]
+      eco_swap $inst $new
+      set after [eco_load_slew $inst]
+      if {$after < $before - 0.05 && [eco_pins_slack $outputs slack_min] >= min($eco_hold_margin, $hold_before)
+          && [sta::worst_slack -min] >= min($eco_hold_margin, $design_before) - 0.01
+          && [sta::total_negative_slack -min] >= $tns_before - 0.01} {
+        lappend swaps [list [$inst getName] $old $new]
+        puts "eco: slew [$inst getName] $old to $new: [format %.1f $before] to [format %.1f $after] ps"
+      } else {
+        eco_swap $inst $old
+        puts "eco: slew [$inst getName] kept as $old: [format %.1f $before] ps"
+        incr left
+      }
+    }
+  }
+  return $left
+}
 # the master is swapped in the database, which keeps the instance's pins and so the nets' extracted parasitics
 # and all delays are found again, since incremental timing after a swap and its undoing did not return to the
 # slack from before (seen on an OA31x2)
@@ -141,7 +220,7 @@ proc eco_swap {inst master_name} {
 
 # kind: min (hold misses, slower cells, setup kept) or max (setup misses, faster cells, hold kept)
 proc eco_repair {kind} {
-  global eco_setup_margin eco_hold_margin max_swaps_per_end swaps clock_cells
+  global eco_setup_margin eco_hold_margin max_swaps_per_end swaps clock_cells eco_slew_limit
   if {$kind == "min"} {
     set margin $eco_hold_margin
     set other slack_max
@@ -194,6 +273,10 @@ proc eco_repair {kind} {
           && $other_after >= min($other_margin, $other_before)
           && [sta::worst_slack -$other_kind] >= min($other_margin, $design_before) - 0.01
           && [sta::total_negative_slack -$other_kind] >= $tns_before - 0.01}]
+        # a slower cell must not take its loads over the slew limit
+        if {$keep && $direction == "slower" && [eco_load_slew $inst] > $eco_slew_limit} {
+          set keep 0
+        }
         # a clock buffer also moves the launch of the macro's outputs: no other endpoint may lose by it
         if {$keep && [lsearch -exact $clock_cells $inst] >= 0} {
           set keep [expr {[sta::worst_slack -$kind] >= $own_before - 0.01
@@ -224,7 +307,8 @@ proc eco_repair {kind} {
 }
 
 puts "eco: before, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
-# setup first, so that the hold swaps, the macros' clock buffers among them, are judged against met setup
+# slew and setup first, so that the hold swaps, the macros' clock buffers among them, are judged against them
+set left_slew [eco_repair_slew]
 set left_setup [eco_repair max]
 set left_hold [eco_repair min]
 puts "eco: after [llength $swaps] swaps, setup [format %.1f [sta::worst_slack -max]] ps,\
@@ -235,6 +319,7 @@ foreach corner $corners {
   report_checks -path_delay min -corner $corner -group_path_count 1 -format end
 }
 report_tns
+report_check_types -max_slew -max_capacitance
 
 set out [open $::env(OUT) w]
 puts $out "# threshold-voltage swaps of the ECO stage (flow/scripts/eco.tcl): instance, old master, new master"
