@@ -794,3 +794,26 @@ join M5 through macro grids. The top has M7 straps over the whole die as its sup
 pins and to the strip's own M5 and M6 straps. The static drop limit of 3% is shared out as 2.0% in the partition and
 1.0% in the top, because the drops of the two levels add. The SRAM powers of the requirements are added to each
 macro: 4 mW for each fakeram_256x128, 1 mW for each fakeram7_64x28 and 5 mW for each fakeram7_64x256.
+
+Closure on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last setup, hold and slew misses of a routed level are repaired by an ECO stage between detailed routing and
+the final stage (``flow/scripts/eco.tcl``). It changes only the threshold-voltage flavour of cells: a cell of the
+kit has the same footprint and pins in its L, R and SL flavours, so placement and routing stay as they are and the
+router does not run again. The stage reads the routed layout's own extraction (``flow/scripts/extract.tcl``, in a
+session of its own) and works in three passes:
+
+- slew: the driver of each net with a pin over 310 ps (3% under the Liberty's 320 ps) takes a faster flavour, where
+  hold through it keeps its margin;
+- setup: cells on the longest path to each endpoint under 2 ps of setup slack take faster flavours, where every path
+  through the cell keeps 3 ps of hold slack and no other endpoint loses setup;
+- hold: cells on the shortest path to each endpoint under 3 ps of hold slack take slower flavours, where every path
+  through the cell keeps 2 ps of setup slack and its loads stay under the slew target; a macro's own clock buffer
+  may take a faster flavour, so that the macro captures earlier, where no other endpoint loses by it.
+
+After each swap all delays are found again, since incremental timing after a swap and its undoing was seen not to
+return to the slack from before. The stage writes its swaps as a list, which the final stage applies ahead of
+writing the hand-off views; a swap whose instance no longer has the master that the stage read stops the final
+stage. Repair that adds cells on the routed database (``FINAL_REPAIR=1``) stays off by default: on the first routed
+partition the incremental global route after it gave every net new guides and the detailed router did not converge.

@@ -1,0 +1,78 @@
+Partition: rebuild with the ECO stage
+=====================================
+
+The partition ``ctx_bank`` was rebuilt from synthesis to GDS on the RTL of acf0f73 by ``make`` with 6 threads, on a
+new machine whose build folder began empty, and was then taken through the new ECO stage (commits fbc1cf7 and
+afb54ef) and its whole sign-off run. Synthesis, placement, the clock tree and the global route gave the figures of
+the rebuild before (``runs/ctx_bank_rebuild/record.rst``): 23,098 synthesized cells, 9,941 um2 placed (53%), 8,846
+hold buffers after the tree (10,673 um2, 57%), delay cells on 573 SRAM inputs at global route, no overflow.
+The detailed route took 33 minutes and ended with no violation.
+
+ECO stage
+---------
+
+Timing of the routed layout on its own extraction, before and after the stage (``build/ctx_bank/logs/eco.log`` and
+``final.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after 27 swaps
+   * - setup, SS
+     - -10.9 ps (``g_data[3]`` write enable)
+     - +2.4 ps
+   * - hold, SS and FF
+     - -14.3 ps (``g_data[1]`` address)
+     - +3.1 ps
+   * - slew, SS
+     - 328.8 ps on 17 pins of one net
+     - 318.5 ps
+
+Two drivers took the SL flavour for slew, two cells the faster flavours for setup, and 23 cells slower flavours
+for hold, among them the launching flops of scan paths and of the address of ``g_data[1]``. Three faults of the
+stage were found and mended on the way: cells were looked up by their STA names, which missed every instance with an
+escaped name (the flops); incremental timing after a swap and its undoing did not return to the slack from before
+(an ``OA31x2``), so all delays are now found again after each swap; and the SRAM clock buffers' nets, named as
+their buffers, lost their parasitics when the SPEF was read back, until such nets were renamed before extraction.
+
+Sign-off
+--------
+
+``make signoff-ctx_bank`` (``signoff run signoff/ctx_bank.toml``, 6 jobs) on the flow of afb54ef: SIGNOFF FAIL with
+25 checks passed. Slack and mutants failed only on the open list's old rows, which nothing fails under any more,
+and those rows were removed. The one miss is slew at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - setup, SS
+     - +2.4 ps (``u_tag_stage.stage3_result[10]`` to ``g_data[2]`` write enable)
+   * - hold, FF, func and shift
+     - +2.9 ps (a scan path into ``u_write_data``)
+   * - slew, SS and TT
+     - 318.5 ps and 316.8 ps (limit 320 ps)
+   * - slew, FF
+     - 329.6 ps on 16 pins of the same net (open: its driver is a BUFx10 in the fastest flavour already)
+   * - clock-pin slew, TT
+     - 54.6 ps (limit 60 ps)
+   * - port clock skew
+     - 16.1 ps at SS (limit 50 ps)
+   * - mutants
+     - 28 of 30 (93.3%), 17 of 20 in control logic (85%)
+   * - coverage
+     - 100% of lines, 100% of branches
+   * - gate-level simulation
+     - 22 of 22, synthesized and routed netlists, from three random starts and all ones
+   * - routing, drc, lvs
+     - 0 violations; the kit deck on 39 of 195 windows; LVS passes
+   * - static IR drop
+     - 1.52%
+   * - power at TT, test=workload
+     - 50.26 mW
+
+The slew miss at FF is on a net whose detailed route grew beyond the 10% slew margin of the global route; a buffer
+on the routed net would mend it, which a swap-only ECO cannot add.
