@@ -10,10 +10,10 @@ the top `ctx_cache` and the bank partition `ctx_bank`, hardened once and placed 
 ![top floorplan: four partitions along the north edge, the victim-buffer macros in the strip's east](runs/ctx_cache_place/floorplan_small.png)
 
 The design is **not signed off**. The partition `ctx_bank` was rebuilt from synthesis to GDS on the RTL of commit
-acf0f73 and has had its whole sign-off run (SIGNOFF FAIL with 21 checks passed; open are three setup endpoints at
--4.5 ps, five hold endpoints at -9.3 ps and its mutant score). The top `ctx_cache` is being taken through routing on
-the frozen RTL of f4fe789 with the partition of the first routing (branch `layout-f4fe789`); on the present RTL it is
-placed and has its clock tree. What is open is listed below and in `signoff/pending`.
+acf0f73, taken through the ECO stage and its whole sign-off run (afb54ef): setup, hold, mutants, coverage, gate-level
+simulation, DRC, LVS and IR drop pass; one net's slew at FF (329.6 ps against 320 ps) is open, so that with the open
+list its verdict is SIGNOFF OPEN. The top `ctx_cache` is being routed on the present RTL. What is open is listed
+below and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -28,19 +28,20 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | throughput with misses outstanding | reported | 34.52 GB/s | reported | same run |
 | bench runs | all pass | 10 of 10 pass | met | `--only lock,design,bench` (403dad3), CI in a fresh clone (094d468) |
 | mutants, top | 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 | met | `--only ...,mutants,coverage` (acf0f73), CI (094d468) |
-| mutants, partition | 85% of 30, 70% of 20 | 22 of 30 (73.3%), 16 of 20 | open, in `signoff/pending` | partition sign-off run (471547e) |
+| mutants, partition | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 17 of 20 (85%) | met | partition sign-off run (afb54ef) |
 | coverage, top | 90% of lines and branches | 100% lines, 99.24% branches | met | `--only ...,coverage` (acf0f73) |
-| coverage, partition | 90% of lines and branches | 100% lines, 100% branches | met | partition sign-off run (471547e) |
-| gate-level simulation, partition | every run, synthesized and routed, from three random starts and all ones | 40 of 40 | met | partition sign-off run (471547e) |
+| coverage, partition | 90% of lines and branches | 100% lines, 100% branches | met | partition sign-off run (afb54ef) |
+| gate-level simulation, partition | every run, synthesized and routed, from three random starts and all ones | 22 of 22 | met | partition sign-off run (afb54ef) |
 | synthesized cells, four partitions and the top's own logic | about 104,000 | 116,567 (4 x 23,098 + 24,175) at `VB_DEPTH` 16 | plans corrected to 23,000 (partition) and 24,000 (top) | flow synthesis of both levels (acf0f73 RTL) |
 | partition utilization | 52% | 53% placed, 57% after the clock tree and hold repair | met at placement | `make bank` (471547e) |
 | top channels | at most 12 um | 8 um | met | top floorplan |
-| partition setup slack, routed | not negative | -4.5 ps at SS on 3 of 13,225 endpoints (tag SRAM write data behind hold delay cells) | open | partition sign-off run (471547e) |
-| partition hold slack, routed | not negative | -9.3 ps at FF on 5 endpoints (data SRAM address pins) | open | partition sign-off run (471547e) |
-| partition slew, clock-pin slew, port buffers | Liberty's 320 ps, the SDC's 60 ps on clock pins, a buffer at every port | 305.4 ps, 54.7 ps, pass | met | partition sign-off run (471547e) |
-| partition DRC, LVS, antennas | clean | 0 routing violations; the kit deck passes on the 39 of 195 windows that sign-off drew; LVS passes (metal and vias traced to pins, no device extraction in ASAP7); no antenna rules in ASAP7 | met | partition sign-off run (471547e) |
-| partition static IR drop | 2.0% | 1.52% | met | partition sign-off run (471547e) |
-| partition power at TT | reported | 50.3 mW | reported | partition sign-off run (471547e) |
+| partition setup slack, routed | not negative | +2.4 ps at SS | met | partition sign-off run (afb54ef) |
+| partition hold slack, routed | not negative | +2.9 ps at FF | met | partition sign-off run (afb54ef) |
+| partition slew | Liberty's 320 ps | 318.5 ps at SS, 316.8 ps at TT, 329.6 ps at FF on 16 pins of one net | open at FF, in `signoff/pending` | partition sign-off run (afb54ef) |
+| partition clock-pin slew, port buffers | the SDC's 60 ps on clock pins, a buffer at every port | 54.6 ps, pass | met | partition sign-off run (afb54ef) |
+| partition DRC, LVS, antennas | clean | 0 routing violations; the kit deck passes on the 39 of 195 windows that sign-off drew; LVS passes (metal and vias traced to pins, no device extraction in ASAP7); no antenna rules in ASAP7 | met | partition sign-off run (afb54ef) |
+| partition static IR drop | 2.0% | 1.52% | met | partition sign-off run (afb54ef) |
+| partition power at TT | reported | 50.26 mW | reported | partition sign-off run (afb54ef) |
 | scan shift, partition | every chain shifts | 4 chains of 1,564 flops, 256 bits each, on the first routing's netlist; not run on the rebuild | met on the first routing | `scripts/scan_shift.py` (b589ac3) |
 | four-state reset | no control output unknown | passes on the RTL and on the synthesized and placed netlists; not run on routed netlists | open for the routed netlists | `scripts/four_state_reset.py` |
 | top setup and hold | not negative | see the top's row in `runs/runs.rst` | open | `runs/ctx_cache_route/record.rst` |
@@ -62,11 +63,11 @@ RTL freeze: the RTL was frozen at commit f4fe789. Two changes followed, each wit
 assertions start only after a reset has acted, for the gate-level runs that failed at the first edge). The RTL is
 frozen again at acf0f73.
 
-Open: the partition's last setup and hold endpoints and its mutant score; the top's routing and sign-off on the
-present RTL (the routed top on the frozen RTL is recorded in `runs/ctx_cache_route/record.rst`), its hold at FF on
-global-route parasitics, and the flat clock insertion; the flat timing, insertion, skew and clock-slew scripts,
-which need the top's sign-off run; an ECO stage on the routed database, since the final stage's repair lost every
-route and is off by default; the revision B ECO.
+Open: one net's slew at FF in the partition, which needs a buffer on the routed net that the swap-only ECO stage
+cannot add; the top's routing and sign-off on the present RTL, and the flat clock insertion; the flat timing,
+insertion, skew and clock-slew scripts, which need the top's sign-off run; the revision B ECO. The ECO stage on the
+routed database (threshold-voltage swaps only, `flow/scripts/eco.tcl`) closed the partition's last setup and hold
+misses (`runs/ctx_bank_eco/record.rst`).
 
 ## Layout of the repository
 
