@@ -309,10 +309,18 @@ $(T)/global_route.odb: $(T)/global_route.hash
 	$(call run,LEVEL=ctx_cache IN_DB=$(T)/cts_views.odb OUT_DB=$@ SDC=constraints/ctx_cache_flow.sdc \
 	  REPORT_DIR=$(T)/reports $(OPENROAD) flow/scripts/global_route.tcl,$(T)/logs/global_route.log)
 
-$(T)/route.hash: $(T)/global_route.odb $(top_route_settings) flow/scripts/detail_route.tcl FORCE
+# repair with incremental routes after the whole global routes of the stage before, which re-routed the long nets
+$(T)/global_route_repair.hash: $(T)/global_route.odb $(top_route_settings) $(top_early_views) $(top_flow_sdc) \
+  flow/scripts/load_corners.tcl flow/scripts/global_route_repair.tcl FORCE
+	@$(stamp)
+$(T)/global_route_repair.odb: $(T)/global_route_repair.hash
+	$(call run,LEVEL=ctx_cache IN_DB=$(T)/global_route.odb OUT_DB=$@ SDC=constraints/ctx_cache_flow.sdc \
+	  REPORT_DIR=$(T)/reports $(OPENROAD) flow/scripts/global_route_repair.tcl,$(T)/logs/global_route_repair.log)
+
+$(T)/route.hash: $(T)/global_route_repair.odb $(top_route_settings) flow/scripts/detail_route.tcl FORCE
 	@$(stamp) NUM_CORES=$(NUM_CORES)
 $(T)/route.odb: $(T)/route.hash
-	$(call run,LEVEL=ctx_cache IN_DB=$(T)/global_route.odb OUT_DB=$@ REPORT_DIR=$(T)/reports \
+	$(call run,LEVEL=ctx_cache IN_DB=$(T)/global_route_repair.odb OUT_DB=$@ REPORT_DIR=$(T)/reports \
 	  $(OPENROAD) flow/scripts/detail_route.tcl,$(T)/logs/route.log)
 
 $(T)/reports/route.spef: $(T)/route.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl

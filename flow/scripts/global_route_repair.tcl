@@ -1,0 +1,114 @@
+# Repair after the global route, with incremental routes. The global-route stage ends with a second whole global
+# route after its repairs, which at the top re-routed the long nets to the partitions and gave back the setup that
+# it had repaired (-259 ps after it, +0.7 ps before it). Here each round repairs on the loaded routes, legalises,
+# and routes only the nets that changed, so that the routes that timing was repaired on stay.
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/route_settings.tcl
+read_db $::env(IN_DB)
+source $::env(FLOW_DIR)/scripts/load_corners.tcl
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $grt_adjustment
+if {[info exists grt_layer_adjustments]} {
+  foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+set block [ord::get_db_block]
+if {![grt::have_routes]} {
+  error "global route repair: the database holds no global routes"
+}
+
+# the worst slew at the loads of a net
+proc ctx_net_slew {net} {
+  set worst 0.0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      set pin [get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
+      if {$pin != ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  return $worst
+}
+
+# A clock net driven by a logic cell (the register clock's test multiplexer) carries the tree's slew limit of the
+# SDC only if a buffer drives its wire: such a net over the limit gets a buffer of the trunk's size beside its
+# driver, which drives every load of the net.
+proc ctx_buffer_clock_drivers {} {
+  global trunk_buffer clock_slew_limit
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] != "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock] || [string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    if {[ctx_net_slew $net] <= $clock_slew_limit} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
+      }
+    }
+    lassign [$driver getAvgXY] found x y
+    set name clkdrive_$count
+    insert_buffer -buffer_cell $trunk_buffer -net [$net getName] -load_pins $loads \
+      -location [list [expr {$x / 1000.0 + 1.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+    [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
+    puts "global route repair: [$net getName] from [[$driver getInst] getName] ([$master getName]) on $name,\
+      [format %.1f [ctx_net_slew $net]] ps before"
+    incr count
+  }
+  return $count
+}
+set clock_slew_limit 60.0
+set grt_repair_rounds 2
+
+estimate_parasitics -global_routing
+puts "global route repair: loaded, setup [format %.1f [sta::worst_slack -max]] ps, hold\
+  [format %.1f [sta::worst_slack -min]] ps"
+for {set round 0} {$round < $grt_repair_rounds} {incr round} {
+  global_route -start_incremental
+  set buffered [ctx_buffer_clock_drivers]
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0 -skip_pin_swap
+  repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 40
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair_$round.rpt
+  estimate_parasitics -global_routing
+  puts "global route repair: round $round, $buffered clock drivers buffered, setup\
+    [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  error "global route repair: $violations cells are not legal"
+}
+global_connect
+report_design_area
+report_clock_skew
+foreach corner $corners {
+  puts "corner $corner"
+  report_checks -path_delay max -corner $corner -group_path_count 1 -format end
+  report_checks -path_delay min -corner $corner -group_path_count 1 -format end
+}
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+write_db $::env(OUT_DB)
