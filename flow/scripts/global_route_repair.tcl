@@ -60,19 +60,25 @@ proc ctx_buffer_clock_drivers {} {
     if {[ctx_net_slew $net] <= $clock_slew_limit} {
       continue
     }
+    set slew [ctx_net_slew $net]
     set loads {}
+    set load_iterms {}
     foreach load [$net getITerms] {
       if {[$load isInputSignal]} {
         lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
+        lappend load_iterms $load
       }
     }
     lassign [$driver getAvgXY] found x y
     set name clkdrive_$count
     insert_buffer -buffer_cell $trunk_buffer -net [$net getName] -load_pins $loads \
       -location [list [expr {$x / 1000.0 + 1.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
-    [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
-    puts "global route repair: [$net getName] from [[$driver getInst] getName] ([$master getName]) on $name,\
-      [format %.1f [ctx_net_slew $net]] ps before"
+    # with one load, insert_buffer names the buffer itself: it is found from the load's new net
+    set output [[lindex $load_iterms 0] getNet]
+    $output setSigType CLOCK
+    set buffer [[$output getFirstOutput] getInst]
+    puts "global route repair: [$net getName] from [[$driver getInst] getName] ([$master getName]) on\
+      [$buffer getName] ([[$buffer getMaster] getName]), [format %.1f $slew] ps before"
     incr count
   }
   return $count
@@ -85,6 +91,8 @@ puts "global route repair: loaded, setup [format %.1f [sta::worst_slack -max]] p
   [format %.1f [sta::worst_slack -min]] ps"
 for {set round 0} {$round < $grt_repair_rounds} {incr round} {
   global_route -start_incremental
+  # the detailed placer's state, which insert_buffer needs to place a buffer on a net of one load
+  detailed_placement
   set buffered [ctx_buffer_clock_drivers]
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0 -skip_pin_swap
