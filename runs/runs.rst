@@ -99,3 +99,33 @@ The DRC column of the routed run is the router's own count and sign-off's drc ch
      - 0 routing violations; drc passes on 39 of 195 windows
      - 4,690
      - ``ctx_bank_rebuild/record.rst``
+   * - top on the frozen RTL of f4fe789, branch ``layout-f4fe789``
+     - ``ctx_cache``
+     - global route; detailed route started, not finished
+     - -142.0 (global-route parasitics)
+     - -5,300
+     - -119.9 at FF
+     - 0
+     - not run
+     - 85,279 design area
+     - ``ctx_cache_route/record.rst``
+   * - partition rebuilt with the ECO stage, flow afb54ef
+     - ``ctx_bank``
+     - GDS and sign-off
+     - +2.4 (extracted, sign-off)
+     - 0
+     - +2.9 at FF
+     - 0
+     - 0 routing violations; drc passes on 39 of 195 windows
+     - 4,690
+     - ``ctx_bank_eco/record.rst``
+   * - top on the RTL of acf0f73, flow ed7fb51
+     - ``ctx_cache``
+     - global route and repair with incremental routes; detailed route in its second pass
+     - +0.7 (global-route parasitics)
+     - 0
+     - +3.0 at FF
+     - 0
+     - 54,254 after the router's first pass
+     - 85,045 design area
+     - ``ctx_cache_final/record.rst``

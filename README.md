@@ -12,8 +12,10 @@ the top `ctx_cache` and the bank partition `ctx_bank`, hardened once and placed 
 The design is **not signed off**. The partition `ctx_bank` was rebuilt from synthesis to GDS on the RTL of commit
 acf0f73, taken through the ECO stage and its whole sign-off run (afb54ef): setup, hold, mutants, coverage, gate-level
 simulation, DRC, LVS and IR drop pass; one net's slew at FF (329.6 ps against 320 ps) is open, so that with the open
-list its verdict is SIGNOFF OPEN. The top `ctx_cache` is being routed on the present RTL. What is open is listed
-below and in `signoff/pending`.
+list its verdict is SIGNOFF OPEN. The top `ctx_cache` is routed globally on the present RTL, without overflow and with
+setup and hold met on the global route's parasitics; its detailed route had not converged when this was written
+(54,254 violations after the router's first pass, mostly on M2 beside the port hold buffers), so the top has no GDS
+and no sign-off run yet (`runs/ctx_cache_final/record.rst`). What is open is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -42,9 +44,9 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | partition DRC, LVS, antennas | clean | 0 routing violations; the kit deck passes on the 39 of 195 windows that sign-off drew; LVS passes (metal and vias traced to pins, no device extraction in ASAP7); no antenna rules in ASAP7 | met | partition sign-off run (afb54ef) |
 | partition static IR drop | 2.0% | 1.52% | met | partition sign-off run (afb54ef) |
 | partition power at TT | reported | 50.26 mW | reported | partition sign-off run (afb54ef) |
-| scan shift, partition | every chain shifts | 4 chains of 1,564 flops, 256 bits each, on the first routing's netlist; not run on the rebuild | met on the first routing | `scripts/scan_shift.py` (b589ac3) |
+| scan shift, partition | every chain shifts | 4 chains of 1,565 flops, 256 bits each, on the routed netlist of the partition's sign-off run | met | `scripts/scan_shift.py` on the run of afb54ef |
 | four-state reset | no control output unknown | passes on the RTL and on the synthesized and placed netlists; not run on routed netlists | open for the routed netlists | `scripts/four_state_reset.py` |
-| top setup and hold | not negative | see the top's row in `runs/runs.rst` | open | `runs/ctx_cache_route/record.rst` |
+| top setup and hold | not negative | +0.7 ps and +3.0 ps on global-route parasitics; not routed in detail | open | top global-route repair (ed7fb51), `runs/ctx_cache_final/record.rst` |
 | clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | at the top's clock tree on the frozen RTL, on estimated wires at SS: free registers at 569 ps, gated ones at 559 to 593 ps, partition registers at 600.6 ps; flat script not run | flat script not run | top clock-tree stage, branch `layout-f4fe789` (58d2eef) |
 | SLVT share | at most 32% of cells | 4.2% partition, 5.7% top, placed | met at placement | earlier placements |
 | revision B ECO | signed off | | not run | |
@@ -64,7 +66,7 @@ assertions start only after a reset has acted, for the gate-level runs that fail
 frozen again at acf0f73.
 
 Open: one net's slew at FF in the partition, which needs a buffer on the routed net that the swap-only ECO stage
-cannot add; the top's routing and sign-off on the present RTL, and the flat clock insertion; the flat timing,
+cannot add; the top's detailed route, GDS and sign-off on the present RTL, and the flat clock insertion; the flat timing,
 insertion, skew and clock-slew scripts, which need the top's sign-off run; the revision B ECO. The ECO stage on the
 routed database (threshold-voltage swaps only, `flow/scripts/eco.tcl`) closed the partition's last setup and hold
 misses (`runs/ctx_bank_eco/record.rst`).
