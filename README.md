@@ -28,8 +28,8 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | throughput, hits spread over the banks | at least 64 GB/s | 64.00 GB/s | met | partition sign-off run (471547e) |
 | read hit latency | at most 9 cycles | 6 cycles | met | same run |
 | throughput with misses outstanding | reported | 34.52 GB/s | reported | same run |
-| bench runs | all pass | 10 of 10 pass | met | `--only lock,design,bench` (403dad3), CI in a fresh clone (094d468) |
-| mutants, top | 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 | met | `--only ...,mutants,coverage` (acf0f73), CI (094d468) |
+| bench runs | all pass | 11 of 11 pass (14 of 14 bench items) | met | CI in a fresh clone (ed7fb51) |
+| mutants, top | 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 | met | `--only ...,mutants,coverage` (acf0f73); mutants and coverage pass in CI (ed7fb51) |
 | mutants, partition | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 17 of 20 (85%) | met | partition sign-off run (afb54ef) |
 | coverage, top | 90% of lines and branches | 100% lines, 99.24% branches | met | `--only ...,coverage` (acf0f73) |
 | coverage, partition | 90% of lines and branches | 100% lines, 100% branches | met | partition sign-off run (afb54ef) |
@@ -58,7 +58,7 @@ models (`make model`: both pass, and each of 13 versions with one rule removed f
 the testbench, with mutants and coverage in CI; constraints of both levels and modes; the flow of both levels from
 synthesis through the clock tree, routing, fill and GDS; the partition routed with no routing violation and its
 whole sign-off run; the project's own scan shift and four-state reset simulations, and its floorplan check; CI,
-which passed all five steps in a fresh clone with an empty HOME at 094d468 in 19 minutes.
+which passed all five steps in a fresh clone with an empty HOME at ed7fb51 in 15 minutes.
 
 RTL freeze: the RTL was frozen at commit f4fe789. Two changes followed, each with its reason in its commit message:
 403dad3 (a lookup counts every bad tag word, for the failing bench run `test=parity_ways`) and acf0f73 (the RTL's
