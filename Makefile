@@ -139,13 +139,21 @@ $(B)/route.odb: $(B)/route.hash
 # the ECO stage: threshold-voltage swaps for the last misses, on the routed layout's extraction
 $(B)/reports/route.spef: $(B)/route.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
 	$(call run,LEVEL=ctx_bank IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(B)/logs/extract.log)
-$(B)/eco_swaps.txt: $(B)/route.odb $(B)/reports/route.spef flow/scripts/eco.tcl flow/scripts/load_corners.tcl \
+# the routing ECO: nets over its slew limit split over two buffers and routed again
+$(B)/eco_route.odb: $(B)/route.odb $(B)/reports/route.spef flow/scripts/eco_route.tcl flow/scripts/load_corners.tcl \
   $(bank_route_settings) \
   $(bank_flow_sdc)
-	$(call run,LEVEL=ctx_bank IN_DB=$< SPEF=$(B)/reports/route.spef OUT=$@ SDC=constraints/ctx_bank_flow.sdc \
+	$(call run,LEVEL=ctx_bank IN_DB=$< SPEF=$(B)/reports/route.spef OUT_DB=$@ SDC=constraints/ctx_bank_flow.sdc \
+	  REPORT_DIR=$(B)/reports $(OPENROAD_BANK) flow/scripts/eco_route.tcl,$(B)/logs/eco_route.log)
+$(B)/reports/eco_route.spef: $(B)/eco_route.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
+	$(call run,LEVEL=ctx_bank IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(B)/logs/extract_eco_route.log)
+$(B)/eco_swaps.txt: $(B)/eco_route.odb $(B)/reports/eco_route.spef flow/scripts/eco.tcl flow/scripts/load_corners.tcl \
+  $(bank_route_settings) \
+  $(bank_flow_sdc)
+	$(call run,LEVEL=ctx_bank IN_DB=$< SPEF=$(B)/reports/eco_route.spef OUT=$@ SDC=constraints/ctx_bank_flow.sdc \
 	  $(OPENROAD) flow/scripts/eco.tcl,$(B)/logs/eco.log)
 
-$(B)/final.odb: $(B)/route.odb $(B)/eco_swaps.txt flow/scripts/final.tcl flow/scripts/rename_nets.tcl flow/scripts/load_corners.tcl \
+$(B)/final.odb: $(B)/eco_route.odb $(B)/eco_swaps.txt flow/scripts/final.tcl flow/scripts/rename_nets.tcl flow/scripts/load_corners.tcl \
   $(bank_route_settings) $(bank_flow_sdc)
 	$(call run,LEVEL=ctx_bank IN_DB=$< OUT_DB=$@ SDC=constraints/ctx_bank_flow.sdc REPORT_DIR=$(B)/reports \
 	  ECO_SWAPS=$(B)/eco_swaps.txt FINAL_REPAIR=$(FINAL_REPAIR) $(OPENROAD) flow/scripts/final.tcl,$(B)/logs/final.log)
@@ -325,13 +333,21 @@ $(T)/route.odb: $(T)/route.hash
 
 $(T)/reports/route.spef: $(T)/route.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(T)/logs/extract.log)
-$(T)/eco_swaps.txt: $(T)/route.odb $(T)/reports/route.spef flow/scripts/eco.tcl flow/scripts/load_corners.tcl \
+# the routing ECO: nets over its slew limit split over two buffers and routed again
+$(T)/eco_route.odb: $(T)/route.odb $(T)/reports/route.spef flow/scripts/eco_route.tcl flow/scripts/load_corners.tcl \
   $(top_route_settings) \
   $(top_all_views) $(top_flow_sdc)
-	$(call run,LEVEL=ctx_cache IN_DB=$< SPEF=$(T)/reports/route.spef OUT=$@ SDC=constraints/ctx_cache_flow.sdc \
+	$(call run,LEVEL=ctx_cache IN_DB=$< SPEF=$(T)/reports/route.spef OUT_DB=$@ SDC=constraints/ctx_cache_flow.sdc \
+	  REPORT_DIR=$(T)/reports $(OPENROAD) flow/scripts/eco_route.tcl,$(T)/logs/eco_route.log)
+$(T)/reports/eco_route.spef: $(T)/eco_route.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
+	$(call run,LEVEL=ctx_cache IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(T)/logs/extract_eco_route.log)
+$(T)/eco_swaps.txt: $(T)/eco_route.odb $(T)/reports/eco_route.spef flow/scripts/eco.tcl flow/scripts/load_corners.tcl \
+  $(top_route_settings) \
+  $(top_all_views) $(top_flow_sdc)
+	$(call run,LEVEL=ctx_cache IN_DB=$< SPEF=$(T)/reports/eco_route.spef OUT=$@ SDC=constraints/ctx_cache_flow.sdc \
 	  $(OPENROAD) flow/scripts/eco.tcl,$(T)/logs/eco.log)
 
-$(T)/final.odb: $(T)/route.odb $(T)/eco_swaps.txt flow/scripts/final.tcl flow/scripts/rename_nets.tcl flow/scripts/load_corners.tcl \
+$(T)/final.odb: $(T)/eco_route.odb $(T)/eco_swaps.txt flow/scripts/final.tcl flow/scripts/rename_nets.tcl flow/scripts/load_corners.tcl \
   $(top_route_settings) $(top_all_views) $(top_flow_sdc)
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ SDC=constraints/ctx_cache_flow.sdc REPORT_DIR=$(T)/reports \
 	  ECO_SWAPS=$(T)/eco_swaps.txt FINAL_REPAIR=$(FINAL_REPAIR) $(OPENROAD) flow/scripts/final.tcl,$(T)/logs/final.log)

@@ -798,8 +798,15 @@ macro: 4 mW for each fakeram_256x128, 1 mW for each fakeram7_64x28 and 5 mW for 
 Closure on the routed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The last setup, hold and slew misses of a routed level are repaired by an ECO stage between detailed routing and
-the final stage (``flow/scripts/eco.tcl``). It changes only the threshold-voltage flavour of cells: a cell of the
+Nets of a routed level whose loads see more than 300 ps of slew on the layout's own extraction (6% under the
+Liberty's 320 ps, since sign-off read the fast corner's slew 3.5% above the slow corner's on the net that led to
+this stage) are first split by a routing ECO (``flow/scripts/eco_route.tcl``): the loads, sorted by height, are
+divided into two halves, each driven by a buffer at the centre of its half; every other cell is locked, only the
+split nets lose their wires, and an incremental global route and the detailed router join them again. Without such
+a net the stage writes the database unchanged.
+
+The last setup, hold and slew misses of a routed level are then repaired by an ECO stage ahead of the final stage
+(``flow/scripts/eco.tcl``). It changes only the threshold-voltage flavour of cells: a cell of the
 kit has the same footprint and pins in its L, R and SL flavours, so placement and routing stay as they are and the
 router does not run again. The stage reads the routed layout's own extraction (``flow/scripts/extract.tcl``, in a
 session of its own) and works in three passes:
