@@ -121,11 +121,11 @@ The DRC column of the routed run is the router's own count and sign-off's drc ch
      - ``ctx_bank_eco/record.rst``
    * - top on the RTL of acf0f73, flow ed7fb51
      - ``ctx_cache``
-     - global route and repair with incremental routes; detailed route in its second pass
+     - global route and repair with incremental routes; detailed route stopped in its third pass
      - +0.7 (global-route parasitics)
      - 0
      - +3.0 at FF
      - 0
-     - 54,254 after the router's first pass
+     - 54,254 after the router's first pass, 34,832 after its second
      - 85,045 design area
      - ``ctx_cache_final/record.rst``

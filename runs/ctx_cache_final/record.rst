@@ -50,8 +50,10 @@ Detailed route
 
 The detailed route (8 threads) started from the repaired global route at 15:53. Its first pass took 33 minutes and
 left 54,254 violations, most on M2 (12,225 shorts and 6,840 end-of-line keep-outs) and on M3 and M4, few on M6 and
-M7; its second pass had brought them to 40,477 at 70% after 35 minutes. The partition's router had left 11,778
-after its first pass and ended clean in 33 minutes.
+M7; its second pass left 34,832 after 37 minutes, and its third had reached 33,472 at 40% when the run was stopped,
+since at that pace it could not end within the session and its threads were needed for the partition's routing ECO.
+The partition's router had left 11,778 after its first pass and ended clean in 33 minutes. The top's layout has no
+GDS and no sign-off run.
 
 Where the crowding comes from
 -----------------------------

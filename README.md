@@ -13,9 +13,9 @@ The design is **not signed off**. The partition `ctx_bank` was rebuilt from synt
 acf0f73, taken through the ECO stage and its whole sign-off run (afb54ef): setup, hold, mutants, coverage, gate-level
 simulation, DRC, LVS and IR drop pass; one net's slew at FF (329.6 ps against 320 ps) is open, so that with the open
 list its verdict is SIGNOFF OPEN. The top `ctx_cache` is routed globally on the present RTL, without overflow and with
-setup and hold met on the global route's parasitics; its detailed route had not converged when this was written
-(54,254 violations after the router's first pass, mostly on M2 beside the port hold buffers), so the top has no GDS
-and no sign-off run yet (`runs/ctx_cache_final/record.rst`). What is open is listed below and in `signoff/pending`.
+setup and hold met on the global route's parasitics; its detailed route did not converge within the session
+(54,254 violations after the router's first pass and 34,832 after its second, mostly on M2 beside the port hold
+buffers), so the top has no GDS and no sign-off run yet (`runs/ctx_cache_final/record.rst`). What is open is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
