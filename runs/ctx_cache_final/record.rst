@@ -72,3 +72,11 @@ What the next run needs, from these readings: the port hold buffers placed in th
 rather than beside their registers (or the request-port input registers moved to the ports' edge), a lower local
 density in the request-port and victim-buffer regions (placement padding or a density screen there), and the
 global route judged with the tree's buffers in place before detailed routing starts.
+
+Pictures
+--------
+
+``placement.png``, ``placement_congestion.png`` and ``placement_density.png`` are the placed top of this run, from
+its placement report (``make ctx_cache-reports``: a global route with a quarter of each layer kept back and ideal
+clocks). ``trial_congestion_M6.png`` and ``trial_congestion_M7.png`` are the trial global route of the clock-tree
+database described above, after ten of its extra iterations.
