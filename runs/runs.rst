@@ -129,3 +129,13 @@ The DRC column of the routed run is the router's own count and sign-off's drc ch
      - 54,254 after the router's first pass, 34,832 after its second
      - 85,045 design area
      - ``ctx_cache_final/record.rst``
+   * - partition with the routing ECO, flow 14a8e25
+     - ``ctx_bank``
+     - GDS and sign-off: SIGNOFF PASS
+     - +2.4 (extracted, sign-off)
+     - 0
+     - +2.8 at FF
+     - 0
+     - 0 routing violations; drc passes on 39 of 195 windows
+     - 4,691
+     - ``ctx_bank_eco/record.rst``

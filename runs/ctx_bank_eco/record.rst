@@ -76,3 +76,42 @@ and those rows were removed. The one miss is slew at FF.
 
 The slew miss at FF is on a net whose detailed route grew beyond the 10% slew margin of the global route; a buffer
 on the routed net would mend it, which a swap-only ECO cannot add.
+
+Routing ECO
+-----------
+
+For that miss the routing ECO stage (``flow/scripts/eco_route.tcl``, commit 14a8e25) was added ahead of the swaps.
+On the routed partition it found two nets over its 300 ps limit, both select lines of about 105 loads (``net4821``
+at 328.8 ps, the net of the miss, and ``net4641`` at 314.0 ps), split each over two BUFx6f buffers at the centres of
+its loads' halves, and routed the six nets again. The detailed router left 198 violations after its first pass and
+none after its fourth; the stage took 31 minutes on 6 threads. A scratch trial that split only ``net4821`` had come
+down from 81 to 17 violations in two passes before it was stopped. After the routing ECO the swap stage found no
+slew over its 310 ps target and made 26 swaps, for setup +2.4 ps and hold +3.2 ps on the layout's extraction.
+
+Sign-off after the routing ECO
+------------------------------
+
+``make signoff-ctx_bank`` (14 jobs) on the flow of 14a8e25, with the two slew rows taken off the open list:
+**SIGNOFF PASS ctx_bank: 28 passed** (not applicable: frozen, antenna, rebuilt, levels, goals, faults).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - setup, SS
+     - +2.4 ps (``u_input.grant[1]`` to ``g_tag[1]`` write data)
+   * - hold, FF, func and shift
+     - +2.8 ps (a scan path into ``u_write_data``)
+   * - slew
+     - 280.3 ps at SS, 274.2 ps at TT, 282.1 ps at FF (limit 320 ps)
+   * - clock-pin slew, port clock skew
+     - 54.6 ps at TT (limit 60 ps), 15.9 ps at SS (limit 50 ps)
+   * - mutants, coverage, gate-level simulation
+     - 28 of 30 and 17 of 20; 100% of lines and branches; 22 of 22
+   * - routing, drc, lvs
+     - 0 violations; the kit deck on 39 of 195 windows; LVS passes
+   * - static IR drop, power at TT
+     - 1.52%; 50.26 mW
+   * - cells and area
+     - 34,651 placed instances, 4,690.8 um2 of cells, 57.2% of the core with the macros

@@ -9,10 +9,9 @@ the top `ctx_cache` and the bank partition `ctx_bank`, hardened once and placed 
 
 ![top floorplan: four partitions along the north edge, the victim-buffer macros in the strip's east](runs/ctx_cache_place/floorplan_small.png)
 
-The design is **not signed off**. The partition `ctx_bank` was rebuilt from synthesis to GDS on the RTL of commit
-acf0f73, taken through the ECO stage and its whole sign-off run (afb54ef): setup, hold, mutants, coverage, gate-level
-simulation, DRC, LVS and IR drop pass; one net's slew at FF (329.6 ps against 320 ps) is open, so that with the open
-list its verdict is SIGNOFF OPEN. The top `ctx_cache` is routed globally on the present RTL, without overflow and with
+The design is **not signed off**. The partition `ctx_bank` is **signed off**: rebuilt from synthesis to GDS on the
+RTL of commit acf0f73 and taken through the routing ECO and swap ECO stages, its whole sign-off run on the flow of
+14a8e25 read SIGNOFF PASS with all 28 applicable checks passed (`runs/ctx_bank_eco/record.rst`). The top `ctx_cache` is routed globally on the present RTL, without overflow and with
 setup and hold met on the global route's parasitics; its detailed route did not converge within the session
 (54,254 violations after the router's first pass and 34,832 after its second, mostly on M2 beside the port hold
 buffers), so the top has no GDS and no sign-off run yet (`runs/ctx_cache_final/record.rst`). What is open is listed below and in `signoff/pending`.
@@ -30,20 +29,21 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | throughput with misses outstanding | reported | 34.52 GB/s | reported | same run |
 | bench runs | all pass | 11 of 11 pass (14 of 14 bench items) | met | CI in a fresh clone (ed7fb51) |
 | mutants, top | 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 | met | `--only ...,mutants,coverage` (acf0f73); mutants and coverage pass in CI (ed7fb51) |
-| mutants, partition | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 17 of 20 (85%) | met | partition sign-off run (afb54ef) |
+| mutants, partition | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 17 of 20 (85%) | met | partition sign-off run (14a8e25) |
 | coverage, top | 90% of lines and branches | 100% lines, 99.24% branches | met | `--only ...,coverage` (acf0f73) |
-| coverage, partition | 90% of lines and branches | 100% lines, 100% branches | met | partition sign-off run (afb54ef) |
-| gate-level simulation, partition | every run, synthesized and routed, from three random starts and all ones | 22 of 22 | met | partition sign-off run (afb54ef) |
+| coverage, partition | 90% of lines and branches | 100% lines, 100% branches | met | partition sign-off run (14a8e25) |
+| gate-level simulation, partition | every run, synthesized and routed, from three random starts and all ones | 22 of 22 | met | partition sign-off run (14a8e25) |
 | synthesized cells, four partitions and the top's own logic | about 104,000 | 116,567 (4 x 23,098 + 24,175) at `VB_DEPTH` 16 | plans corrected to 23,000 (partition) and 24,000 (top) | flow synthesis of both levels (acf0f73 RTL) |
 | partition utilization | 52% | 53% placed, 57% after the clock tree and hold repair | met at placement | `make bank` (471547e) |
 | top channels | at most 12 um | 8 um | met | top floorplan |
-| partition setup slack, routed | not negative | +2.4 ps at SS | met | partition sign-off run (afb54ef) |
-| partition hold slack, routed | not negative | +2.9 ps at FF | met | partition sign-off run (afb54ef) |
-| partition slew | Liberty's 320 ps | 318.5 ps at SS, 316.8 ps at TT, 329.6 ps at FF on 16 pins of one net | open at FF, in `signoff/pending` | partition sign-off run (afb54ef) |
-| partition clock-pin slew, port buffers | the SDC's 60 ps on clock pins, a buffer at every port | 54.6 ps, pass | met | partition sign-off run (afb54ef) |
-| partition DRC, LVS, antennas | clean | 0 routing violations; the kit deck passes on the 39 of 195 windows that sign-off drew; LVS passes (metal and vias traced to pins, no device extraction in ASAP7); no antenna rules in ASAP7 | met | partition sign-off run (afb54ef) |
-| partition static IR drop | 2.0% | 1.52% | met | partition sign-off run (afb54ef) |
-| partition power at TT | reported | 50.26 mW | reported | partition sign-off run (afb54ef) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met | partition sign-off run (14a8e25) |
+| partition setup slack, routed | not negative | +2.4 ps at SS | met | partition sign-off run (14a8e25) |
+| partition hold slack, routed | not negative | +2.8 ps at FF | met | partition sign-off run (14a8e25) |
+| partition slew | Liberty's 320 ps | 280.3 ps at SS, 274.2 ps at TT, 282.1 ps at FF | met | partition sign-off run (14a8e25) |
+| partition clock-pin slew, port buffers | the SDC's 60 ps on clock pins, a buffer at every port | 54.6 ps, pass | met | partition sign-off run (14a8e25) |
+| partition DRC, LVS, antennas | clean | 0 routing violations; the kit deck passes on the 39 of 195 windows that sign-off drew; LVS passes (metal and vias traced to pins, no device extraction in ASAP7); no antenna rules in ASAP7 | met | partition sign-off run (14a8e25) |
+| partition static IR drop | 2.0% | 1.52% | met | partition sign-off run (14a8e25) |
+| partition power at TT | reported | 50.26 mW | reported | partition sign-off run (14a8e25) |
 | scan shift, partition | every chain shifts | 4 chains of 1,565 flops, 256 bits each, on the routed netlist of the partition's sign-off run | met | `scripts/scan_shift.py` on the run of afb54ef |
 | four-state reset | no control output unknown | passes on the RTL and on the synthesized and placed netlists; not run on routed netlists | open for the routed netlists | `scripts/four_state_reset.py` |
 | top setup and hold | not negative | +0.7 ps and +3.0 ps on global-route parasitics; not routed in detail | open | top global-route repair (ed7fb51), `runs/ctx_cache_final/record.rst` |
@@ -56,8 +56,7 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 Closed: the specification, the interface manual, the verification manual and the review table; the two Murphi
 models (`make model`: both pass, and each of 13 versions with one rule removed fails); the whole RTL at full size;
 the testbench, with mutants and coverage in CI; constraints of both levels and modes; the flow of both levels from
-synthesis through the clock tree, routing, fill and GDS; the partition routed with no routing violation and its
-whole sign-off run; the project's own scan shift and four-state reset simulations, and its floorplan check; CI,
+synthesis through the clock tree, routing, fill and GDS; the partition `ctx_bank`, signed off (SIGNOFF PASS); the project's own scan shift and four-state reset simulations, and its floorplan check; CI,
 which passed all five steps in a fresh clone with an empty HOME at ed7fb51 in 15 minutes.
 
 RTL freeze: the RTL was frozen at commit f4fe789. Two changes followed, each with its reason in its commit message:
@@ -65,11 +64,12 @@ RTL freeze: the RTL was frozen at commit f4fe789. Two changes followed, each wit
 assertions start only after a reset has acted, for the gate-level runs that failed at the first edge). The RTL is
 frozen again at acf0f73.
 
-Open: one net's slew at FF in the partition, which needs a buffer on the routed net that the swap-only ECO stage
-cannot add; the top's detailed route, GDS and sign-off on the present RTL, and the flat clock insertion; the flat timing,
-insertion, skew and clock-slew scripts, which need the top's sign-off run; the revision B ECO. The ECO stage on the
-routed database (threshold-voltage swaps only, `flow/scripts/eco.tcl`) closed the partition's last setup and hold
-misses (`runs/ctx_bank_eco/record.rst`).
+Open: the top's detailed route, GDS and sign-off on the present RTL, and the flat clock insertion; the flat
+timing, insertion, skew and clock-slew scripts, the SLVT share and the routed four-state and top scan-shift
+simulations, which need the top's sign-off run; one `make signoff` run from a clean checkout; the revision B ECO.
+Two ECO stages on the routed database closed the partition: a routing ECO that splits high-slew nets and routes only
+them again (`flow/scripts/eco_route.tcl`), and threshold-voltage swaps for the last setup and hold misses
+(`flow/scripts/eco.tcl`), in `runs/ctx_bank_eco/record.rst`.
 
 ## Layout of the repository
 
