@@ -44,7 +44,7 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | partition DRC, LVS, antennas | clean | 0 routing violations; the kit deck passes on the 39 of 195 windows that sign-off drew; LVS passes (metal and vias traced to pins, no device extraction in ASAP7); no antenna rules in ASAP7 | met | partition sign-off run (14a8e25) |
 | partition static IR drop | 2.0% | 1.52% | met | partition sign-off run (14a8e25) |
 | partition power at TT | reported | 50.26 mW | reported | partition sign-off run (14a8e25) |
-| scan shift, partition | every chain shifts | 4 chains of 1,565 flops, 256 bits each, on the routed netlist of the partition's sign-off run | met | `scripts/scan_shift.py` on the run of afb54ef |
+| scan shift, partition | every chain shifts | 4 chains of 1,565 flops, 256 bits each, on the routed netlist of the partition's sign-off run | met | `scripts/scan_shift.py` on the run of 14a8e25 |
 | four-state reset | no control output unknown | passes on the RTL and on the synthesized and placed netlists; not run on routed netlists | open for the routed netlists | `scripts/four_state_reset.py` |
 | top setup and hold | not negative | +0.7 ps and +3.0 ps on global-route parasitics; not routed in detail | open | top global-route repair (ed7fb51), `runs/ctx_cache_final/record.rst` |
 | clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | at the top's clock tree on the frozen RTL, on estimated wires at SS: free registers at 569 ps, gated ones at 559 to 593 ps, partition registers at 600.6 ps; flat script not run | flat script not run | top clock-tree stage, branch `layout-f4fe789` (58d2eef) |
