@@ -25,19 +25,31 @@ module ctx_response_merge
   logic [LINE_WIDTH-1:0]   data_q;
   logic                    error_q;
 
-  // Each bank drives zeros while its response is invalid, so the buses are ORed as they run west.
+  // Each bank drives zeros while its response is invalid, so the bus is ORed in as it runs west. The stages are
+  // kept through synthesis, because a merged four-input OR at the west edge brings every bank's whole response
+  // across the strip.
+  (* keep *) logic [BANKS-1:0]                   chain_valid;
+  (* keep *) logic [BANKS-1:0][REQ_ID_WIDTH-1:0] chain_id;
+  (* keep *) logic [BANKS-1:0][LINE_WIDTH-1:0]   chain_data;
+  (* keep *) logic [BANKS-1:0]                   chain_error;
+
   always_comb begin
-    merged_valid = 1'b0;
-    merged_id = '0;
-    merged_data = '0;
-    merged_error = 1'b0;
-    for (int b = BANKS - 1; b >= 0; b--) begin
-      merged_valid = merged_valid | bank_rsp_valid[b];
-      merged_id = merged_id | bank_rsp_id[b];
-      merged_data = merged_data | bank_rsp_data[b];
-      merged_error = merged_error | bank_rsp_error[b];
+    chain_valid[BANKS-1] = bank_rsp_valid[BANKS-1];
+    chain_id[BANKS-1] = bank_rsp_id[BANKS-1];
+    chain_data[BANKS-1] = bank_rsp_data[BANKS-1];
+    chain_error[BANKS-1] = bank_rsp_error[BANKS-1];
+    for (int b = BANKS - 2; b >= 0; b--) begin
+      chain_valid[b] = chain_valid[b+1] | bank_rsp_valid[b];
+      chain_id[b] = chain_id[b+1] | bank_rsp_id[b];
+      chain_data[b] = chain_data[b+1] | bank_rsp_data[b];
+      chain_error[b] = chain_error[b+1] | bank_rsp_error[b];
     end
   end
+
+  assign merged_valid = chain_valid[0];
+  assign merged_id = chain_id[0];
+  assign merged_data = chain_data[0];
+  assign merged_error = chain_error[0];
 
   // response output register
   always_ff @(posedge clk) begin

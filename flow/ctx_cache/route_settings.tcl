@@ -27,6 +27,10 @@ set trunk_offset 4.0
 # routes take a few ps more
 set hold_margin 10
 
+# Hold after the tree is repaired with the kit's delay cells. Most misses are port inputs and crossings of
+# 10 to 50 ps at FF, and on the tree of acf0f73 repair took 8,607 BUFx2 cells for them against 3,412 HB4xp67
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # at global route only what the routes' parasitics take away is given back, since 827 buffers to the full
 # margin overflowed the rows beside the victim SRAMs' pins
 set grt_hold_margin 3
@@ -36,7 +40,9 @@ set grt_hold_margin 3
 set grt_adjustment 0.15
 # M6 and M7 lose a fifth of their tracks to the straps already; with 15% more kept back, the strip's bus band
 # under the partitions still overflowed M6 and M7 by 182 after 50 extra iterations on the placement of acf0f73
-set grt_layer_adjustments {M6 0.05 M7 0.05}
+# M2 and M3 keep more back, so that the long buses go to M4 and M6 as planned and the cells' pins stay reachable.
+# On acf0f73 M2 carried 28% of the routed wire and most of the detailed router's violations (24,000 of 54,000).
+set grt_layer_adjustments {M2 0.30 M3 0.20 M6 0.05 M7 0.05}
 # On that placement the global route still ended with an overflow of 264 (182 on M6, 79 on M7, at most 2 and 3
 # tracks in a cell) after 30 extra iterations and 17 minutes. The top's global route may end so after 20
 # iterations; the detailed router takes the last overflow, and its violation count is the check

@@ -141,6 +141,11 @@ repair_timing -setup -setup_margin 0 -skip_pin_swap
 if {[info exists ::env(CTS_TREE_ONLY)]} {
   exit
 }
+# a level may repair hold with the kit's delay cells, which the resizer otherwise prunes from its buffer list
+if {[info exists hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+  set_opt_config -disable_buffer_pruning true
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
