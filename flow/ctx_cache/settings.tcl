@@ -42,6 +42,8 @@ set max_routing_layer M7
 set min_clock_layer M4
 
 # placement
-set place_density 0.60
+# The strip's cells take about 7% of its free area. At a density of 0.60 they stood in a few tight groups under
+# the buses, where the detailed router of acf0f73 met most of its M2 violations, so they are spread further.
+set place_density 0.35
 # the strip's buses crowd the rows just below the partitions, so cells there are spread by congestion
 set place_routability 1

@@ -33,7 +33,7 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | coverage, top | 90% of lines and branches | 100% lines, 99.24% branches | met | `--only ...,coverage` (acf0f73) |
 | coverage, partition | 90% of lines and branches | 100% lines, 100% branches | met | partition sign-off run (14a8e25) |
 | gate-level simulation, partition | every run, synthesized and routed, from three random starts and all ones | 22 of 22 | met | partition sign-off run (14a8e25) |
-| synthesized cells, four partitions and the top's own logic | about 104,000 | 116,567 (4 x 23,098 + 24,175) at `VB_DEPTH` 16 | plans corrected to 23,000 (partition) and 24,000 (top) | flow synthesis of both levels (acf0f73 RTL) |
+| synthesized cells, four partitions and the top's own logic | about 104,000 | 118,173 (4 x 23,098 + 25,781) at `VB_DEPTH` 16 | plans corrected to 23,000 (partition) and 26,000 (top) | flow synthesis of both levels (8530671 RTL) |
 | partition utilization | 52% | 53% placed, 57% after the clock tree and hold repair | met at placement | `make bank` (471547e) |
 | top channels | at most 12 um | 8 um | met | top floorplan |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met | partition sign-off run (14a8e25) |
@@ -59,10 +59,11 @@ the testbench, with mutants and coverage in CI; constraints of both levels and m
 synthesis through the clock tree, routing, fill and GDS; the partition `ctx_bank`, signed off (SIGNOFF PASS); the project's own scan shift and four-state reset simulations, and its floorplan check; CI,
 which passed all five steps in a fresh clone with an empty HOME at ed7fb51 in 15 minutes.
 
-RTL freeze: the RTL was frozen at commit f4fe789. Two changes followed, each with its reason in its commit message:
-403dad3 (a lookup counts every bad tag word, for the failing bench run `test=parity_ways`) and acf0f73 (the RTL's
-assertions start only after a reset has acted, for the gate-level runs that failed at the first edge). The RTL is
-frozen again at acf0f73.
+RTL freeze: the RTL was frozen at commit f4fe789. Three changes followed, each with its reason in its commit message:
+403dad3 (a lookup counts every bad tag word, for the failing bench run `test=parity_ways`), acf0f73 (the RTL's
+assertions start only after a reset has acted, for the gate-level runs that failed at the first edge) and 8530671
+(the response and eviction buses are ORed in one kept stage per bank, since the top's global route of acf0f73 had
+2,709 nets across the middle of the strip against the plan's 1,700). The RTL is frozen again at 8530671.
 
 Open: the top's detailed route, GDS and sign-off on the present RTL, and the flat clock insertion; the flat
 timing, insertion, skew and clock-slew scripts, the SLVT share and the routed four-state and top scan-shift
