@@ -18,6 +18,7 @@
     "rtl/ctx_bank_tag_buffer.sv",
     "rtl/ctx_bank_tag_stage.sv",
     "rtl/ctx_bank_write_data.sv",
+    "rtl/ctx_bus_or.sv",
     "rtl/ctx_cache.sv",
     "rtl/ctx_cache_bus_merge.sv",
     "rtl/ctx_cache_event_pipeline.sv",

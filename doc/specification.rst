@@ -70,6 +70,9 @@ Units and files
    * - ``ctx_response_merge``
      - top
      - OR of the four bank response buses and the response output register
+   * - ``ctx_bus_or``
+     - top
+     - one OR stage of a merged bus, built of kit OR gates so that synthesis keeps one stage beside each bank
    * - ``ctx_victim_buffer``
      - top
      - victim tags, one-cycle lookup, allocation and merge, hit reads, fill bus, eviction and miss grants
@@ -725,9 +728,9 @@ and host master alone take about 16,000 cells at depth 16, and the request port,
 about 7,600. The planned size of the top's own logic is therefore corrected to 24,000 cells, and the planned total to
 114,000. On the RTL of acf0f73, whose lookup counts every bad tag word, the counts are 23,098 for the partition and
 24,175 for the top, 116,567 in all. The partition is then 5% over its estimate, so its planned size is corrected to
-23,000 cells, and the planned total to 116,000. With the response and eviction buses ORed in one stage per bank
-(RTL of 8530671), the top takes 25,781 cells, 118,173 in all. The top is then 7% over its estimate, so its planned
-size is corrected to 26,000 cells, and the planned total to 118,000. The placed counts, which add the strip's
+23,000 cells, and the planned total to 116,000. With the response, eviction and miss buses ORed in one stage per
+bank (``ctx_bus_or``), the top takes 25,664 cells, 118,056 in all. The top is then 7% over its estimate, so its
+planned size is corrected to 26,000 cells, and the planned total to 118,000. The placed counts, which add the strip's
 repeaters and port buffers, are given in the runs.
 
 

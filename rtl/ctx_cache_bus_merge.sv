@@ -23,47 +23,45 @@ module ctx_cache_bus_merge
   output logic [MQ_INDEX_WIDTH-1:0]              miss_slot
 );
 
-  // Each bank drives zeros while its message is invalid, so the buses are ORed in as they run east. The stages
-  // are kept through synthesis, because a merged four-input OR beside the victim buffer brings every bank's
-  // whole eviction across the strip.
-  (* keep *) logic [BANKS-1:0]                      chain_evict_valid;
-  (* keep *) logic [BANKS-1:0][BANK_ADDR_WIDTH-1:0] chain_evict_addr;
-  (* keep *) logic [BANKS-1:0][SECTORS-1:0]         chain_evict_mask;
-  (* keep *) logic [BANKS-1:0]                      chain_evict_beat;
-  (* keep *) logic [BANKS-1:0][BEAT_WIDTH-1:0]      chain_evict_data;
-  (* keep *) logic [BANKS-1:0]                      chain_miss_valid;
-  (* keep *) logic [BANKS-1:0][BANK_ADDR_WIDTH-1:0] chain_miss_addr;
-  (* keep *) logic [BANKS-1:0][MQ_INDEX_WIDTH-1:0]  chain_miss_slot;
+  // Each bank drives zeros while its message is invalid, so the buses are ORed in as they run east, one stage
+  // beside each bank.
+  localparam int EVICT_WIDTH = 1 + BANK_ADDR_WIDTH + SECTORS + 1 + BEAT_WIDTH;
+  localparam int MISS_WIDTH = 1 + BANK_ADDR_WIDTH + MQ_INDEX_WIDTH;
 
-  always_comb begin
-    chain_evict_valid[0] = bank_evict_valid[0];
-    chain_evict_addr[0] = bank_evict_addr[0];
-    chain_evict_mask[0] = bank_evict_mask[0];
-    chain_evict_beat[0] = bank_evict_beat[0];
-    chain_evict_data[0] = bank_evict_data[0];
-    chain_miss_valid[0] = bank_miss_valid[0];
-    chain_miss_addr[0] = bank_miss_addr[0];
-    chain_miss_slot[0] = bank_miss_slot[0];
-    for (int b = 1; b < BANKS; b++) begin
-      chain_evict_valid[b] = chain_evict_valid[b-1] | bank_evict_valid[b];
-      chain_evict_addr[b] = chain_evict_addr[b-1] | bank_evict_addr[b];
-      chain_evict_mask[b] = chain_evict_mask[b-1] | bank_evict_mask[b];
-      chain_evict_beat[b] = chain_evict_beat[b-1] | bank_evict_beat[b];
-      chain_evict_data[b] = chain_evict_data[b-1] | bank_evict_data[b];
-      chain_miss_valid[b] = chain_miss_valid[b-1] | bank_miss_valid[b];
-      chain_miss_addr[b] = chain_miss_addr[b-1] | bank_miss_addr[b];
-      chain_miss_slot[b] = chain_miss_slot[b-1] | bank_miss_slot[b];
-    end
+  logic [BANKS-1:0][EVICT_WIDTH-1:0] bank_evict;
+  logic [BANKS-1:0][MISS_WIDTH-1:0]  bank_miss;
+  logic [BANKS-1:0][EVICT_WIDTH-1:0] evict_chain;
+  logic [BANKS-1:0][MISS_WIDTH-1:0]  miss_chain;
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_bank
+    assign bank_evict[b] = {bank_evict_valid[b], bank_evict_addr[b], bank_evict_mask[b], bank_evict_beat[b],
+                            bank_evict_data[b]};
+    assign bank_miss[b] = {bank_miss_valid[b], bank_miss_addr[b], bank_miss_slot[b]};
   end
 
-  assign evict_valid = chain_evict_valid[BANKS-1];
-  assign evict_addr = chain_evict_addr[BANKS-1];
-  assign evict_mask = chain_evict_mask[BANKS-1];
-  assign evict_beat = chain_evict_beat[BANKS-1];
-  assign evict_data = chain_evict_data[BANKS-1];
-  assign miss_valid = chain_miss_valid[BANKS-1];
-  assign miss_addr = chain_miss_addr[BANKS-1];
-  assign miss_slot = chain_miss_slot[BANKS-1];
+  assign evict_chain[0] = bank_evict[0];
+  assign miss_chain[0] = bank_miss[0];
+
+  for (genvar b = 1; b < BANKS; b++) begin : gen_stage
+    ctx_bus_or #(
+      .WIDTH(EVICT_WIDTH)
+    ) u_evict_stage (
+      .a(evict_chain[b-1]),
+      .b(bank_evict[b]),
+      .y(evict_chain[b])
+    );
+
+    ctx_bus_or #(
+      .WIDTH(MISS_WIDTH)
+    ) u_miss_stage (
+      .a(miss_chain[b-1]),
+      .b(bank_miss[b]),
+      .y(miss_chain[b])
+    );
+  end
+
+  assign {evict_valid, evict_addr, evict_mask, evict_beat, evict_data} = evict_chain[BANKS-1];
+  assign {miss_valid, miss_addr, miss_slot} = miss_chain[BANKS-1];
 
   // The assertions wait until rst_n has been low at three edges, so that the banks' reset stages have acted too. The
   // flag is cleared by its initializer, because after a random power-up the reset's retiming flops can start low.

@@ -25,31 +25,30 @@ module ctx_response_merge
   logic [LINE_WIDTH-1:0]   data_q;
   logic                    error_q;
 
-  // Each bank drives zeros while its response is invalid, so the bus is ORed in as it runs west. The stages are
-  // kept through synthesis, because a merged four-input OR at the west edge brings every bank's whole response
-  // across the strip.
-  (* keep *) logic [BANKS-1:0]                   chain_valid;
-  (* keep *) logic [BANKS-1:0][REQ_ID_WIDTH-1:0] chain_id;
-  (* keep *) logic [BANKS-1:0][LINE_WIDTH-1:0]   chain_data;
-  (* keep *) logic [BANKS-1:0]                   chain_error;
+  // Each bank drives zeros while its response is invalid, so the bus is ORed in as it runs west, one stage
+  // beside each bank.
+  localparam int RSP_WIDTH = 1 + REQ_ID_WIDTH + LINE_WIDTH + 1;
 
-  always_comb begin
-    chain_valid[BANKS-1] = bank_rsp_valid[BANKS-1];
-    chain_id[BANKS-1] = bank_rsp_id[BANKS-1];
-    chain_data[BANKS-1] = bank_rsp_data[BANKS-1];
-    chain_error[BANKS-1] = bank_rsp_error[BANKS-1];
-    for (int b = BANKS - 2; b >= 0; b--) begin
-      chain_valid[b] = chain_valid[b+1] | bank_rsp_valid[b];
-      chain_id[b] = chain_id[b+1] | bank_rsp_id[b];
-      chain_data[b] = chain_data[b+1] | bank_rsp_data[b];
-      chain_error[b] = chain_error[b+1] | bank_rsp_error[b];
-    end
+  logic [BANKS-1:0][RSP_WIDTH-1:0] bank_rsp;
+  logic [BANKS-1:0][RSP_WIDTH-1:0] chain;
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_bank
+    assign bank_rsp[b] = {bank_rsp_valid[b], bank_rsp_id[b], bank_rsp_data[b], bank_rsp_error[b]};
   end
 
-  assign merged_valid = chain_valid[0];
-  assign merged_id = chain_id[0];
-  assign merged_data = chain_data[0];
-  assign merged_error = chain_error[0];
+  assign chain[BANKS-1] = bank_rsp[BANKS-1];
+
+  for (genvar b = BANKS - 2; b >= 0; b--) begin : gen_stage
+    ctx_bus_or #(
+      .WIDTH(RSP_WIDTH)
+    ) u_stage (
+      .a(chain[b+1]),
+      .b(bank_rsp[b]),
+      .y(chain[b])
+    );
+  end
+
+  assign {merged_valid, merged_id, merged_data, merged_error} = chain[0];
 
   // response output register
   always_ff @(posedge clk) begin

@@ -13,7 +13,7 @@ from sim_library import Failure  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 TESTBENCH = ROOT / "scripts" / "four_state_reset_tb.sv"
 MACRO_MODELS = [ROOT / "macros" / name for name in ("fakeram7_64x256.sv", "fakeram7_64x28.sv", "fakeram_256x128.sv")]
-LOCAL_MODELS = [ROOT / "sim" / name for name in ("ICGx1_ASAP7_75t_L.sv", "BUFx4_ASAP7_75t_L.sv")]
+LOCAL_MODELS = [ROOT / "sim" / name for name in ("ICGx1_ASAP7_75t_L.sv", "BUFx4_ASAP7_75t_L.sv", "OR2x2_ASAP7_75t_R.sv")]
 
 
 def reset_length(interface):

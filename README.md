@@ -33,7 +33,7 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | coverage, top | 90% of lines and branches | 100% lines, 99.24% branches | met | `--only ...,coverage` (acf0f73) |
 | coverage, partition | 90% of lines and branches | 100% lines, 100% branches | met | partition sign-off run (14a8e25) |
 | gate-level simulation, partition | every run, synthesized and routed, from three random starts and all ones | 22 of 22 | met | partition sign-off run (14a8e25) |
-| synthesized cells, four partitions and the top's own logic | about 104,000 | 118,173 (4 x 23,098 + 25,781) at `VB_DEPTH` 16 | plans corrected to 23,000 (partition) and 26,000 (top) | flow synthesis of both levels (8530671 RTL) |
+| synthesized cells, four partitions and the top's own logic | about 104,000 | 118,056 (4 x 23,098 + 25,664) at `VB_DEPTH` 16 | plans corrected to 23,000 (partition) and 26,000 (top) | flow synthesis of both levels (RTL of the bus stages) |
 | partition utilization | 52% | 53% placed, 57% after the clock tree and hold repair | met at placement | `make bank` (471547e) |
 | top channels | at most 12 um | 8 um | met | top floorplan |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met | partition sign-off run (14a8e25) |
