@@ -59,11 +59,12 @@ the testbench, with mutants and coverage in CI; constraints of both levels and m
 synthesis through the clock tree, routing, fill and GDS; the partition `ctx_bank`, signed off (SIGNOFF PASS); the project's own scan shift and four-state reset simulations, and its floorplan check; CI,
 which passed all five steps in a fresh clone with an empty HOME at ed7fb51 in 15 minutes.
 
-RTL freeze: the RTL was frozen at commit f4fe789. Three changes followed, each with its reason in its commit message:
+RTL freeze: the RTL was frozen at commit f4fe789. Four changes followed, each with its reason in its commit message:
 403dad3 (a lookup counts every bad tag word, for the failing bench run `test=parity_ways`), acf0f73 (the RTL's
-assertions start only after a reset has acted, for the gate-level runs that failed at the first edge) and 8530671
-(the response and eviction buses are ORed in one kept stage per bank, since the top's global route of acf0f73 had
-2,709 nets across the middle of the strip against the plan's 1,700). The RTL is frozen again at 8530671.
+assertions start only after a reset has acted, for the gate-level runs that failed at the first edge), 8530671 and
+cc249b5 (the response, eviction and miss buses are ORed in one stage per bank, built of kit gates in cc249b5 since
+kept wires did not hold the stages, because the top's global route of acf0f73 had 2,709 nets across the middle of
+the strip against the plan's 1,700). The RTL is frozen again at cc249b5.
 
 Open: the top's detailed route, GDS and sign-off on the present RTL, and the flat clock insertion; the flat
 timing, insertion, skew and clock-slew scripts, the SLVT share and the routed four-state and top scan-shift
