@@ -36,7 +36,13 @@ report_worst_slack -min
 # slew is repaired with a margin, since extraction of the routed layout reads it up to 2% higher
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+# The resizer's threshold-voltage move stops with signal 11 on a database that holds the kit's delay cells, so a
+# level that repairs hold with them leaves that move to the swap stage after routing.
+set setup_repair_args {}
+if {[info exists hold_delay_cells]} {
+  set setup_repair_args -skip_vt_swap
+}
+repair_timing -setup -setup_margin 0 -skip_pin_swap {*}$setup_repair_args
 repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 40
 
 # The SRAMs' data inputs lose more hold slack from here to the routed layout than other endpoints, and a

@@ -86,6 +86,12 @@ proc ctx_buffer_clock_drivers {} {
 set clock_slew_limit 60.0
 set grt_repair_rounds 2
 
+# as in the global route stage, the threshold-voltage move is left out beside the kit's delay cells
+set setup_repair_args {}
+if {[info exists hold_delay_cells]} {
+  set setup_repair_args -skip_vt_swap
+}
+
 estimate_parasitics -global_routing
 puts "global route repair: loaded, setup [format %.1f [sta::worst_slack -max]] ps, hold\
   [format %.1f [sta::worst_slack -min]] ps"
@@ -95,7 +101,7 @@ for {set round 0} {$round < $grt_repair_rounds} {incr round} {
   detailed_placement
   set buffered [ctx_buffer_clock_drivers]
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0 -skip_pin_swap
+  repair_timing -setup -setup_margin 0 -skip_pin_swap {*}$setup_repair_args
   repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 40
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair_$round.rpt
