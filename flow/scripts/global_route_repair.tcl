@@ -84,7 +84,10 @@ proc ctx_buffer_clock_drivers {} {
   return $count
 }
 set clock_slew_limit 60.0
-set grt_repair_rounds 2
+# On the top of cc249b5 a second round stopped in the incremental router during its setup repair (GRT-0228, a
+# horizontal edge usage of 65535), after the first round had taken setup from -357.6 ps to -83.8 ps. What is left
+# goes to the ECO stages on the routed database.
+set grt_repair_rounds 1
 
 # as in the global route stage, the threshold-voltage move is left out beside the kit's delay cells
 set setup_repair_args {}

@@ -1,0 +1,66 @@
+Top: bus stages, spread placement and delay-cell hold repair
+=============================================================
+
+The detailed route of the top on the RTL of acf0f73 did not converge (``runs/ctx_cache_final/record.rst``). This run
+takes the top again from synthesis, on the RTL of cc249b5 and the flow of cc06290, with ``make`` on 8 threads. The
+partition is the signed-off one of ``runs/ctx_bank_eco/record.rst``; its stages did not run again.
+
+Cause
+-----
+
+The plan puts about 1,700 wires across the busiest cut of the strip, on M4 and M6. On the repaired global route of
+acf0f73, 2,709 nets had pins on both sides of the strip's middle (x = 272 um), counted by a probe script on the
+database. Traced back through buffers, banks 2 and 3 sent 541 and 556 of them west and banks 0 and 1 sent 324 each
+east: synthesis had merged each bit of the response and eviction buses into one wide OR at the far end, so every bank
+brought its whole bus across the die. M2 carried 478,742 um of the 1,702,536 um of routed wire, and the router's
+violations after its first pass were mostly on M2 (about 24,000 of 54,254).
+
+Two more causes added to the crowding. The strip's cells take 7% of its free area (4,373 um2 of cells in detailed
+placement), but at a placement density of 0.60 they stood in a few tight groups under the buses. Hold repair after
+the tree took 8,607 BUFx2 cells, placed beside the port registers in those groups.
+
+Fixes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - commit
+     - effect
+   * - each stage of the response, eviction and miss buses is one kit OR gate a bit (``ctx_bus_or``), one stage
+       beside each bank
+     - cc249b5
+     - 1,858 nets across the middle of the strip after detailed placement (2,667 with kept wires in 8530671, which
+       synthesis did not honour), at most 2,229 at any cut; 2,511 stage gates, 25,664 cells in synthesis
+   * - placement density 0.35 in place of 0.60
+     - 4c8dbef
+     - setup -45.7 ps at SS after detailed placement, on placement parasitics (-23.0 ps on acf0f73)
+   * - hold repair after the tree with the kit's delay cells (``hold_delay_cells``)
+     - 8530671
+     - 3,803 HB4xp67 cells on 3,961 endpoints, in place of 8,607 BUFx2 in a trial on the tree of acf0f73
+   * - 30% of M2 and 20% of M3 kept back in global routing (15% before)
+     - 8530671
+     - see below
+   * - setup repair without the threshold-voltage move once the delay cells are in
+     - cc06290
+     - ``repair_timing -setup`` stopped with signal 11 in its move setup on the tree database; the swap stage after
+       routing makes the threshold-voltage swaps
+
+A trial global route of the old clock-tree database with 45% of M2 and 30% of M3 kept back ended with an overflow of
+171 after 30 extra iterations (22 minutes), so the bus demand had to come down before M2 could be relieved further.
+
+Clock tree
+----------
+
+The tree reached the top's free registers at 607.0 ps at SS and the partitions' registers at 611.1 ps (latest pin
+plus the partition's 229.9 ps), on estimated wires. Before repair setup read -168.3 ps and hold -88.4 ps; after it,
+setup -40.9 ps on the raw reset gate of ``m_axi_rready`` (its 500 ps bound from ``rst_n``) and -2.9 ps in the core
+clock's group, and hold +10.0 ps at SS and FF, for 84,589 um2 (57%).
+
+Global route
+------------
+
+The first global route of the stage ended without overflow after 10 extra iterations in 3 minutes 46 seconds
+(acf0f73: 39 iterations, 21 minutes), with 1,568,284 um of wire (1,797,715 before) and M2 at 32.7% of its
+derated resources (37.7%).
