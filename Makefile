@@ -26,6 +26,9 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # off by default, since on the partition of b589ac3 the router's incremental run after it lost every route
 FINAL_REPAIR ?= 0
 
+# trials of the top's swap stage, each of which times the whole top again (about 5 s); empty for no bound
+TOP_ECO_TRIALS ?= 150
+
 # the victim-buffer depth is the RTL's own unless given here
 VB_DEPTH ?=
 
@@ -345,7 +348,7 @@ $(T)/eco_swaps.txt: $(T)/eco_route.odb $(T)/reports/eco_route.spef flow/scripts/
   $(top_route_settings) \
   $(top_all_views) $(top_flow_sdc)
 	$(call run,LEVEL=ctx_cache IN_DB=$< SPEF=$(T)/reports/eco_route.spef OUT=$@ SDC=constraints/ctx_cache_flow.sdc \
-	  $(OPENROAD) flow/scripts/eco.tcl,$(T)/logs/eco.log)
+	  ECO_MAX_TRIALS=$(TOP_ECO_TRIALS) $(OPENROAD) flow/scripts/eco.tcl,$(T)/logs/eco.log)
 
 $(T)/final.odb: $(T)/eco_route.odb $(T)/eco_swaps.txt flow/scripts/final.tcl flow/scripts/rename_nets.tcl flow/scripts/load_corners.tcl \
   $(top_route_settings) $(top_all_views) $(top_flow_sdc)

@@ -27,6 +27,24 @@ if {[info exists eco_margins]} {
   lassign $eco_margins eco_setup_margin eco_hold_margin
 }
 set max_swaps_per_end 12
+
+# Each trial times the whole design again (about 5 s at the top), so a run may bound the number of trials.
+set eco_trials 0
+if {[info exists ::env(ECO_MAX_TRIALS)] && $::env(ECO_MAX_TRIALS) ne ""} {
+  set eco_max_trials $::env(ECO_MAX_TRIALS)
+}
+proc eco_trial {} {
+  global eco_max_trials eco_trials
+  if {[info exists eco_max_trials] && $eco_trials >= $eco_max_trials} {
+    if {$eco_trials == $eco_max_trials} {
+      puts "eco: the level's bound of $eco_max_trials trials is reached"
+      incr eco_trials
+    }
+    return 0
+  }
+  incr eco_trials
+  return 1
+}
 # slew is repaired to 3% under the Liberty's 320 ps, since sign-off's extraction reads it a little higher
 set eco_slew_limit 310.0
 
@@ -190,6 +208,10 @@ proc eco_repair_slew {} {
         incr left
         continue
       }
+      if {![eco_trial]} {
+        incr left
+        continue
+      }
       set outputs [eco_output_pins $inst]
       set hold_before [eco_pins_slack $outputs slack_min]
       set design_before [sta::worst_slack -min]
@@ -260,6 +282,9 @@ proc eco_repair {kind} {
         if {$new == ""} {
           continue
         }
+        if {![eco_trial]} {
+          break
+        }
         set outputs [eco_output_pins $inst]
         set other_before [eco_pins_slack $outputs $other]
         set design_before [sta::worst_slack -$other_kind]
@@ -311,6 +336,7 @@ puts "eco: before, setup [format %.1f [sta::worst_slack -max]] ps, hold [format 
 set left_slew [eco_repair_slew]
 set left_setup [eco_repair max]
 set left_hold [eco_repair min]
+puts "eco: $eco_trials trials"
 puts "eco: after [llength $swaps] swaps, setup [format %.1f [sta::worst_slack -max]] ps,\
   hold [format %.1f [sta::worst_slack -min]] ps"
 foreach corner $corners {

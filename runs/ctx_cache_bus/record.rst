@@ -64,3 +64,20 @@ Global route
 The first global route of the stage ended without overflow after 10 extra iterations in 3 minutes 46 seconds
 (acf0f73: 39 iterations, 21 minutes), with 1,568,284 um of wire (1,797,715 before) and M2 at 32.7% of its
 derated resources (37.7%).
+Timing on the first global route read setup -297.1 ps and hold -24.3 ps. Repair inserted 731 slew buffers, took
+setup to -62.5 ps (1,735 cells resized, 111 buffers) and hold to +3.5 ps (23 buffers). The stage's second whole
+global route ended without overflow in 2 minutes 9 seconds, and again gave back the repair of the long nets: setup
+-357.6 ps at ``u_bank0/fill_data[195]``, hold -10.3 ps. The repair stage with incremental routes buffered the
+register clock's test multiplexer (392.4 ps of slew) and one other logic-driven clock net, and its first round left
+setup at -83.8 ps on the response bus (``u_response_merge.data_q[489]``, from bank 2 through its three stages), TNS
+-1,440.9 ps, and hold at +2.5 ps, for 84,920 um2 (58%). Its second round stopped in the incremental router (GRT-0228,
+a horizontal edge usage of 65535), so the stage now runs one round. The scan enable's net to the write combiner's
+data registers still read 474 ps of slew against the 320 ps limit after it.
+
+``global_route_congestion.png`` is the congestion of the repaired database, routed again in a session of its own
+(20 extra iterations) to draw the map. The saturated band under the partitions takes about the upper 40% of the
+strip, against about 60% on acf0f73 (``runs/ctx_cache_final/trial_congestion_M6.png``).
+
+The response path shows what the stages cost: the partition's output drives its pin at 223 ps of slew, and the first
+stage gate (OR2x2, SLVT) takes 165 ps to drive 35 fF of wire toward the next bank. Repair resized the stage gates and
+buffered between them, but without the threshold-voltage move it could not close the last 84 ps at global route.
