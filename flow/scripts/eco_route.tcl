@@ -61,6 +61,13 @@ foreach net [$block getNets] {
 }
 puts "eco route: [llength $split_nets] nets over $eco_route_slew_limit ps of slew"
 
+# A run may leave the splitting out (ECO_ROUTE_SPLIT=0), and the database is then written unchanged. A split puts
+# its buffers at the loads, which mends a net of many loads but not a long wire to few loads.
+if {[info exists ::env(ECO_ROUTE_SPLIT)] && $::env(ECO_ROUTE_SPLIT) == 0} {
+  puts "eco route: splitting is left out in this run"
+  set split_nets {}
+}
+
 if {[llength $split_nets] > 0} {
   remove_fillers
   global_route -start_incremental

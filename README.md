@@ -28,9 +28,9 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | read hit latency | at most 9 cycles | 6 cycles | met | same run |
 | throughput with misses outstanding | reported | 34.52 GB/s | reported | same run |
 | bench runs | all pass | 11 of 11 pass (14 of 14 bench items) | met | CI in a fresh clone (ed7fb51) |
-| mutants, top | 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 | met | `--only ...,mutants,coverage` (acf0f73); mutants and coverage pass in CI (ed7fb51) |
+| mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | met | `--only lock,design,bench,mutants,coverage` (cc249b5) |
 | mutants, partition | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 17 of 20 (85%) | met | partition sign-off run (14a8e25) |
-| coverage, top | 90% of lines and branches | 100% lines, 99.24% branches | met | `--only ...,coverage` (acf0f73) |
+| coverage, top | 90% of lines and branches | 100% lines, 99.24% branches | met | `--only lock,design,bench,mutants,coverage` (cc249b5) |
 | coverage, partition | 90% of lines and branches | 100% lines, 100% branches | met | partition sign-off run (14a8e25) |
 | gate-level simulation, partition | every run, synthesized and routed, from three random starts and all ones | 22 of 22 | met | partition sign-off run (14a8e25) |
 | synthesized cells, four partitions and the top's own logic | about 104,000 | 118,056 (4 x 23,098 + 25,664) at `VB_DEPTH` 16 | plans corrected to 23,000 (partition) and 26,000 (top) | flow synthesis of both levels (RTL of the bus stages) |
