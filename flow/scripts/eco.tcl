@@ -265,14 +265,18 @@ proc eco_repair {kind} {
   puts "eco: [llength $end_names] endpoints under the $kind margin of $margin ps"
   set unrepaired 0
   foreach end_name $end_names {
-    set end_pin [get_pins $end_name]
+    # an endpoint is a register's pin or an output port
+    set end_pin [get_pins -quiet $end_name]
+    if {$end_pin == ""} {
+      set end_pin [get_ports $end_name]
+    }
     set slack_kind [expr {$kind == "min" ? "slack_min" : "slack_max"}]
     set start [get_property $end_pin $slack_kind]
     set count 0
     # the path is found again after each swap, since the worst path may change
     while {[get_property $end_pin $slack_kind] < $margin && $count < $max_swaps_per_end} {
       set cells [eco_path_cells [find_timing_paths -path_delay $kind -to $end_pin -group_path_count 1]]
-      if {$kind == "min"} {
+      if {$kind == "min" && [get_pins -quiet $end_name] != ""} {
         lappend cells {*}[eco_own_clock_buffer $end_pin]
       }
       set done 0

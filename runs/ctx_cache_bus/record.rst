@@ -81,3 +81,44 @@ strip, against about 60% on acf0f73 (``runs/ctx_cache_final/trial_congestion_M6.
 The response path shows what the stages cost: the partition's output drives its pin at 223 ps of slew, and the first
 stage gate (OR2x2, SLVT) takes 165 ps to drive 35 fF of wire toward the next bank. Repair resized the stage gates and
 buffered between them, but without the threshold-voltage move it could not close the last 84 ps at global route.
+
+Detailed route
+--------------
+
+The detailed route (8 threads) ended with 0 violations and 0 antenna violations after 52 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - router pass
+     - acf0f73
+     - cc249b5
+   * - first
+     - 54,254 (33 minutes)
+     - 18,711 (16 minutes)
+   * - second
+     - 34,832 (37 minutes)
+     - 2,458
+   * - third
+     - stopped at 33,472
+     - 1,710
+   * - fourth
+     - 
+     - 37
+   * - last
+     - 
+     - 0
+
+Routed wire came to 1,481,694 um (1,702,536 um after the first pass on acf0f73), with 354,652 um on M2
+(478,742 um).
+
+Routing ECO
+-----------
+
+On the routed layout's extraction, 841 nets read over the routing ECO's 300 ps of slew: most are long wires to two
+loads at 300 to 350 ps, and a few reach 490 to 1,020 ps. The stage split all of them, which put 1,682 buffers at the
+loads, and its detailed route had 18,417 violations at half of its first pass when it was stopped. A buffer at a
+load leaves a long wire as long as before, so splitting does not mend such a net. Both ECO stages are left out of
+this pass (``TOP_ECO_ROUTE_SPLIT`` and ``TOP_ECO_TRIALS`` at 0 in the Makefile), and the slew and setup misses go to
+the sign-off run and the open list. The long nets need repeaters along their routes, placed on the routed layout, or
+repair at global route with a margin that covers what the detailed route adds.
