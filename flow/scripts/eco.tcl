@@ -265,10 +265,16 @@ proc eco_repair {kind} {
   puts "eco: [llength $end_names] endpoints under the $kind margin of $margin ps"
   set unrepaired 0
   foreach end_name $end_names {
-    # an endpoint is a register's pin or an output port
+    # an endpoint is a register's or a macro's pin, or an output port, and a bus pin's index needs escaping
     set end_pin [get_pins -quiet $end_name]
     if {$end_pin == ""} {
-      set end_pin [get_ports $end_name]
+      set end_pin [get_pins -quiet [string map {[ \\[ ] \\]} $end_name]]
+    }
+    if {$end_pin == ""} {
+      set end_pin [get_ports -quiet $end_name]
+    }
+    if {$end_pin == ""} {
+      error "eco: endpoint $end_name not found"
     }
     set slack_kind [expr {$kind == "min" ? "slack_min" : "slack_max"}]
     set start [get_property $end_pin $slack_kind]
@@ -276,7 +282,7 @@ proc eco_repair {kind} {
     # the path is found again after each swap, since the worst path may change
     while {[get_property $end_pin $slack_kind] < $margin && $count < $max_swaps_per_end} {
       set cells [eco_path_cells [find_timing_paths -path_delay $kind -to $end_pin -group_path_count 1]]
-      if {$kind == "min" && [get_pins -quiet $end_name] != ""} {
+      if {$kind == "min" && [get_ports -quiet $end_name] == ""} {
         lappend cells {*}[eco_own_clock_buffer $end_pin]
       }
       set done 0
