@@ -343,9 +343,13 @@ proc eco_repair {kind} {
 
 puts "eco: before, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 # slew and setup first, so that the hold swaps, the macros' clock buffers among them, are judged against them
-set left_slew [eco_repair_slew]
-set left_setup [eco_repair max]
-set left_hold [eco_repair min]
+if {[info exists eco_max_trials] && $eco_max_trials == 0} {
+  puts "eco: no trials in this run, so no swaps"
+} else {
+  set left_slew [eco_repair_slew]
+  set left_setup [eco_repair max]
+  set left_hold [eco_repair min]
+}
 puts "eco: $eco_trials trials"
 puts "eco: after [llength $swaps] swaps, setup [format %.1f [sta::worst_slack -max]] ps,\
   hold [format %.1f [sta::worst_slack -min]] ps"
