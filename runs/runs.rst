@@ -139,3 +139,13 @@ The DRC column of the routed run is the router's own count and sign-off's drc ch
      - 0 routing violations; drc passes on 39 of 195 windows
      - 4,691
      - ``ctx_bank_eco/record.rst``
+   * - top on the RTL of cc249b5 (bus stages), flow d9e82f9
+     - ``ctx_cache``
+     - GDS and sign-off run, without the ECO stages
+     - -157.5 (extracted, sign-off)
+     - -24,300 (598 endpoints)
+     - -47.2 at FF (848 endpoints)
+     - 0
+     - 0 routing violations after 52 minutes of detailed routing (18,711 after the first pass)
+     - 84,920 design area
+     - ``ctx_cache_bus/record.rst``

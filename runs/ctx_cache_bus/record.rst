@@ -122,3 +122,56 @@ load leaves a long wire as long as before, so splitting does not mend such a net
 this pass (``TOP_ECO_ROUTE_SPLIT`` and ``TOP_ECO_TRIALS`` at 0 in the Makefile), and the slew and setup misses go to
 the sign-off run and the open list. The long nets need repeaters along their routes, placed on the routed layout, or
 repair at global route with a margin that covers what the detailed route adds.
+
+Sign-off run
+------------
+
+``signoff run signoff/ctx_cache.toml`` on the layout of d9e82f9 (12 jobs), with the partition's passing run of
+14a8e25 beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, placement, crossings, design, grid, parasitics, corners, bench, coverage, gatesim, power,
+       exceptions, constrained, sdc, lvs, routing, mutants
+     - pass
+   * - slack
+     - func setup -157.5 ps at SS (598 of 16,136 endpoints, -24.3 ns), from ``u_bank3/rsp_data[97]`` through the
+       three bus stages; func hold -47.2 ps at FF (848 endpoints), on scan-in pins; shift hold -107.1 ps at SS on
+       AXI4-Lite inputs, and shift removal -77.0 ps from ``reg_rst_n``
+   * - electrical
+     - slew over 320 ps at 335 pins at SS (worst 431.5 ps)
+   * - clocks
+     - port skew 58.0 ps (``bank_rst_n_q``), clock-pin slew 101.2 ps at TT on 38 pins
+   * - ir
+     - 4.90% on VDD, 1.32% on VSS, against 1.0%
+   * - macros
+     - the top's copy of the partition's master holds both the placed and the routed LEF's obstructions
+   * - structure
+     - 14 constant outputs and 33 unread inputs not yet under ``[[allow]]``
+   * - equiv, rtl
+     - the partitions' 16 ``scan_in`` pins, driven by the top's scan stitching, differ from the synthesized netlist
+       and the RTL; 101 counter registers are undecided beside them
+
+Own checks on the same run
+--------------------------
+
+``make -f scripts/checks.mk own-checks show-check-faults`` and ``make -f scripts/sim_checks.mk check-four-state
+check-scan-shift show-sim-check-faults``: the four-state reset passes on the routed netlists of both levels, and the
+scan shift through the top's 16 chains (1,948 to 1,949 flops each, through the partitions' chains) and the
+partition's 4 passes. The SLVT share is 2.9% (5,072 of 175,802 cells). Flat timing misses: setup -444.2 ps at SS on
+the fill data from the victim buffer into bank 0's input registers, whose pins the partition's views read at
+-25.9 ps, so the views and the flat run disagree there by about 400 ps, which is not yet explained. The core clock's
+flat insertion is 966.6 ps at SS (mean 634.7 ps, latest 745.7 ps, and the divider's flop beside the root at 81.9 ps,
+which sets the skew of 663.8 ps), and 386 clock-tree pins are over 60 ps of slew at SS, the worst at the inputs of the
+trunk's delay buffers (366.4 ps). Every own check failed on its bad case.
+
+What the next pass needs
+------------------------
+
+Repeaters along the long two-load nets (the routing ECO's split does not shorten them), the trunk rebuilt so that
+its delay buffers are not fed through long wires, the partition's LEF written into the top's master without the old
+obstructions, the scan-in pins of the partitions declared as inserted, the structure allowances with their reasons,
+hold repair of the AXI4-Lite and shift paths in the flow, and the swap stage's endpoint lookup on the routed top.

@@ -11,10 +11,12 @@ the top `ctx_cache` and the bank partition `ctx_bank`, hardened once and placed 
 
 The design is **not signed off**. The partition `ctx_bank` is **signed off**: rebuilt from synthesis to GDS on the
 RTL of commit acf0f73 and taken through the routing ECO and swap ECO stages, its whole sign-off run on the flow of
-14a8e25 read SIGNOFF PASS with all 28 applicable checks passed (`runs/ctx_bank_eco/record.rst`). The top `ctx_cache` is routed globally on the present RTL, without overflow and with
-setup and hold met on the global route's parasitics; its detailed route did not converge within the session
-(54,254 violations after the router's first pass and 34,832 after its second, mostly on M2 beside the port hold
-buffers), so the top has no GDS and no sign-off run yet (`runs/ctx_cache_final/record.rst`). What is open is listed below and in `signoff/pending`.
+14a8e25 read SIGNOFF PASS with all 28 applicable checks passed (`runs/ctx_bank_eco/record.rst`). The top `ctx_cache`
+is routed with GDS on the RTL of cc249b5 (flow d9e82f9): 0 routing violations, and its first whole sign-off run
+passes LVS, routing, placement, grid, crossings, gate-level simulation, bench, mutants and coverage, but misses
+setup (-157.5 ps at SS), hold (-47.2 ps at FF), slew, clock-pin slew, port skew, IR drop, the partition LEF
+comparison, structure and the equivalence of the partitions' scan inputs (`runs/ctx_cache_bus/record.rst`). The
+top's routing ECO and swap stages were left out of that pass. What is open is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -44,11 +46,16 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | partition DRC, LVS, antennas | clean | 0 routing violations; the kit deck passes on the 39 of 195 windows that sign-off drew; LVS passes (metal and vias traced to pins, no device extraction in ASAP7); no antenna rules in ASAP7 | met | partition sign-off run (14a8e25) |
 | partition static IR drop | 2.0% | 1.52% | met | partition sign-off run (14a8e25) |
 | partition power at TT | reported | 50.26 mW | reported | partition sign-off run (14a8e25) |
-| scan shift, partition | every chain shifts | 4 chains of 1,565 flops, 256 bits each, on the routed netlist of the partition's sign-off run | met | `scripts/scan_shift.py` on the run of 14a8e25 |
-| four-state reset | no control output unknown | passes on the RTL and on the synthesized and placed netlists; not run on routed netlists | open for the routed netlists | `scripts/four_state_reset.py` |
-| top setup and hold | not negative | +0.7 ps and +3.0 ps on global-route parasitics; not routed in detail | open | top global-route repair (ed7fb51), `runs/ctx_cache_final/record.rst` |
-| clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | at the top's clock tree on the frozen RTL, on estimated wires at SS: free registers at 569 ps, gated ones at 559 to 593 ps, partition registers at 600.6 ps; flat script not run | flat script not run | top clock-tree stage, branch `layout-f4fe789` (58d2eef) |
-| SLVT share | at most 32% of cells | 4.2% partition, 5.7% top, placed | met at placement | earlier placements |
+| scan shift | every chain shifts | partition: 4 chains of 1,565 flops; top: 16 chains of 1,948 to 1,949 flops through the partitions; 256 bits each, on the routed netlists | met | `scripts/scan_shift.py` on the sign-off runs of 14a8e25 (partition) and d9e82f9 (top) |
+| four-state reset | no control output unknown | passes on the RTL and on the routed netlists of both levels | met | `scripts/four_state_reset.py` on the sign-off run of d9e82f9 |
+| top setup and hold, routed | not negative | setup -157.5 ps at SS (598 endpoints), hold -47.2 ps at FF (848 endpoints), shift hold -107.1 ps | missed | top sign-off run (d9e82f9), `runs/ctx_cache_bus/record.rst` |
+| top slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | 431.5 ps at SS (335 pins), 101.2 ps at TT (38 pins), 58.0 ps (1 register) | missed | top sign-off run (d9e82f9) |
+| top DRC, LVS, routing | clean | 0 routing violations, LVS passes, DRC: see the open list | LVS and routing met | top sign-off run (d9e82f9) |
+| top static IR drop | 1.0% | 4.90% VDD, 1.32% VSS | missed | top sign-off run (d9e82f9) |
+| flat timing | not negative | setup -444.2 ps at SS, hold -47.2 ps at FF, shift hold -92.7 ps at SS | missed | `scripts/flat_checks.py` on the sign-off run of d9e82f9 |
+| clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | core 966.6 ps and 663.8 ps skew at SS; register clock 441.7 ps and 24.3 ps | core missed, register clock met | `scripts/flat_checks.py` on the sign-off run of d9e82f9 |
+| clock-tree slew, flat | the SDC's 60 ps at every tree pin | 366.4 ps at SS, 386 pins over | missed | `scripts/flat_checks.py` on the sign-off run of d9e82f9 |
+| SLVT share | at most 32% of cells | 2.9% of the routed hierarchy (5,072 of 175,802 cells) | met | `scripts/slvt_share.py` on the sign-off run of d9e82f9 |
 | revision B ECO | signed off | | not run | |
 
 ## What is closed and what is open
@@ -66,12 +73,15 @@ cc249b5 (the response, eviction and miss buses are ORed in one stage per bank, b
 kept wires did not hold the stages, because the top's global route of acf0f73 had 2,709 nets across the middle of
 the strip against the plan's 1,700). The RTL is frozen again at cc249b5.
 
-Open: the top's detailed route, GDS and sign-off on the present RTL, and the flat clock insertion; the flat
-timing, insertion, skew and clock-slew scripts, the SLVT share and the routed four-state and top scan-shift
-simulations, which need the top's sign-off run; one `make signoff` run from a clean checkout; the revision B ECO.
-Two ECO stages on the routed database closed the partition: a routing ECO that splits high-slew nets and routes only
-them again (`flow/scripts/eco_route.tcl`), and threshold-voltage swaps for the last setup and hold misses
-(`flow/scripts/eco.tcl`), in `runs/ctx_bank_eco/record.rst`.
+Open: the top's timing, slew, clock tree, IR drop and the sign-off items listed in `signoff/pending`, from its
+first whole sign-off run on d9e82f9; one `make signoff` run from a clean checkout, which has not been made; the
+revision B ECO. The top's own flat checks ran on that run: flat timing, clock insertion and clock-tree slew miss,
+while the SLVT share, four-state reset and scan shift pass. Two ECO stages on the routed database closed the
+partition: a routing ECO that splits high-slew nets and routes only them again (`flow/scripts/eco_route.tcl`), and
+threshold-voltage swaps for the last setup and hold misses (`flow/scripts/eco.tcl`), in
+`runs/ctx_bank_eco/record.rst`. At the top both are switched off in this pass (`TOP_ECO_ROUTE_SPLIT` and
+`TOP_ECO_TRIALS` in the Makefile): the split does not mend its 841 long two-load nets, and the swap stage's endpoint
+lookup stopped on the routed top.
 
 ## Layout of the repository
 
