@@ -74,5 +74,35 @@ what = "unread_input"
 names = ["s_axil_awprot", "s_axil_arprot"]
 reason = "the register block ignores AXI4-Lite protection, as the interface manual states"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]",
+         "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]"]
+reason = "every AXI4 transaction starts at a 64-byte aligned line address"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register block answers OKAY or SLVERR only"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]", "m_axi_rresp[0]"]
+reason = "EXOKAY counts as OKAY, and SLVERR and DECERR alike as an error, so only bit 1 of a response is read"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words and address bits [1:0] are ignored, as the interface manual states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]",
+         "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+         "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]",
+         "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+         "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "every writable register field lies in bits [7:0], so only the lowest byte lane is written"
+
 [power]
 mode = "func"
