@@ -38,6 +38,7 @@
   "bench": {
     "top": "ctx_cache_tb",
     "files": [
+      "rtl/ctx_bus_or.sv",
       "rtl/ctx_cache.sv",
       "rtl/ctx_cache_bus_merge.sv",
       "rtl/ctx_cache_event_pipeline.sv",

@@ -150,7 +150,15 @@ Sign-off run
    * - macros
      - the top's copy of the partition's master holds both the placed and the routed LEF's obstructions
    * - structure
-     - 14 constant outputs and 33 unread inputs not yet under ``[[allow]]``
+     - 14 constant outputs and 33 unread inputs not yet under ``[[allow]]``; with the allowances of caec5d0, which
+       the interface manual fixes, ``--only structure`` passes on the same layout
+   * - drc
+     - M6.W.3 (16 markers) and M7.W.3 (4) on 308 of 1,540 windows: the clock trunk's double-width rule gives a width
+       that is an even multiple of the minimum, which the deck forbids
+   * - levels
+     - the partition's passing run predated the top's RTL change; its run was made again on the same layout
+   * - record
+     - no row of the top in ``runs/signoff.csv`` yet
    * - equiv, rtl
      - the partitions' 16 ``scan_in`` pins, driven by the top's scan stitching, differ from the synthesized netlist
        and the RTL; 101 counter registers are undecided beside them

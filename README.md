@@ -12,11 +12,12 @@ the top `ctx_cache` and the bank partition `ctx_bank`, hardened once and placed 
 The design is **not signed off**. The partition `ctx_bank` is **signed off**: rebuilt from synthesis to GDS on the
 RTL of commit acf0f73 and taken through the routing ECO and swap ECO stages, its whole sign-off run on the flow of
 14a8e25 read SIGNOFF PASS with all 28 applicable checks passed (`runs/ctx_bank_eco/record.rst`). The top `ctx_cache`
-is routed with GDS on the RTL of cc249b5 (flow d9e82f9): 0 routing violations, and its first whole sign-off run
-passes LVS, routing, placement, grid, crossings, gate-level simulation, bench, mutants and coverage, but misses
-setup (-157.5 ps at SS), hold (-47.2 ps at FF), slew, clock-pin slew, port skew, IR drop, the partition LEF
-comparison, structure and the equivalence of the partitions' scan inputs (`runs/ctx_cache_bus/record.rst`). The
-top's routing ECO and swap stages were left out of that pass. What is open is listed below and in `signoff/pending`.
+is routed with GDS on the RTL of cc249b5 (flow d9e82f9), with 0 routing violations. Its first whole sign-off run
+passes LVS, routing, placement, grid, crossings, gate-level simulation, bench, mutants and coverage, and misses
+setup (-157.5 ps at SS), hold (-47.2 ps at FF), slew, clock-pin slew, port skew, IR drop, DRC (the clock trunk's
+double width), the partition LEF comparison and the equivalence of the partitions' scan inputs
+(`runs/ctx_cache_bus/record.rst`). The top's routing ECO and swap stages were left out of that pass. What is open is
+listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -50,7 +51,7 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | four-state reset | no control output unknown | passes on the RTL and on the routed netlists of both levels | met | `scripts/four_state_reset.py` on the sign-off run of d9e82f9 |
 | top setup and hold, routed | not negative | setup -157.5 ps at SS (598 endpoints), hold -47.2 ps at FF (848 endpoints), shift hold -107.1 ps | missed | top sign-off run (d9e82f9), `runs/ctx_cache_bus/record.rst` |
 | top slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | 431.5 ps at SS (335 pins), 101.2 ps at TT (38 pins), 58.0 ps (1 register) | missed | top sign-off run (d9e82f9) |
-| top DRC, LVS, routing | clean | 0 routing violations, LVS passes, DRC: see the open list | LVS and routing met | top sign-off run (d9e82f9) |
+| top DRC, LVS, routing | clean | 0 routing violations, LVS passes; DRC: 20 width markers (M6.W.3, M7.W.3) on the double-width clock trunk, on 308 of 1,540 windows | LVS and routing met, DRC missed | top sign-off run (d9e82f9) |
 | top static IR drop | 1.0% | 4.90% VDD, 1.32% VSS | missed | top sign-off run (d9e82f9) |
 | flat timing | not negative | setup -444.2 ps at SS, hold -47.2 ps at FF, shift hold -92.7 ps at SS | missed | `scripts/flat_checks.py` on the sign-off run of d9e82f9 |
 | clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | core 966.6 ps and 663.8 ps skew at SS; register clock 441.7 ps and 24.3 ps | core missed, register clock met | `scripts/flat_checks.py` on the sign-off run of d9e82f9 |
