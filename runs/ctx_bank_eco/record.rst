@@ -115,3 +115,12 @@ Sign-off after the routing ECO
      - 1.52%; 50.26 mW
    * - cells and area
      - 34,651 placed instances, 4,690.8 um2 of cells, 57.2% of the core with the macros
+
+Run again after the top's RTL change
+------------------------------------
+
+The top's check of its levels needs the partition's run on the present RTL, so the partition's whole sign-off run was
+made again on the same layout after the bus stages of cc249b5. The first attempt could not build the top's bench that
+tests the partition (MODMISSING for the stage's kit OR gate, since ``ctx_bus_or`` was not among the bench's files);
+with the file listed (2118607) the run read SIGNOFF PASS with 28 checks: setup +2.4 ps, hold +2.8 ps, IR drop 1.52%,
+50.26 mW, mutants 29 of 30 and 17 of 20, coverage 100% and 100%.

@@ -156,9 +156,11 @@ Sign-off run
      - M6.W.3 (16 markers) and M7.W.3 (4) on 308 of 1,540 windows: the clock trunk's double-width rule gives a width
        that is an even multiple of the minimum, which the deck forbids
    * - levels
-     - the partition's passing run predated the top's RTL change; its run was made again on the same layout
+     - the partition's passing run predated the top's RTL change; with its run made again on the same layout
+       (SIGNOFF PASS, 2118607), ``--only levels`` passes
    * - record
-     - no row of the top in ``runs/signoff.csv`` yet
+     - no row of the top in ``runs/signoff.csv`` yet; its 17 figures were recorded by a run with ``--record`` of the
+       checks that give them (size, placement, slack, bench, power, exceptions, routing)
    * - equiv, rtl
      - the partitions' 16 ``scan_in`` pins, driven by the top's scan stitching, differ from the synthesized netlist
        and the RTL; 101 counter registers are undecided beside them

@@ -11,7 +11,8 @@ the top `ctx_cache` and the bank partition `ctx_bank`, hardened once and placed 
 
 The design is **not signed off**. The partition `ctx_bank` is **signed off**: rebuilt from synthesis to GDS on the
 RTL of commit acf0f73 and taken through the routing ECO and swap ECO stages, its whole sign-off run on the flow of
-14a8e25 read SIGNOFF PASS with all 28 applicable checks passed (`runs/ctx_bank_eco/record.rst`). The top `ctx_cache`
+14a8e25 read SIGNOFF PASS with all 28 applicable checks passed (`runs/ctx_bank_eco/record.rst`), and read it again
+on the same layout with the top's present RTL and bench (configuration of 2118607). The top `ctx_cache`
 is routed with GDS on the RTL of cc249b5 (flow d9e82f9), with 0 routing violations. Its first whole sign-off run
 passes LVS, routing, placement, grid, crossings, gate-level simulation, bench, mutants and coverage, and misses
 setup (-157.5 ps at SS), hold (-47.2 ps at FF), slew, clock-pin slew, port skew, IR drop, DRC (the clock trunk's
@@ -32,14 +33,14 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | throughput with misses outstanding | reported | 34.52 GB/s | reported | same run |
 | bench runs | all pass | 11 of 11 pass (14 of 14 bench items) | met | CI in a fresh clone (ed7fb51) |
 | mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | met | `--only lock,design,bench,mutants,coverage` (cc249b5) |
-| mutants, partition | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 17 of 20 (85%) | met | partition sign-off run (14a8e25) |
+| mutants, partition | 85% of 30, 70% of 20 | 29 of 30 (96.7%), 17 of 20 (85%) | met | partition sign-off run on the layout of 14a8e25, configuration of 2118607 |
 | coverage, top | 90% of lines and branches | 100% lines, 99.24% branches | met | `--only lock,design,bench,mutants,coverage` (cc249b5) |
 | coverage, partition | 90% of lines and branches | 100% lines, 100% branches | met | partition sign-off run (14a8e25) |
 | gate-level simulation, partition | every run, synthesized and routed, from three random starts and all ones | 22 of 22 | met | partition sign-off run (14a8e25) |
 | synthesized cells, four partitions and the top's own logic | about 104,000 | 118,056 (4 x 23,098 + 25,664) at `VB_DEPTH` 16 | plans corrected to 23,000 (partition) and 26,000 (top) | flow synthesis of both levels (RTL of the bus stages) |
 | partition utilization | 52% | 53% placed, 57% after the clock tree and hold repair | met at placement | `make bank` (471547e) |
 | top channels | at most 12 um | 8 um | met | top floorplan |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met | partition sign-off run (14a8e25) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met | partition sign-off runs (14a8e25, and 2118607 on the same layout) |
 | partition setup slack, routed | not negative | +2.4 ps at SS | met | partition sign-off run (14a8e25) |
 | partition hold slack, routed | not negative | +2.8 ps at FF | met | partition sign-off run (14a8e25) |
 | partition slew | Liberty's 320 ps | 280.3 ps at SS, 274.2 ps at TT, 282.1 ps at FF | met | partition sign-off run (14a8e25) |
