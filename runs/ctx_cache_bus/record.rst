@@ -173,7 +173,10 @@ check-scan-shift show-sim-check-faults``: the four-state reset passes on the rou
 scan shift through the top's 16 chains (1,948 to 1,949 flops each, through the partitions' chains) and the
 partition's 4 passes. The SLVT share is 2.9% (5,072 of 175,802 cells). Flat timing misses: setup -444.2 ps at SS on
 the fill data from the victim buffer into bank 0's input registers, whose pins the partition's views read at
--25.9 ps, so the views and the flat run disagree there by about 400 ps, which is not yet explained. The core clock's
+-25.9 ps, so the views and the flat run disagree there by about 400 ps. A report of that path in a flat session
+(SS) shows 985.1 ps from the top's repeater beside the victim buffer (a BUFx6f driving 129.3 fF) to the first hold
+buffer inside bank 0; the join of the two levels' parasitics at the partition's pin is the first suspect, and it is
+not yet explained. The core clock's
 flat insertion is 966.6 ps at SS (mean 634.7 ps, latest 745.7 ps, and the divider's flop beside the root at 81.9 ps,
 which sets the skew of 663.8 ps), and 386 clock-tree pins are over 60 ps of slew at SS, the worst at the inputs of the
 trunk's delay buffers (366.4 ps). Every own check failed on its bad case.
