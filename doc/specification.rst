@@ -829,3 +829,8 @@ return to the slack from before. The stage writes its swaps as a list, which the
 writing the hand-off views; a swap whose instance no longer has the master that the stage read stops the final
 stage. Repair that adds cells on the routed database (``FINAL_REPAIR=1``) stays off by default: on the first routed
 partition the incremental global route after it gave every net new guides and the detailed router did not converge.
+
+At the top both stages are switched off for now (``TOP_ECO_ROUTE_SPLIT`` and ``TOP_ECO_TRIALS`` at 0 in the
+Makefile). Its routed layout had 841 nets over 300 ps, most of them long wires to two loads, and a buffer at each
+load leaves such a wire as long as before, so these nets need repeaters along their routes instead. A trial takes
+about 5 s at the top, so the swap stage may also be bounded in trials.
