@@ -626,7 +626,8 @@ module ctx_cache
     .inject_parity    (inject_parity)
   );
 
-  // Scan outputs are low in functional mode. The flow adds the top's own segment ahead of each bank chain.
+  // Scan outputs are low in functional mode. Each chain enters its bank chain from its scan_in port, and the
+  // flow adds the top's own segment between the bank chain's scan_out and the gate of the scan_out port.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       scan_out[4 * b +: 4] = bank_scan_out[b] & {4{scan_en}};

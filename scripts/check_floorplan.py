@@ -451,10 +451,24 @@ def check_chains(report, block, settings, level, target, chain_file=None):
         inversions = 0
         last = None
         end = None
+        if level == "ctx_cache":
+            # a top chain enters its bank chain straight from its port, and its own segment follows the bank chain
+            bank_input = f"u_bank{chain // 4}/scan_in[{chain % 4}]"
+            stages = next_stage(net, level)
+            if [(kind, element) for kind, element, _ in stages] != [("bank", bank_input)]:
+                problems.append(f"chain {chain}: scan_in[{chain}] does not reach {bank_input} alone")
+                continue
+            inst = block.findInst(f"u_bank{chain // 4}")
+            iterm = inst.findITerm(f"scan_out[{chain % 4}]") if inst else None
+            if iterm is None or iterm.getNet() is None:
+                problems.append(f"chain {chain}: u_bank{chain // 4}/scan_out[{chain % 4}] drives nothing")
+                continue
+            net = iterm.getNet()
         while True:
             stages = next_stage(net, level)
             if len(stages) != 1:
-                where = plain(last.getName()) if last else f"scan_in[{chain}]"
+                where = plain(last.getName()) if last else (
+                    f"u_bank{chain // 4}/scan_out[{chain % 4}]" if level == "ctx_cache" else f"scan_in[{chain}]")
                 problems.append(f"chain {chain}: after {where} the chain "
                                 f"{'ends' if not stages else 'forks to ' + str(len(stages))}")
                 break
@@ -480,21 +494,12 @@ def check_chains(report, block, settings, level, target, chain_file=None):
                 break
         if end is None:
             continue
-        if level == "ctx_bank":
-            wanted = ("port", f"scan_out[{chain}]")
-        else:
-            wanted = ("bank", f"u_bank{chain // 4}/scan_in[{chain % 4}]")
+        wanted = ("port", f"scan_out[{chain}]")
         if end != wanted:
             problems.append(f"chain {chain} ends at {end[1]}, expected {wanted[1]}")
         lengths.append(length)
-        print(f"chain {chain}: {length} flops, {'inverted' if inversions % 2 else 'not inverted'} at its end")
-        if level == "ctx_cache":
-            bank_output = f"u_bank{chain // 4}/scan_out[{chain % 4}]"
-            inst = block.findInst(f"u_bank{chain // 4}")
-            iterm = inst.findITerm(f"scan_out[{chain % 4}]") if inst else None
-            stages = next_stage(iterm.getNet(), level) if iterm is not None and iterm.getNet() is not None else []
-            if [(kind, element) for kind, element, _ in stages] != [("port", f"scan_out[{chain}]")]:
-                problems.append(f"{bank_output} does not reach scan_out[{chain}]")
+        print(f"chain {chain}: {length} flops, {'inverted' if inversions % 2 else 'not inverted'} at its end"
+              + (f" (own segment after u_bank{chain // 4} chain {chain % 4})" if level == "ctx_cache" else ""))
     left = [plain(inst.getName()) for inst in flops if inst.getId() not in visited]
     if left:
         problems.append(f"{len(left)} scan flops in no chain, such as {left[0]}")

@@ -27,9 +27,10 @@ proc columns {flops column} {
   return $order
 }
 
-# top chain k runs through a segment of top flops and then chain k mod 4 of bank k div 4; the
-# segments of bank b come from the b-th stripe of equal flop count from the west, split into four
-# bands by height, and run column by column eastward to end below that bank
+# Top chain k enters chain k mod 4 of bank k div 4 straight from its scan_in port, as the RTL connects them, and
+# then runs from that bank chain's scan_out pin through a segment of top flops to the gate of its scan_out port.
+# The segments of bank b come from the b-th stripe of equal flop count from the west, split into four bands by
+# height; each runs column by column westward from below that bank.
 set chain_file [open $::env(SCAN_CHAINS) w]
 set banks 4
 for {set bank 0} {$bank < $banks} {incr bank} {
@@ -38,15 +39,27 @@ for {set bank 0} {$bank < $banks} {incr bank} {
   set bands [expr {$scan_chains / $banks}]
   for {set band 0} {$band < $bands} {incr band} {
     set chain [expr {$bank * $bands + $band}]
-    set segment [columns [lrange $stripe [expr {$band * [llength $stripe] / $bands}] \
-      [expr {($band + 1) * [llength $stripe] / $bands - 1}]] $column]
+    set segment [lreverse [columns [lrange $stripe [expr {$band * [llength $stripe] / $bands}] \
+      [expr {($band + 1) * [llength $stripe] / $bands - 1}]] $column]]
 
-    set bank_input [[$block findInst u_bank$bank] findITerm "scan_in\[$band\]"]
-    set previous [$bank_input getNet]
+    set bank_output [[$block findInst u_bank$bank] findITerm "scan_out\[$band\]"]
+    set previous [$bank_output getNet]
     if {$previous == "NULL"} {
-      error "scan: u_bank$bank scan_in\[$band\] has no net"
+      error "scan: u_bank$bank scan_out\[$band\] has no net"
     }
-    $bank_input disconnect
+    # the loads of the bank chain's output (the gate of the scan_out port) move to the segment's last flop
+    set loads {}
+    foreach iterm [$previous getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0 || [llength [$previous getBTerms]] > 0} {
+      error "scan: u_bank$bank scan_out\[$band\] drives [llength $loads] cell inputs and [llength [$previous getBTerms]] ports, not the scan_out gate"
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+    }
     set position 0
     foreach flop $segment {
       set inst [lindex $flop 0]
@@ -60,8 +73,10 @@ for {set bank 0} {$bank < $banks} {incr bank} {
       puts $chain_file "$chain $position [$inst getName]"
       incr position
     }
-    $bank_input connect $previous
-    puts "scan: chain $chain, [llength $segment] top flops, then u_bank$bank chain $band"
+    foreach iterm $loads {
+      $iterm connect $previous
+    }
+    puts "scan: chain $chain, u_bank$bank chain $band, then [llength $segment] top flops"
   }
 }
 close $chain_file
