@@ -311,9 +311,19 @@ $(T)/cts.odb: $(T)/cts.hash
 	$(call run,LEVEL=ctx_cache $(top_checks) IN_DB=$(T)/detail_place.odb OUT_DB=$@ SDC=constraints/ctx_cache_flow.sdc \
 	  BANK_INSERTION=$(B)/early/clock_insertion.txt $(OPENROAD) flow/scripts/cts.tcl,$(T)/logs/cts.log)
 
-# the routed partition's obstructions into the top's copy of its master, ahead of the top's routing
-$(T)/cts_views.odb: $(T)/cts.odb $(B)/abstract/ctx_bank.lef flow/scripts/block_views.tcl
-	$(call run,IN_DB=$(T)/cts.odb BLOCK=ctx_bank BLOCK_LEF=$(B)/abstract/ctx_bank.lef OUT_DB=$@ \
+# hold repair with one corner a session, slow then fast, in the functional and the shift mode
+$(T)/cts_hold.hash: $(T)/cts.odb $(top_route_settings) $(top_early_views) $(top_flow_sdc) constraints/ctx_cache_shift.sdc \
+  flow/scripts/load.tcl flow/scripts/hold_corner.tcl FORCE
+	@$(stamp)
+$(T)/cts_hold.odb: $(T)/cts_hold.hash
+	$(call run,LEVEL=ctx_cache CORNER=SS IN_DB=$(T)/cts.odb OUT_DB=$(T)/cts_hold_SS.odb SDC=constraints/ctx_cache_flow.sdc \
+	  SHIFT_SDC=constraints/ctx_cache_shift.sdc $(OPENROAD) flow/scripts/hold_corner.tcl,$(T)/logs/cts_hold_SS.log)
+	$(call run,LEVEL=ctx_cache CORNER=FF IN_DB=$(T)/cts_hold_SS.odb OUT_DB=$@ SDC=constraints/ctx_cache_flow.sdc \
+	  SHIFT_SDC=constraints/ctx_cache_shift.sdc $(OPENROAD) flow/scripts/hold_corner.tcl,$(T)/logs/cts_hold_FF.log)
+
+# the top's instances of the partition take the routed partition's master, ahead of the top's routing
+$(T)/cts_views.odb: $(T)/cts_hold.odb $(B)/abstract/ctx_bank.lef flow/scripts/block_views.tcl
+	$(call run,IN_DB=$(T)/cts_hold.odb BLOCK=ctx_bank BLOCK_LEF=$(B)/abstract/ctx_bank.lef OUT_DB=$@ \
 	  $(OPENROAD) flow/scripts/block_views.tcl,$(T)/logs/cts_views.log)
 
 $(T)/global_route.hash: $(T)/cts_views.odb $(top_route_settings) $(top_early_views) $(top_flow_sdc) flow/scripts/load_corners.tcl \

@@ -9,7 +9,10 @@ unset ::ctx_scan_enable_free
 set_input_delay {*}[at_mean_arrival core_clk] -max 0 [get_ports scan_en]
 
 # With SS and FF loaded in one session, the forwarded clock's latency to reg_clk_out takes SS delays at FF too, so
-# the AXI4-Lite ports read hold misses of up to 160 ps at FF that a session of one corner does not see. Their hold
-# is left to sign-off, which loads one corner at a time, and the flow repairs it nowhere.
-set_false_path -hold -to [get_ports -filter "direction == output" s_axil_*]
-set_false_path -hold -from [get_ports -filter "direction == input" s_axil_*]
+# the AXI4-Lite ports read hold misses of up to 160 ps at FF that a session of one corner does not see. In such a
+# session their hold is left out; the flow's hold stage after the tree loads one corner at a time, as sign-off
+# does, and repairs it there (::ctx_one_corner).
+if {![info exists ::ctx_one_corner]} {
+  set_false_path -hold -to [get_ports -filter "direction == output" s_axil_*]
+  set_false_path -hold -from [get_ports -filter "direction == input" s_axil_*]
+}

@@ -24,6 +24,10 @@ set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.128 pitch 10.8 offset 1.0}
 set via_cut_pitch_m6_m7 {0.08 0.08}
+# The strip's straps stop this far from the partitions. At the placement halo of 2 um they ended at the top edge of
+# the strip's last row, whose VDD rail then had no via to them and dropped 34.3 mV (4.90%) across the die in the
+# sign-off run of d9e82f9, against at most 0.6% on every other rail.
+set partition_grid_halo 1.0
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_L

@@ -1,47 +1,53 @@
 # The top was placed on the partition's LEF written after its global route. The routed partition's LEF has
-# the same pins, and obstructions that reach a little further to its edges; the top's copy of the master takes
-# those obstructions before the top is routed, so that the top routes around the routed partition as it is.
+# the same pins, and obstructions that reach a little further to its edges; before the top is routed, its
+# instances of the partition take the master of the routed LEF, and the placed LEF's master is removed, so that
+# the top routes around the routed partition as it is and its database holds that LEF's master alone.
+# (odb::dbBox_destroy leaves a master's obstructions in place, so the boxes cannot be replaced one by one.)
 read_db $::env(IN_DB)
-set tech [ord::get_db_tech]
-set dbu [$tech getDbUnitsPerMicron]
-set lef [open $::env(BLOCK_LEF)]
-set lines [split [read $lef] "\n"]
-close $lef
-
-set master [[ord::get_db] findMaster $::env(BLOCK)]
-set boxes {}
-set in_macro 0
-set in_obs 0
-set layer ""
-foreach line $lines {
-  set words [regexp -all -inline {\S+} $line]
-  if {[lindex $words 0] == "MACRO" && [lindex $words 1] == $::env(BLOCK)} {
-    set in_macro 1
-  } elseif {$in_macro && [lindex $words 0] == "OBS"} {
-    set in_obs 1
-  } elseif {$in_obs && [lindex $words 0] == "END"} {
-    break
-  } elseif {$in_obs && [lindex $words 0] == "LAYER"} {
-    set layer [$tech findLayer [lindex $words 1]]
-    if {$layer == "NULL"} {
-      error "block views: layer [lindex $words 1] of $::env(BLOCK_LEF) is not in the technology"
+set db [ord::get_db]
+set block [ord::get_db_block]
+set name $::env(BLOCK)
+set old [$db findMaster $name]
+if {$old == "NULL"} {
+  error "block views: no master $name in $::env(IN_DB)"
+}
+# the library takes the file's name, which must differ from the placed LEF's library
+set copy [file join [file dirname $::env(OUT_DB)] ${name}_routed.lef]
+file copy -force $::env(BLOCK_LEF) $copy
+read_lef -library $copy
+set lib [$db findLib ${name}_routed]
+if {$lib == "NULL" || [$lib findMaster $name] == "NULL"} {
+  error "block views: no master $name read from $::env(BLOCK_LEF)"
+}
+set new [$lib findMaster $name]
+if {[llength [$new getObstructions]] == 0} {
+  error "block views: no obstructions of $name in $::env(BLOCK_LEF)"
+}
+if {[$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]} {
+  error "block views: $name is [$new getWidth] x [$new getHeight] in $::env(BLOCK_LEF), [$old getWidth] x [$old getHeight] before"
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] == $old} {
+    if {![$inst swapMaster $new]} {
+      error "block views: [$inst getName] does not take the master of $::env(BLOCK_LEF)"
     }
-  } elseif {$in_obs && [lindex $words 0] == "RECT"} {
-    lassign [lrange $words 1 4] x0 y0 x1 y1
-    lappend boxes [list $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] \
-      [expr {round($y1 * $dbu)}]]
+    incr swapped
   }
 }
-if {[llength $boxes] == 0} {
-  error "block views: no obstructions of $::env(BLOCK) in $::env(BLOCK_LEF)"
+if {$swapped == 0} {
+  error "block views: no instance of $name"
 }
-set old [llength [$master getObstructions]]
-foreach box [$master getObstructions] {
-  odb::dbBox_destroy $box
+set old_obs [llength [$old getObstructions]]
+odb::dbMaster_destroy $old
+set masters 0
+foreach l [$db getLibs] {
+  foreach m [$l getMasters] {
+    if {[$m getName] == $name} { incr masters }
+  }
 }
-foreach box $boxes {
-  lassign $box layer x0 y0 x1 y1
-  odb::dbBox_create $master $layer $x0 $y0 $x1 $y1
+if {$masters != 1} {
+  error "block views: $masters masters named $name after the swap"
 }
-puts "block views: $::env(BLOCK) obstructions replaced, $old boxes by [llength $boxes] from $::env(BLOCK_LEF)"
+puts "block views: $swapped instances of $name take the master of $::env(BLOCK_LEF) ([llength [$new getObstructions]] obstructions; the placed LEF's master, with $old_obs, removed)"
 write_db $::env(OUT_DB)

@@ -111,12 +111,13 @@ foreach iterm $top_loads {
   $iterm connect $top_net
 }
 
-# double width and spacing on the trunk
+# double spacing on the trunk, and three times the minimum width: the kit's deck forbids a width on M6 and M7 that
+# is an even multiple of the minimum (M6.W.3, M7.W.3), which the double width of the plan is
 set widths {}
 set spacings {}
 foreach layer {M6 M7} {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
-  lappend widths $layer [expr {2.0 * [$tech_layer getWidth] / $dbu}]
+  lappend widths $layer [expr {3.0 * [$tech_layer getWidth] / $dbu}]
   lappend spacings $layer [expr {2.0 * [$tech_layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -spacing $spacings -width $widths

@@ -84,6 +84,9 @@ proc ctx_buffer_clock_drivers {} {
   return $count
 }
 set clock_slew_limit 60.0
+# The routed top of d9e82f9 had 841 nets over 300 ps of slew at SS, mostly long wires to two loads that this
+# repair had read under the limit at 10% of margin: the repair now aims at 25% below the limit.
+set grt_repair_slew_margin 25
 # On the top of cc249b5 a second round stopped in the incremental router during its setup repair (GRT-0228, a
 # horizontal edge usage of 65535), after the first round had taken setup from -357.6 ps to -83.8 ps. What is left
 # goes to the ECO stages on the routed database.
@@ -103,7 +106,7 @@ for {set round 0} {$round < $grt_repair_rounds} {incr round} {
   # the detailed placer's state, which insert_buffer needs to place a buffer on a net of one load
   detailed_placement
   set buffered [ctx_buffer_clock_drivers]
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $grt_repair_slew_margin -cap_margin 10
   repair_timing -setup -setup_margin 0 -skip_pin_swap {*}$setup_repair_args
   repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 40
   detailed_placement

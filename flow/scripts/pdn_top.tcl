@@ -22,7 +22,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via_cut_pitch_m6_m7
 
 # partitions: the top's M7 straps land on their M6 supply pins
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ctx_bank -halo [lrepeat 4 $macro_halo]
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ctx_bank -halo [lrepeat 4 $partition_grid_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $via_cut_pitch_m6_m7
 
 # victim data macros: M4 supply pins to the M5 straps above them
