@@ -316,10 +316,14 @@ $(T)/cts_hold.hash: $(T)/cts.odb $(top_route_settings) $(top_early_views) $(top_
   flow/scripts/load.tcl flow/scripts/hold_corner.tcl FORCE
 	@$(stamp)
 $(T)/cts_hold.odb: $(T)/cts_hold.hash
-	$(call run,LEVEL=ctx_cache CORNER=SS IN_DB=$(T)/cts.odb OUT_DB=$(T)/cts_hold_SS.odb SDC=constraints/ctx_cache_flow.sdc \
-	  SHIFT_SDC=constraints/ctx_cache_shift.sdc $(OPENROAD) flow/scripts/hold_corner.tcl,$(T)/logs/cts_hold_SS.log)
-	$(call run,LEVEL=ctx_cache CORNER=FF IN_DB=$(T)/cts_hold_SS.odb OUT_DB=$@ SDC=constraints/ctx_cache_flow.sdc \
-	  SHIFT_SDC=constraints/ctx_cache_shift.sdc $(OPENROAD) flow/scripts/hold_corner.tcl,$(T)/logs/cts_hold_FF.log)
+	$(call run,LEVEL=ctx_cache CORNER=SS MODE=func IN_DB=$(T)/cts.odb OUT_DB=$(T)/cts_hold_SS_func.odb \
+	  SDC=constraints/ctx_cache_flow.sdc $(OPENROAD) flow/scripts/hold_corner.tcl,$(T)/logs/cts_hold_SS_func.log)
+	$(call run,LEVEL=ctx_cache CORNER=SS MODE=shift IN_DB=$(T)/cts_hold_SS_func.odb OUT_DB=$(T)/cts_hold_SS_shift.odb \
+	  SDC=constraints/ctx_cache_shift.sdc $(OPENROAD) flow/scripts/hold_corner.tcl,$(T)/logs/cts_hold_SS_shift.log)
+	$(call run,LEVEL=ctx_cache CORNER=FF MODE=func IN_DB=$(T)/cts_hold_SS_shift.odb OUT_DB=$(T)/cts_hold_FF_func.odb \
+	  SDC=constraints/ctx_cache_flow.sdc $(OPENROAD) flow/scripts/hold_corner.tcl,$(T)/logs/cts_hold_FF_func.log)
+	$(call run,LEVEL=ctx_cache CORNER=FF MODE=shift IN_DB=$(T)/cts_hold_FF_func.odb OUT_DB=$@ \
+	  SDC=constraints/ctx_cache_shift.sdc $(OPENROAD) flow/scripts/hold_corner.tcl,$(T)/logs/cts_hold_FF_shift.log)
 
 # the top's instances of the partition take the routed partition's master, ahead of the top's routing
 $(T)/cts_views.odb: $(T)/cts_hold.odb $(B)/abstract/ctx_bank.lef flow/scripts/block_views.tcl

@@ -748,8 +748,8 @@ budget, which leaves 30 ps at the 520 ps budget of revision B.
 Clock budget
 ~~~~~~~~~~~~
 
-The clock enters at the southwest corner. A trunk on M6 and M7 at double width and spacing runs east along the strip
-just below the partitions, buffered about every 150 um, with a tap under each partition's clock pin and leaf trees for
+The clock enters at the southwest corner. A trunk on M6 and M7 at three times the minimum width and double spacing
+runs east along the strip just below the partitions, buffered every 60 um, with a tap under each partition's clock pin and leaf trees for
 the top's registers. The top delivers the clock to the partitions' clock pins earlier than to its own registers by
 the partition's own insertion delay, so that the flat skew stays within 100 ps. At the slow corner the budget is
 230 ps from ``clk`` to the farthest partition pin and 250 ps inside the partition, which leaves about 115 ps of the
@@ -772,18 +772,22 @@ follow it.
   gets delay buffers (BUFx2) ahead of its clock pin.
 - The SDC is read again, so that the port budgets count from the mean arrival of the finished tree.
 
-At the top, the flow builds the trunk itself. A BUFx12 at the clock port drives a riser to the strip's north edge.
-From there a chain of BUFx12 runs east every 150 um, 4 um below the partitions' clock pins. A BUFx8 tap under each
-partition's clock pin hangs on the trunk segment that passes it, and a further BUFx8 tap above the centre of the
-strip feeds the top's own registers. The trunk nets carry a rule of double width and spacing on M6 and M7, and the
-router keeps every clock net that drives no register on M6 and M7. The tree builder grows trees on the top's tap
+At the top, the flow builds the trunk itself. A BUFx12 at the clock port drives a riser to the strip's north edge,
+repeated every 60 um. From there a chain of BUFx12 runs east every 60 um, 4 um below the partitions' clock pins. A
+BUFx8 tap under each partition's clock pin hangs on the trunk segment that passes it, and a further BUFx8 tap above
+the centre of the strip feeds the top's own registers. The trunk nets carry a rule of three times the minimum width
+and double spacing on M6 and M7, since the kit's rules forbid a width on these layers that is an even multiple of
+the minimum. The router keeps every clock net that drives no register on M6 and M7. With buffers 150 um apart, the
+routed trunk of d9e82f9 read 177 to 205 ps of slew at its buffers' inputs at SS, against the SDC's 60 ps. The tree builder grows trees on the top's tap
 net, on every gated net and on the register clock. The clock gates leave the top's tap net while that tree is built
 and are then fed by a buffer of their own. A gate's own tree adds levels that the free registers do not have (80 ps
 below a gate of 30 registers, up to 137 ps below one of 256 at SS), so each feeder is moved to the upper tree or
 trunk net from which the gate's registers come out nearest the free registers' mean and not after it, estimated
 from the net's arrival, the gate's own depth and a wire delay for each micron that is measured again on each of
 three rounds. A feeder more than 30 um from its gate is a BUFx12 beside the net's driver, so that the long wire to
-the gate hangs on it alone and not on the tree. The divider's register leaves the tap net too and is fed by a BUFx4 from the riser, and the forwarded clock
+the gate hangs on it alone and not on the tree, and that wire is repeated by a BUFx12 every 60 um (unrepeated, such
+wires of up to 290 um read 366 ps of slew). The divider's register leaves the tap net too and is fed by a BUFx4 from
+the riser, whose wire is repeated in the same way, and the forwarded clock
 ``reg_clk_out`` leaves from a BUFx4 on a leaf of the register clock's tree next to its port, so that it toggles with
 the register domain's registers. The gates are then balanced as in the partition. Delay buffers ahead of the taps
 bring the partitions' pins to the top's registers less the partition's own mean insertion delay, measured on the
@@ -796,7 +800,10 @@ Power grid
 
 The partition's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The macros' M4 supply pins
 join M5 through macro grids. The top has M7 straps over the whole die as its supply pins, joined to the partitions' M6
-pins and to the strip's own M5 and M6 straps. The static drop limit of 3% is shared out as 2.0% in the partition and
+pins and to the strip's own M5 and M6 straps. The M7 straps come in VDD and VSS pairs at 11.352 um, the pitch
+nearest the planned 10.8 um that divides the partitions' pitch, with a pair over each partition's centre, where
+sign-off draws the partition's current. The strip's straps stop 1 um from the partitions, so that the strip's last
+rail keeps its vias. The static drop limit of 3% is shared out as 2.0% in the partition and
 1.0% in the top, because the drops of the two levels add. The SRAM powers of the requirements are added to each
 macro: 4 mW for each fakeram_256x128, 1 mW for each fakeram7_64x28 and 5 mW for each fakeram7_64x256.
 

@@ -9,7 +9,7 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 
-# the trunk to the partitions: buffers about every 150 um along the strip's north edge, a tap under each
+# the trunk to the partitions: buffers every 60 um along the strip's north edge, a tap under each
 # partition's clock pin, then delay buffers that balance the pins and the two levels' registers
 set cts_trunk_script cts_trunk_top.tcl
 set cts_balance_script cts_balance_top.tcl
@@ -20,7 +20,9 @@ set trunk_buffer BUFx12_ASAP7_75t_L
 set tap_buffer BUFx8_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
 set sram_clock_buffer BUFx4_ASAP7_75t_L
-set trunk_step 150.0
+# At 150 um the trunk's inputs read 177 to 205 ps of slew at SS in the top of d9e82f9, against the SDC's 60 ps,
+# and a segment took about 115 ps; long feeds to clock gates, repeated at the same step, read up to 366 ps.
+set trunk_step 60.0
 set trunk_offset 4.0
 
 # hold is read from the partition's timing views here, which give it 4 to 6 ps better than flat timing, and the

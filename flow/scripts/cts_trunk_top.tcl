@@ -89,6 +89,41 @@ proc ctx_trunk_segment {x} {
   return $segment
 }
 
+# repeaters of the trunk's size every trunk step on the wire from a net's driver to one far load
+set repeat_index 0
+proc ctx_repeat {iterm {prefix clkrepeat}} {
+  global trunk_buffer trunk_step dbu repeat_index
+  set driver [[$iterm getNet] getFirstOutput]
+  lassign [$driver getAvgXY] found dx dy
+  lassign [$iterm getAvgXY] found lx ly
+  set run_x [expr {abs($lx - $dx)}]
+  set length [expr {$run_x + abs($ly - $dy)}]
+  set step [expr {round($trunk_step * $dbu)}]
+  set count [expr {($length - 1) / $step}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set along [expr {$i * $step}]
+    if {$along <= $run_x} {
+      set x [expr {$dx + ($lx > $dx ? $along : -$along)}]
+      set y $dy
+    } else {
+      set x $lx
+      set y [expr {$dy + ($ly > $dy ? 1 : -1) * ($along - $run_x)}]
+    }
+    set input [$iterm getNet]
+    $iterm disconnect
+    set output [ctx_new_buffer ${prefix}_$repeat_index $trunk_buffer $x $y $input ${prefix}_$repeat_index]
+    $iterm connect $output
+    lappend ::repeat_nets $output
+    incr repeat_index
+  }
+  return $count
+}
+
+# the riser from the root to the trunk's first buffer
+set repeat_nets {}
+ctx_repeat [[$block findInst clktrunk_0] findITerm A] clktrunk_rise
+set riser_nets $repeat_nets
+
 # a tap under each partition's clock pin, on the trunk segment that passes it
 set tap_inputs {}
 foreach iterm $partition_pins {
@@ -121,7 +156,7 @@ foreach layer {M6 M7} {
   lappend spacings $layer [expr {2.0 * [$tech_layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -spacing $spacings -width $widths
-foreach net [concat [list $trunk_root] $trunk_nets] {
+foreach net [concat [list $trunk_root] $riser_nets $trunk_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
@@ -351,6 +386,14 @@ lassign [$divider_clock getAvgXY] found x y
 set net [ctx_new_buffer clkdivider $sram_clock_buffer [expr {$x - 2 * $dbu}] $y $trunk_root clkdivider]
 $divider_clock connect $net
 puts "cts: divider [$divider getName] on its own buffer from the riser"
+
+# long feeds from the trunk and the upper tree nets
+set repeaters [ctx_repeat [[$block findInst clkdivider] findITerm A]]
+for {set index 0} {$index < $gate_index} {incr index} {
+  lassign [lindex $feed_gates $index] feeder gate_clock
+  incr repeaters [ctx_repeat $gate_clock]
+}
+puts "cts: $repeat_index repeaters on the riser and on long feeds"
 
 # The forwarded register clock leaves from a leaf of the register clock's tree, next to its port, so that it
 # toggles with the register domain's registers; from the tree's root it led them by the whole tree, and the
