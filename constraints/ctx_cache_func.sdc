@@ -19,6 +19,9 @@ create_generated_clock -name reg_clk_out -source $register_clock_pin -master_clo
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_max_transition -clock_path 60 [all_clocks]
+# The partitions' timing views carry no slew limit on their inputs, so without a limit on the design the fill bus
+# reached them at 2 ns (flat timing of d9e82f9) while every check of the top passed.
+set_max_transition 320 [current_design]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -234,3 +234,39 @@ Cases found in the bank's parity injection
        after the RTL freeze.
      - run ``test=parity_ways`` (a flip on an invalidation, read 0 to 7 cycles behind the miss), which checks the
        error, the counters and the capture kind but not ``ERROR_ADDR``
+
+Cases found in layout
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Synthesis merged each bit of the response and eviction buses into one wide OR at the far end, so every bank's
+       whole bus crossed the strip: 2,709 nets at its middle against the plan's 1,700, and the top's detailed route
+       did not converge.
+     - serious
+     - Each bus stage is one kit OR gate a bit (``ctx_bus_or``), one stage beside each bank (commit cc249b5), which
+       gives 1,858 nets at the middle.
+     - the top's routed run of d9e82f9, with 0 routing violations
+   * - The plan's trunk of double width on M6 and M7 breaks the kit's rule that a width on these layers is not an
+       even multiple of the minimum (M6.W.3 and M7.W.3, 20 markers).
+     - serious
+     - Three times the minimum width, with double spacing.
+     - the top's sign-off DRC check
+   * - Trunk buffers about every 150 um give 177 to 205 ps of slew at their inputs at SS, against the SDC's 60 ps on
+       clock paths, and about 115 ps a segment. The plan's note that closer spacing adds delay does not hold at this
+       wire resistance.
+     - serious
+     - A BUFx12 every 60 um on the trunk and the riser, and on every long feed to a clock gate or the divider.
+     - the project's clock-tree slew check on the top
+   * - Sign-off draws each partition's current at its centre. With the M7 pairs at 10.8 um, the nearest strap of a
+       net lay up to 3.3 um from that point along the partition's M6 pin, and the drop there read up to 1.32%
+       against the top's 1.0%.
+     - minor
+     - M7 pairs at the pitch that divides the partitions' pitch (11.352 um), one pair over each partition's centre.
+     - the top's sign-off IR check

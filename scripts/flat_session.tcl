@@ -44,6 +44,7 @@ foreach netlist $::env(FLAT_NETLISTS) {
   read_verilog $netlist
 }
 link_design $::env(FLAT_TOP)
+# The top's SPEF goes first, because reading it replaces any network that a partition's SPEF has joined onto a top net.
 read_parasitics $::env(FLAT_TOP_SPEF)
 foreach {master spef} $::env(FLAT_BLOCKS) {
   set copies [get_cells -filter "ref_name == $master" *]
@@ -54,6 +55,21 @@ foreach {master spef} $::env(FLAT_BLOCKS) {
     read_parasitics $spef [get_full_name $copy]
     emit block $master [get_full_name $copy]
   }
+}
+
+# joined parasitics
+# A load that is missing from its driver's network gets no wire delay and no warning, so a join that failed at a
+# partition pin would pass unseen.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated} $annotation -> partial]} {
+  error "unreadable parasitic annotation report: $annotation"
+}
+emit parasitics $unannotated $partial
+if {$partial > 0} {
+  error "$partial drivers miss some of their loads in their parasitics, so the levels' SPEF files are not joined"
 }
 
 # constraints as in sign-off, with the clock tree built

@@ -16,7 +16,8 @@ set cts_balance_script cts_balance_top.tcl
 set clock_port clk
 set partition_master ctx_bank
 set partition_clock_pin clk
-set trunk_buffer BUFx12_ASAP7_75t_L
+# the trunk's and feeds' buffers are SLVT, since the core clock's insertion delay was over its limit
+set trunk_buffer BUFx12_ASAP7_75t_SL
 set tap_buffer BUFx8_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
 set sram_clock_buffer BUFx4_ASAP7_75t_L
