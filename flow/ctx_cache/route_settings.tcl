@@ -6,8 +6,10 @@ set final_macro_libs(ctx_bank) build/ctx_bank/abstract/ctx_bank_CORNER.lib
 set sram_masters {fakeram7_64x256}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
-set cts_cluster_size 20
-set cts_cluster_diameter 40
+# leaf clusters as in the partition: at 20 registers within 40 um a leaf net of the top of d9e82f9 spanned 64 um
+# and read 101 ps of slew at TT against the SDC's 60 ps
+set cts_cluster_size 16
+set cts_cluster_diameter 30
 
 # the trunk to the partitions: buffers every 60 um along the strip's north edge, a tap under each
 # partition's clock pin, then delay buffers that balance the pins and the two levels' registers
