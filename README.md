@@ -73,7 +73,9 @@ RTL freeze: the RTL was frozen at commit f4fe789. Four changes followed, each wi
 assertions start only after a reset has acted, for the gate-level runs that failed at the first edge), 8530671 and
 cc249b5 (the response, eviction and miss buses are ORed in one stage per bank, built of kit gates in cc249b5 since
 kept wires did not hold the stages, because the top's global route of acf0f73 had 2,709 nets across the middle of
-the strip against the plan's 1,700). The RTL is frozen again at cc249b5.
+the strip against the plan's 1,700). The RTL is frozen again at cc249b5. Commit c7ad74f changes one comment of
+`ctx_cache.sv` to the order in which the flow stitches the top's scan chains, after the sign-off equivalence check
+of d9e82f9 failed on the partitions' scan inputs.
 
 Open: the top's timing, slew, clock tree, IR drop and the sign-off items listed in `signoff/pending`, from its
 first whole sign-off run on d9e82f9; one `make signoff` run from a clean checkout, which has not been made; the
