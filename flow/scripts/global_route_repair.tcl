@@ -1,7 +1,6 @@
-# Repair after the global route, with incremental routes. The global-route stage ends with a second whole global
-# route after its repairs, which at the top re-routed the long nets to the partitions and gave back the setup that
-# it had repaired (-259 ps after it, +0.7 ps before it). Here each round repairs on the loaded routes, legalises,
-# and routes only the nets that changed, so that the routes that timing was repaired on stay.
+# Repair after the global route stage, on its routes. Incremental rounds route only the nets that changed, so that
+# the long nets keep the routes that timing was repaired on; the incremental router stopped with GRT-0228 on the
+# top, which then routes the whole design again after its repair.
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/route_settings.tcl
 read_db $::env(IN_DB)
@@ -91,6 +90,9 @@ set grt_repair_slew_margin 25
 # horizontal edge usage of 65535), after the first round had taken setup from -357.6 ps to -83.8 ps. What is left
 # goes to the ECO stages on the routed database.
 set grt_repair_rounds 1
+# On the top of a152dad the first round stopped the same way, after its slew repair, so the top repairs on the
+# loaded routes and routes the whole design again (0 keeps the incremental rounds out).
+set grt_repair_incremental 0
 
 # as in the global route stage, the threshold-voltage move is left out beside the kit's delay cells
 set setup_repair_args {}
@@ -101,19 +103,41 @@ if {[info exists hold_delay_cells]} {
 estimate_parasitics -global_routing
 puts "global route repair: loaded, setup [format %.1f [sta::worst_slack -max]] ps, hold\
   [format %.1f [sta::worst_slack -min]] ps"
-for {set round 0} {$round < $grt_repair_rounds} {incr round} {
-  global_route -start_incremental
-  # the detailed placer's state, which insert_buffer needs to place a buffer on a net of one load
+if {$grt_repair_incremental} {
+  for {set round 0} {$round < $grt_repair_rounds} {incr round} {
+    global_route -start_incremental
+    # the detailed placer's state, which insert_buffer needs to place a buffer on a net of one load
+    detailed_placement
+    set buffered [ctx_buffer_clock_drivers]
+    repair_design -slew_margin $grt_repair_slew_margin -cap_margin 10
+    repair_timing -setup -setup_margin 0 -skip_pin_swap {*}$setup_repair_args
+    repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 40
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair_$round.rpt
+    estimate_parasitics -global_routing
+    puts "global route repair: round $round, $buffered clock drivers buffered, setup\
+      [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+    report_check_types -max_slew -max_capacitance -violators
+  }
+} else {
+  # repair on the loaded routes, then one whole global route
   detailed_placement
   set buffered [ctx_buffer_clock_drivers]
   repair_design -slew_margin $grt_repair_slew_margin -cap_margin 10
   repair_timing -setup -setup_margin 0 -skip_pin_swap {*}$setup_repair_args
   repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 40
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair_$round.rpt
   estimate_parasitics -global_routing
-  puts "global route repair: round $round, $buffered clock drivers buffered, setup\
-    [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+  puts "global route repair: $buffered clock drivers buffered, setup [format %.1f [sta::worst_slack -max]] ps,\
+    hold [format %.1f [sta::worst_slack -min]] ps on the routes before"
+  set grt_args {-congestion_iterations 50}
+  if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+    set grt_args [list -congestion_iterations $grt_congestion_iterations -allow_congestion]
+  }
+  global_route {*}$grt_args -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt -verbose
+  estimate_parasitics -global_routing
+  puts "global route repair: setup [format %.1f [sta::worst_slack -max]] ps, hold\
+    [format %.1f [sta::worst_slack -min]] ps after the whole global route"
   report_check_types -max_slew -max_capacitance -violators
 }
 
