@@ -26,9 +26,6 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # off by default, since on the partition of b589ac3 the router's incremental run after it lost every route
 FINAL_REPAIR ?= 0
 
-# The top's routing ECO splits no net for now (1 to split), since 841 nets of the routed top of cc249b5 were over
-# its slew limit, mostly long wires to two loads, and the split's buffers at the loads do not shorten such a wire.
-TOP_ECO_ROUTE_SPLIT ?= 0
 # trials of the top's swap stage, each of which times the whole top again (about 5 s); empty for no bound
 TOP_ECO_TRIALS ?= 0
 
@@ -353,12 +350,12 @@ $(T)/route.odb: $(T)/route.hash
 
 $(T)/reports/route.spef: $(T)/route.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(T)/logs/extract.log)
-# the routing ECO: nets over its slew limit split over two buffers and routed again
-$(T)/eco_route.odb: $(T)/route.odb $(T)/reports/route.spef flow/scripts/eco_route.tcl flow/scripts/load_corners.tcl \
+# the routing ECO: nets over its slew limit buffered by repair_design and routed again
+$(T)/eco_route.odb: $(T)/route.odb $(T)/reports/route.spef flow/scripts/eco_repair_route.tcl flow/scripts/load_corners.tcl \
   $(top_route_settings) \
   $(top_all_views) $(top_flow_sdc)
 	$(call run,LEVEL=ctx_cache IN_DB=$< SPEF=$(T)/reports/route.spef OUT_DB=$@ SDC=constraints/ctx_cache_flow.sdc \
-	  REPORT_DIR=$(T)/reports ECO_ROUTE_SPLIT=$(TOP_ECO_ROUTE_SPLIT) $(OPENROAD) flow/scripts/eco_route.tcl,$(T)/logs/eco_route.log)
+	  REPORT_DIR=$(T)/reports $(OPENROAD) flow/scripts/eco_repair_route.tcl,$(T)/logs/eco_route.log)
 $(T)/reports/eco_route.spef: $(T)/eco_route.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(T)/logs/extract_eco_route.log)
 $(T)/eco_swaps.txt: $(T)/eco_route.odb $(T)/reports/eco_route.spef flow/scripts/eco.tcl flow/scripts/load_corners.tcl \
