@@ -43,41 +43,38 @@ if {$before > 0} {
   remove_fillers
   global_route -start_incremental
   detailed_placement
-  # present cells keep their place and size, so that only new buffers need legal sites
+  # a cell that repair adds, resizes or that legalisation moves has its nets routed again
+  set before_cells [dict create]
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] == "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      $inst setDoNotTouch 1
-    }
+    dict set before_cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
   repair_design -slew_margin 6 -cap_margin 10
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] == "LOCKED"} {
-      $inst setDoNotTouch 0
-    }
-  }
   detailed_placement
-  set touched {}
+  set touched [dict create]
+  set changed 0
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] == "LOCKED"} {
-      $inst setPlacementStatus PLACED
-      continue
-    }
     if {[[$inst getMaster] getType] != "CORE"} {
       continue
     }
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before_cells [$inst getName]] && [dict get $before_cells [$inst getName]] == $now} {
+      continue
+    }
+    incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net != "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
-        lappend touched $net
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
       }
     }
   }
+  set touched [dict values $touched]
   foreach net $touched {
     if {[$net getWire] != "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  puts "eco repair route: $changed cells added, resized or moved"
   puts "eco repair route: [llength $touched] nets lose their wires"
   global_route -end_incremental
   set flavour_fill_cells {}
