@@ -398,16 +398,22 @@ signoff-ctx_bank: $(B)/final.odb $(B)/final.gds $(B)/synth.v
 	$(call signoff_run,ctx_bank)
 
 signoff-ctx_cache: $(T)/final.odb $(T)/final.gds $(T)/synth.v $(B)/abstract/ctx_bank.lef $(B)/abstract/ctx_bank_SS.lib \
-  $(B)/abstract/ctx_bank_TT.lib $(B)/abstract/ctx_bank_FF.lib | signoff-ctx_bank
+  $(B)/abstract/ctx_bank_TT.lib $(B)/abstract/ctx_bank_FF.lib
 	$(call signoff_run,ctx_cache)
 
-signoff-checks: | signoff-ctx_cache
+# the project's own checks read the sign-off runs' folders, whatever their verdicts
+signoff-checks:
 	$(MAKE) -k -f scripts/checks.mk own-checks show-check-faults
 	$(MAKE) -k -f scripts/sim_checks.mk NUM_CORES=$(NUM_CORES) check-four-state check-scan-shift show-sim-check-faults
 
+# both levels are built first, side by side under -j; then one sign-off run at a time, and the own checks
 signoff:
-	$(MAKE) -k NUM_CORES=$(NUM_CORES) signoff-ctx_bank signoff-ctx_cache check-floorplan check-floorplan-top \
-	  check-floorplan-faults signoff-checks
+	status=0; \
+	$(MAKE) -k NUM_CORES=$(NUM_CORES) bank top || status=1; \
+	$(MAKE) -k NUM_CORES=$(NUM_CORES) signoff-ctx_bank check-floorplan-faults || status=1; \
+	$(MAKE) -k NUM_CORES=$(NUM_CORES) signoff-ctx_cache check-floorplan-top || status=1; \
+	$(MAKE) -k NUM_CORES=$(NUM_CORES) signoff-checks || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(B) $(T)
