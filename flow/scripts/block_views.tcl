@@ -11,8 +11,11 @@ set old [$db findMaster $name]
 if {$old == "NULL"} {
   error "block views: no master $name in $::env(IN_DB)"
 }
-# the library takes the file's name, which must differ from the placed LEF's library
-set copy [file join [file dirname $::env(OUT_DB)] ${name}_routed.lef]
+# The library takes the file's name, which must differ from the placed LEF's library. The copy stays out of the
+# database's folder, since the GDS step reads every LEF beside the DEF.
+set copy_dir [file join [file dirname $::env(OUT_DB)] views]
+file mkdir $copy_dir
+set copy [file join $copy_dir ${name}_routed.lef]
 file copy -force $::env(BLOCK_LEF) $copy
 read_lef -library $copy
 set lib [$db findLib ${name}_routed]
