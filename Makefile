@@ -26,6 +26,9 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # off by default, since on the partition of b589ac3 the router's incremental run after it lost every route
 FINAL_REPAIR ?= 0
 
+# The top's routing ECO (1 to run it): its first run on the top of 214cb3a chose the kit's HB1xp67 delay cell as a
+# repeater on long nets, which took setup to -598 ps; with the delay cells barred it has not run yet.
+TOP_ECO_REPAIR ?= 0
 # trials of the top's swap stage, each of which times the whole top again (about 5 s); empty for no bound
 TOP_ECO_TRIALS ?= 0
 
@@ -355,7 +358,7 @@ $(T)/eco_route.odb: $(T)/route.odb $(T)/reports/route.spef flow/scripts/eco_repa
   $(top_route_settings) \
   $(top_all_views) $(top_flow_sdc)
 	$(call run,LEVEL=ctx_cache IN_DB=$< SPEF=$(T)/reports/route.spef OUT_DB=$@ SDC=constraints/ctx_cache_flow.sdc \
-	  REPORT_DIR=$(T)/reports $(OPENROAD) flow/scripts/eco_repair_route.tcl,$(T)/logs/eco_route.log)
+	  REPORT_DIR=$(T)/reports ECO_REPAIR=$(TOP_ECO_REPAIR) $(OPENROAD) flow/scripts/eco_repair_route.tcl,$(T)/logs/eco_route.log)
 $(T)/reports/eco_route.spef: $(T)/eco_route.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(T)/logs/extract_eco_route.log)
 $(T)/eco_swaps.txt: $(T)/eco_route.odb $(T)/reports/eco_route.spef flow/scripts/eco.tcl flow/scripts/load_corners.tcl \

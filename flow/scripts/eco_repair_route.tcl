@@ -15,6 +15,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
+# the kit's delay cells stay out, or repair takes an HB1xp67 for a repeater
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $grt_adjustment
 if {[info exists grt_layer_adjustments]} {
@@ -39,7 +41,9 @@ proc ctx_over_limit {} {
 set before [ctx_over_limit]
 puts "eco repair route: $before input pins over $eco_route_slew_limit ps of slew"
 
-if {$before > 0} {
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0} {
+  puts "eco repair route: the repair is left out in this run"
+} elseif {$before > 0} {
   remove_fillers
   global_route -start_incremental
   detailed_placement
