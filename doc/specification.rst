@@ -778,7 +778,9 @@ BUFx8 tap under each partition's clock pin hangs on the trunk segment that passe
 the centre of the strip feeds the top's own registers. The trunk nets carry a rule of three times the minimum width
 and double spacing on M6 and M7, since the kit's rules forbid a width on these layers that is an even multiple of
 the minimum. The router keeps every clock net that drives no register on M6 and M7. With buffers 150 um apart, the
-routed trunk of d9e82f9 read 177 to 205 ps of slew at its buffers' inputs at SS, against the SDC's 60 ps. The tree builder grows trees on the top's tap
+routed trunk of d9e82f9 read 177 to 205 ps of slew at its buffers' inputs at SS, against the SDC's 60 ps. The trunk's
+buffers and repeaters are SLVT, to shorten the core clock's insertion delay, and the top's leaf clusters hold at
+most 16 registers within 30 um, as in the partition. The tree builder grows trees on the top's tap
 net, on every gated net and on the register clock. The clock gates leave the top's tap net while that tree is built
 and are then fed by a buffer of their own. A gate's own tree adds levels that the free registers do not have (80 ps
 below a gate of 30 registers, up to 137 ps below one of 256 at SS), so each feeder is moved to the upper tree or
@@ -837,7 +839,17 @@ writing the hand-off views; a swap whose instance no longer has the master that 
 stage. Repair that adds cells on the routed database (``FINAL_REPAIR=1``) stays off by default: on the first routed
 partition the incremental global route after it gave every net new guides and the detailed router did not converge.
 
-At the top both stages are switched off for now (``TOP_ECO_ROUTE_SPLIT`` and ``TOP_ECO_TRIALS`` at 0 in the
-Makefile). Its routed layout had 841 nets over 300 ps, most of them long wires to two loads, and a buffer at each
-load leaves such a wire as long as before, so these nets need repeaters along their routes instead. A trial takes
-about 5 s at the top, so the swap stage may also be bounded in trials.
+The top's routing ECO (``flow/scripts/eco_repair_route.tcl``) buffers the nets over 300 ps with
+``repair_design`` instead of splitting them, since most of them are long wires to one or two loads, which a buffer
+at each load leaves as long as before. The kit's delay cells are barred from that repair. Every cell that the
+repair adds or resizes, or that legalization moves, has its nets routed again. The stage is off for now
+(``TOP_ECO_REPAIR=0``), and so is the swap stage (``TOP_ECO_TRIALS=0``, where a trial takes about 5 s at the top).
+
+At the top, the clock tree's repair of hold is followed by a stage of its own (``flow/scripts/hold_corner.tcl``)
+that repairs hold in four sessions, each with one corner and one mode loaded (SS and FF, func and shift). With both
+corners in one session the register clock takes the slow corner's latency up to its divider at the fast corner too,
+and constraints once read cannot be cleared in a session. After the global route, the top repairs on the loaded
+routes and routes the whole design again, since the incremental router stopped with GRT-0228 during repair.
+
+Both top SDCs limit the slew of the whole design to the Liberty's 320 ps. The partitions' timing views give their
+inputs no limit of their own, and without the design's limit the fill bus reached them at about 2 ns.
