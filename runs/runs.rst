@@ -149,3 +149,23 @@ The DRC column of the routed run is the router's own count and sign-off's drc ch
      - 0 routing violations after 52 minutes of detailed routing (18,711 after the first pass)
      - 84,920 design area
      - ``ctx_cache_bus/record.rst``
+   * - ``make signoff`` from a clean checkout of 47af87c
+     - both levels
+     - GDS and sign-off runs of both levels; own checks by their own targets afterwards
+     - partition +2.4, top -157.5 (extracted, sign-off)
+     - top -24,300 (598 endpoints)
+     - partition +2.8, top -47.2 at FF
+     - 0
+     - 0 routing violations at both levels; top: 20 width markers, as on d9e82f9
+     - partition 4,691, top 5,455 cell area
+     - ``make_signoff_47af87c/record.rst``
+   * - top, flow cd0e6c5 (scan order, trunk every 60 um, hold per corner, grid pairs, design slew limit)
+     - ``ctx_cache``
+     - GDS and sign-off run, routing ECO and swap stages off
+     - -97.2 (extracted, sign-off)
+     - -4,196 (149 endpoints)
+     - -31.3 at FF (57 endpoints)
+     - 0
+     - 0 routing violations after 64 minutes on 6 threads; drc passes on the windows drawn
+     - 6,021 cell area
+     - ``ctx_cache_tree/record.rst``

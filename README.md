@@ -9,16 +9,15 @@ the top `ctx_cache` and the bank partition `ctx_bank`, hardened once and placed 
 
 ![top floorplan: four partitions along the north edge, the victim-buffer macros in the strip's east](runs/ctx_cache_place/floorplan_small.png)
 
-The design is **not signed off**. The partition `ctx_bank` is **signed off**: rebuilt from synthesis to GDS on the
-RTL of commit acf0f73 and taken through the routing ECO and swap ECO stages, its whole sign-off run on the flow of
-14a8e25 read SIGNOFF PASS with all 28 applicable checks passed (`runs/ctx_bank_eco/record.rst`), and read it again
-on the same layout with the top's present RTL and bench (configuration of 2118607). The top `ctx_cache`
-is routed with GDS on the RTL of cc249b5 (flow d9e82f9), with 0 routing violations. Its first whole sign-off run
-passes LVS, routing, placement, grid, crossings, gate-level simulation, bench, mutants and coverage, and misses
-setup (-157.5 ps at SS), hold (-47.2 ps at FF), slew, clock-pin slew, port skew, IR drop, DRC (the clock trunk's
-double width), the partition LEF comparison and the equivalence of the partitions' scan inputs
-(`runs/ctx_cache_bus/record.rst`). The top's routing ECO and swap stages were left out of that pass. What is open is
-listed below and in `signoff/pending`.
+The design is **not signed off**. The partition `ctx_bank` is **signed off**: its whole sign-off run reads SIGNOFF
+PASS on the layout of 14a8e25 (`runs/ctx_bank_eco/record.rst`), and a `make signoff` run from a clean checkout of
+47af87c rebuilt it from synthesis to GDS and read SIGNOFF PASS again with the same figures
+(`runs/make_signoff_47af87c/record.rst`). The top `ctx_cache` is routed with GDS and 0 routing violations. Its
+latest sign-off run, on the flow of cd0e6c5 (`runs/ctx_cache_tree/record.rst`), passes equivalence, the RTL
+comparison, the macro LEF comparison, IR drop (0.73%), DRC, LVS, routing, gate-level simulation, bench, mutants and
+coverage, and misses setup (-97.2 ps at SS), hold (-31.3 ps at FF), shift removal (-32.5 ps), slew (185 pins),
+clock-pin slew (92.5 ps) and port skew (80.3 ps). Its levels check waits on a new run of the partition's sign-off
+after a comment change in `ctx_cache.sv`. What is open is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -40,7 +39,7 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | synthesized cells, four partitions and the top's own logic | about 104,000 | 118,056 (4 x 23,098 + 25,664) at `VB_DEPTH` 16 | plans corrected to 23,000 (partition) and 26,000 (top) | flow synthesis of both levels (RTL of the bus stages) |
 | partition utilization | 52% | 53% placed, 57% after the clock tree and hold repair | met at placement | `make bank` (471547e) |
 | top channels | at most 12 um | 8 um | met | top floorplan |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met | partition sign-off runs (14a8e25, and 2118607 on the same layout) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 or 28 checks | met | partition sign-off runs (14a8e25, 2118607 on the same layout) and `make signoff` from a clean checkout of 47af87c |
 | partition setup slack, routed | not negative | +2.4 ps at SS | met | partition sign-off run (14a8e25) |
 | partition hold slack, routed | not negative | +2.8 ps at FF | met | partition sign-off run (14a8e25) |
 | partition slew | Liberty's 320 ps | 280.3 ps at SS, 274.2 ps at TT, 282.1 ps at FF | met | partition sign-off run (14a8e25) |
@@ -48,16 +47,16 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | partition DRC, LVS, antennas | clean | 0 routing violations; the kit deck passes on the 39 of 195 windows that sign-off drew; LVS passes (metal and vias traced to pins, no device extraction in ASAP7); no antenna rules in ASAP7 | met | partition sign-off run (14a8e25) |
 | partition static IR drop | 2.0% | 1.52% | met | partition sign-off run (14a8e25) |
 | partition power at TT | reported | 50.26 mW | reported | partition sign-off run (14a8e25) |
-| scan shift | every chain shifts | partition: 4 chains of 1,565 flops; top: 16 chains of 1,948 to 1,949 flops through the partitions; 256 bits each, on the routed netlists | met | `scripts/scan_shift.py` on the sign-off runs of 14a8e25 (partition) and d9e82f9 (top) |
-| four-state reset | no control output unknown | passes on the RTL and on the routed netlists of both levels | met | `scripts/four_state_reset.py` on the sign-off run of d9e82f9 |
-| top setup and hold, routed | not negative | setup -157.5 ps at SS (598 endpoints), hold -47.2 ps at FF (848 endpoints), shift hold -107.1 ps | missed | top sign-off run (d9e82f9), `runs/ctx_cache_bus/record.rst` |
-| top slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | 431.5 ps at SS (335 pins), 101.2 ps at TT (38 pins), 58.0 ps (1 register) | missed | top sign-off run (d9e82f9) |
-| top DRC, LVS, routing | clean | 0 routing violations, LVS passes; DRC: 20 width markers (M6.W.3, M7.W.3) on the double-width clock trunk, on 308 of 1,540 windows | LVS and routing met, DRC missed | top sign-off run (d9e82f9) |
-| top static IR drop | 1.0% | 4.90% VDD, 1.32% VSS | missed | top sign-off run (d9e82f9) |
-| flat timing | not negative | setup -444.2 ps at SS, hold -47.2 ps at FF, shift hold -92.7 ps at SS | missed | `scripts/flat_checks.py` on the sign-off run of d9e82f9 |
-| clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | core 966.6 ps and 663.8 ps skew at SS; register clock 441.7 ps and 24.3 ps | core missed, register clock met | `scripts/flat_checks.py` on the sign-off run of d9e82f9 |
-| clock-tree slew, flat | the SDC's 60 ps at every tree pin | 366.4 ps at SS, 386 pins over | missed | `scripts/flat_checks.py` on the sign-off run of d9e82f9 |
-| SLVT share | at most 32% of cells | 2.9% of the routed hierarchy (5,072 of 175,802 cells) | met | `scripts/slvt_share.py` on the sign-off run of d9e82f9 |
+| scan shift | every chain shifts | partition: 4 chains of 1,565 flops; top: 16 chains of 1,948 to 1,949 flops, each from its port through its bank chain and then the top's segment; 256 bits each, on the routed netlists | met | `scripts/scan_shift.py` on the sign-off runs of 14a8e25 (partition) and cd0e6c5 (top) |
+| four-state reset | no control output unknown | passes on the RTL and on the routed netlists of both levels | met | `scripts/four_state_reset.py` on the sign-off run of cd0e6c5 |
+| top setup and hold, routed | not negative | setup -97.2 ps at SS (149 endpoints), met at TT and FF; hold -31.3 ps at FF (57 endpoints); shift hold -8.2 ps, shift removal -32.5 ps | missed | top sign-off run (cd0e6c5), `runs/ctx_cache_tree/record.rst` |
+| top slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | 657.0 ps at SS (185 pins), 92.5 ps at TT (17 pins), 80.3 ps (2 registers) | missed | top sign-off run (cd0e6c5), `runs/ctx_cache_tree/record.rst` |
+| top DRC, LVS, routing | clean | 0 routing violations, LVS passes, DRC passes on the windows drawn | met | top sign-off run (cd0e6c5), `runs/ctx_cache_tree/record.rst` |
+| top static IR drop | 1.0% | 0.73% VDD, 0.55% VSS | met | top sign-off run (cd0e6c5), `runs/ctx_cache_tree/record.rst` |
+| flat timing | not negative | setup -102.7 ps at SS, hold -31.3 ps at FF, shift hold -27.5 ps at SS | missed | `scripts/flat_checks.py` on the sign-off run of cd0e6c5 |
+| clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | core 906.8 ps and 581.6 ps skew at SS; register clock 449.0 ps and 13.3 ps | core missed, register clock met | `scripts/flat_checks.py` on the sign-off run of cd0e6c5 |
+| clock-tree slew, flat | the SDC's 60 ps at every tree pin | 140.4 ps at SS, 275 pins over (196 inside the partitions) | missed | `scripts/flat_checks.py` on the sign-off run of cd0e6c5 |
+| SLVT share | at most 32% of cells | 2.85% of the routed hierarchy | met | `scripts/slvt_share.py` on the sign-off run of cd0e6c5 |
 | revision B ECO | signed off | | not run | |
 
 ## What is closed and what is open
@@ -77,15 +76,18 @@ the strip against the plan's 1,700). The RTL is frozen again at cc249b5. Commit 
 `ctx_cache.sv` to the order in which the flow stitches the top's scan chains, after the sign-off equivalence check
 of d9e82f9 failed on the partitions' scan inputs.
 
-Open: the top's timing, slew, clock tree, IR drop and the sign-off items listed in `signoff/pending`, from its
-first whole sign-off run on d9e82f9; one `make signoff` run from a clean checkout, which has not been made; the
-revision B ECO. The top's own flat checks ran on that run: flat timing, clock insertion and clock-tree slew miss,
-while the SLVT share, four-state reset and scan shift pass. Two ECO stages on the routed database closed the
-partition: a routing ECO that splits high-slew nets and routes only them again (`flow/scripts/eco_route.tcl`), and
-threshold-voltage swaps for the last setup and hold misses (`flow/scripts/eco.tcl`), in
-`runs/ctx_bank_eco/record.rst`. At the top both are switched off in this pass (`TOP_ECO_ROUTE_SPLIT` and
-`TOP_ECO_TRIALS` in the Makefile): the split does not mend its 841 long two-load nets, and the swap stage's endpoint
-lookup stopped on the routed top.
+Open: the top's setup, hold, slew, clock-pin slew and port skew, and the project's flat checks of timing, clock
+insertion and skew and clock-tree slew, each in `signoff/pending` with its figure and cause; the revision B ECO.
+One `make signoff` run from a clean checkout was made, of 47af87c: it rebuilt both levels to GDS in 2 hours 29
+minutes and gave the partition SIGNOFF PASS and the top FAIL on its then listed items; the own checks, which the
+Makefile then skipped after a FAIL verdict, were run by their own targets in the same clone, and the Makefile now
+runs them whatever the verdicts (`runs/make_signoff_47af87c/record.rst`). The later top run of cd0e6c5 was made in
+the working build, not from a clean checkout. Two ECO stages on the routed database closed the partition: a routing
+ECO that splits high-slew nets (`flow/scripts/eco_route.tcl`) and threshold-voltage swaps (`flow/scripts/eco.tcl`),
+in `runs/ctx_bank_eco/record.rst`. At the top the routing ECO buffers its long nets with `repair_design`
+(`flow/scripts/eco_repair_route.tcl`); its first run took the kit's delay cells as repeaters and lost 500 ps of
+setup, so it is off (`TOP_ECO_REPAIR`) until it has run with them barred, and the swap stage is off too
+(`TOP_ECO_TRIALS`), since its endpoint lookup stopped on an earlier routed top.
 
 ## Layout of the repository
 
