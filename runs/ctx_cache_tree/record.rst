@@ -102,7 +102,8 @@ session. The sign-off run (``signoff run signoff/ctx_cache.toml --record``, on t
 Equivalence, the RTL comparison, the macro check, IR drop and DRC now pass; each failed only because its pending row
 had nothing left under it, and the rows are removed. The levels check failed because the partition's sign-off
 report predates the comment change in ``ctx_cache.sv``, which the partition's bench reads; the partition's run is
-made again on the same layout.
+made again on the same layout (SIGNOFF PASS, 28 checks), after which ``signoff run signoff/ctx_cache.toml --only
+levels`` passes.
 
 .. list-table::
    :header-rows: 1

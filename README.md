@@ -16,8 +16,9 @@ PASS on the layout of 14a8e25 (`runs/ctx_bank_eco/record.rst`), and a `make sign
 latest sign-off run, on the flow of cd0e6c5 (`runs/ctx_cache_tree/record.rst`), passes equivalence, the RTL
 comparison, the macro LEF comparison, IR drop (0.73%), DRC, LVS, routing, gate-level simulation, bench, mutants and
 coverage, and misses setup (-97.2 ps at SS), hold (-31.3 ps at FF), shift removal (-32.5 ps), slew (185 pins),
-clock-pin slew (92.5 ps) and port skew (80.3 ps). Its levels check waits on a new run of the partition's sign-off
-after a comment change in `ctx_cache.sv`. What is open is listed below and in `signoff/pending`.
+clock-pin slew (92.5 ps) and port skew (80.3 ps). Its levels check, which failed because the partition's report
+predated a comment change in `ctx_cache.sv`, passes (`--only levels`) after the partition's sign-off was made again
+on the same layout (SIGNOFF PASS, 28 checks). What is open is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
