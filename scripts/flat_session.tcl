@@ -133,10 +133,15 @@ foreach clock [all_clocks] {
     }
     lappend tree_pins $pin
     set cell [$pin instance]
-    if {[dict exists $registers [get_full_name $cell]]} {
+    # a port ends the walk: the top's inputs are no cell's inputs
+    if {$cell eq [sta::top_instance] || [dict exists $registers [get_full_name $cell]]} {
       continue
     }
+    # only inputs with an arc to the pin: a clock gate's enable and its cone are no part of the tree
     foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[llength [get_timing_edges -from $input -to $pin]] == 0} {
+        continue
+      }
       lappend tree_pins $input
       foreach driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
         if {[get_property $driver is_hierarchical]} {
