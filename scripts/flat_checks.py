@@ -146,9 +146,20 @@ def judge_insertion(args):
         limits[name] = float(limit)
     misses = []
     for (mode, corner), rows in sorted(sessions(args.measured, args.mode).items()):
+        if "clock" not in rows:
+            raise Failure(f"{mode} at {corner}: no clock rows; measure again with the present session")
+        # A generated clock's registers count for it alone, and a register behind its source (the divider) is part
+        # of the tree, as a clock generator, and no leaf of the master clock.
+        generated = {name for name, flag in rows["clock"] if flag == "1"}
+        generators = {cell for _, cell in rows.get("generator", [])}
+        generated_pins = {pin for clock, pin, *_ in rows.get("sink", []) if clock in generated}
         arrivals = {}
         for clock, pin, cell, early, late in rows.get("sink", []):
+            if clock not in generated and (pin in generated_pins or pin.rsplit("/", 1)[0] in generators):
+                continue
             arrivals.setdefault(clock, []).append((number(early, "arrival") + number(late, "arrival")) / 2)
+        for cell in sorted(generators):
+            print(f"  {mode} at {corner}: {cell} is a clock generator, outside the skew of its master clock")
         for clock, limit in limits.items():
             times = arrivals.get(clock)
             if not times:

@@ -101,6 +101,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 20 -sort_by_sl
 
 # clock arrival at every register and macro clock pin, midway between early and late
 foreach clock [all_clocks] {
+  emit clock [get_name $clock] [expr {[get_property $clock is_generated] ? 1 : 0}]
   foreach pin [all_registers -clock_pins -clock $clock] {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
@@ -134,7 +135,12 @@ foreach clock [all_clocks] {
     lappend tree_pins $pin
     set cell [$pin instance]
     # a port ends the walk: the top's inputs are no cell's inputs
-    if {$cell eq [sta::top_instance] || [dict exists $registers [get_full_name $cell]]} {
+    if {$cell eq [sta::top_instance]} {
+      continue
+    }
+    # a register behind a generated clock's source, such as a divider, is part of the tree and no leaf of its master
+    if {[dict exists $registers [get_full_name $cell]]} {
+      emit generator [get_name $clock] [get_full_name $cell]
       continue
     }
     # only inputs with an arc to the pin: a clock gate's enable and its cone are no part of the tree
