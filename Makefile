@@ -26,9 +26,10 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # off by default, since on the partition of b589ac3 the router's incremental run after it lost every route
 FINAL_REPAIR ?= 0
 
-# The top's routing ECO (1 to run it): its first run on the top of 214cb3a chose the kit's HB1xp67 delay cell as a
-# repeater on long nets, which took setup to -598 ps; with the delay cells barred it has not run yet.
+# repair_design in the top's routing ECO (1 to run it); the timing ECO makes that repair, with the delay cells barred
 TOP_ECO_REPAIR ?= 0
+# the top's timing ECO on its routed layout (0 to leave it out): slew, setup and hold, then the routing ECO
+TOP_ECO_TIMING ?= 1
 # trials of the top's swap stage, each of which times the whole top again (about 5 s); empty for no bound
 TOP_ECO_TRIALS ?= 0
 
@@ -353,12 +354,31 @@ $(T)/route.odb: $(T)/route.hash
 
 $(T)/reports/route.spef: $(T)/route.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(T)/logs/extract.log)
-# the routing ECO: nets over its slew limit buffered by repair_design and routed again
-$(T)/eco_route.odb: $(T)/route.odb $(T)/reports/route.spef flow/scripts/eco_repair_route.tcl flow/scripts/load_corners.tcl \
+# the timing ECO on the routed layout's extraction, one corner and one mode a session: slew repair, sizing and
+# split leaf nets at SS, then hold with delay cells in each session; it lists the cells that it changed
+eco_timing = $(call run,LEVEL=ctx_cache STEP=$(1) CORNER=$(2) MODE=$(3) IN_DB=$(4) OUT_DB=$(5) \
+  SPEF=$(T)/reports/route.spef CHANGED=$(T)/eco_changed.txt SDC=$(6) $(OPENROAD) flow/scripts/eco_timing.tcl,\
+  $(T)/logs/eco_timing_$(1)_$(2)_$(3).log)
+$(T)/eco_timing.odb: $(T)/route.odb $(T)/reports/route.spef flow/scripts/eco_timing.tcl flow/scripts/load.tcl \
+  $(top_route_settings) $(top_all_views) $(top_flow_sdc) constraints/ctx_cache_shift.sdc
+	rm -f $(T)/eco_changed.txt $(T)/eco_timing_*.odb
+	touch $(T)/eco_changed.txt
+ifeq ($(TOP_ECO_TIMING),1)
+	$(call eco_timing,setup,SS,func,$(T)/route.odb,$(T)/eco_timing_1.odb,constraints/ctx_cache_flow.sdc)
+	$(call eco_timing,hold,SS,func,$(T)/eco_timing_1.odb,$(T)/eco_timing_2.odb,constraints/ctx_cache_flow.sdc)
+	$(call eco_timing,hold,SS,shift,$(T)/eco_timing_2.odb,$(T)/eco_timing_3.odb,constraints/ctx_cache_shift.sdc)
+	$(call eco_timing,hold,FF,func,$(T)/eco_timing_3.odb,$(T)/eco_timing_4.odb,constraints/ctx_cache_flow.sdc)
+	$(call eco_timing,hold,FF,shift,$(T)/eco_timing_4.odb,$@,constraints/ctx_cache_shift.sdc)
+else
+	cp $(T)/route.odb $@
+endif
+# the routing ECO: the timing ECO's nets, and with TOP_ECO_REPAIR nets over its slew limit, routed again
+$(T)/eco_route.odb: $(T)/eco_timing.odb $(T)/reports/route.spef flow/scripts/eco_repair_route.tcl flow/scripts/load_corners.tcl \
   $(top_route_settings) \
   $(top_all_views) $(top_flow_sdc)
 	$(call run,LEVEL=ctx_cache IN_DB=$< SPEF=$(T)/reports/route.spef OUT_DB=$@ SDC=constraints/ctx_cache_flow.sdc \
-	  REPORT_DIR=$(T)/reports ECO_REPAIR=$(TOP_ECO_REPAIR) $(OPENROAD) flow/scripts/eco_repair_route.tcl,$(T)/logs/eco_route.log)
+	  CHANGED=$(T)/eco_changed.txt REPORT_DIR=$(T)/reports ECO_REPAIR=$(TOP_ECO_REPAIR) \
+	  $(OPENROAD) flow/scripts/eco_repair_route.tcl,$(T)/logs/eco_route.log)
 $(T)/reports/eco_route.spef: $(T)/eco_route.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(T)/logs/extract_eco_route.log)
 $(T)/eco_swaps.txt: $(T)/eco_route.odb $(T)/reports/eco_route.spef flow/scripts/eco.tcl flow/scripts/load_corners.tcl \

@@ -839,11 +839,21 @@ writing the hand-off views; a swap whose instance no longer has the master that 
 stage. Repair that adds cells on the routed database (``FINAL_REPAIR=1``) stays off by default: on the first routed
 partition the incremental global route after it gave every net new guides and the detailed router did not converge.
 
-The top's routing ECO (``flow/scripts/eco_repair_route.tcl``) buffers the nets over 300 ps with
-``repair_design`` instead of splitting them, since most of them are long wires to one or two loads, which a buffer
-at each load leaves as long as before. The kit's delay cells are barred from that repair. Every cell that the
-repair adds or resizes, or that legalization moves, has its nets routed again. The stage is off for now
-(``TOP_ECO_REPAIR=0``), and so is the swap stage (``TOP_ECO_TRIALS=0``, where a trial takes about 5 s at the top).
+The top's last misses are repaired by a timing ECO on its routed layout (``flow/scripts/eco_timing.tcl``),
+in five sessions, each with one corner and one mode loaded and the routed layout's own extraction read, as sign-off
+reads them. The first (SS, func) splits each leaf net that has a register clock pin over the SDC's 60 ps: the sinks
+more than a cluster's diameter (30 um) from the leaf buffer move to a new buffer of the same size, fed from the leaf
+buffer's input and placed among them. It then buffers the nets over 300 ps with ``repair_design`` (the kit's delay
+cells barred) and sizes cells on the setup misses, with no new buffers, pin swaps or threshold-voltage moves: a new
+net has no parasitics until it is routed, and the threshold-voltage move stopped with signal 11 on this top once its
+delay cells were in. The other four sessions (SS and FF, func and shift) repair hold and removal with the kit's delay
+cells, to 10 ps of margin. Each session lists the cells that it added, resized or moved. The routing ECO
+(``flow/scripts/eco_repair_route.tcl``) then connects every pin of those cells again, which marks their nets for the
+incremental global route, and makes each net that an earlier session created again, since the incremental router
+knows only the nets that existed when it started. It removes the marked nets' wires, routes them globally, stops if
+any net of two pins or more is left without a route, and runs the detailed router. Its own
+``repair_design`` (``TOP_ECO_REPAIR=1``) is left out, since the timing ECO does that repair, and so is the swap stage
+(``TOP_ECO_TRIALS=0``, where a trial takes about 5 s at the top). ``TOP_ECO_TIMING=0`` leaves the timing ECO out.
 
 At the top, the clock tree's repair of hold is followed by a stage of its own (``flow/scripts/hold_corner.tcl``)
 that repairs hold in four sessions, each with one corner and one mode loaded (SS and FF, func and shift). With both
