@@ -28,8 +28,9 @@ FINAL_REPAIR ?= 0
 
 # repair_design in the top's routing ECO (1 to run it); the timing ECO makes that repair, with the delay cells barred
 TOP_ECO_REPAIR ?= 0
-# the top's timing ECO on its routed layout (0 to leave it out): slew, setup and hold, then the routing ECO
-TOP_ECO_TIMING ?= 1
+# The top's timing ECO on its routed layout (1 to run it): slew, setup and hold, then the routing ECO. Its first
+# whole run left 42 spacing markers on M6 between the trunk's wide wires and new nets, so it is off.
+TOP_ECO_TIMING ?= 0
 # trials of the top's swap stage, each of which times the whole top again (about 5 s); empty for no bound
 TOP_ECO_TRIALS ?= 0
 
@@ -166,8 +167,9 @@ $(B)/final.odb: $(B)/eco_route.odb $(B)/eco_swaps.txt flow/scripts/final.tcl flo
 	  ECO_SWAPS=$(B)/eco_swaps.txt FINAL_REPAIR=$(FINAL_REPAIR) $(OPENROAD) flow/scripts/final.tcl,$(B)/logs/final.log)
 $(B)/final.def $(B)/final.v: $(B)/final.odb
 
-$(B)/final.gds: $(B)/final.def flow/scripts/gds.sh
-	$(call run,flow/scripts/gds.sh ctx_bank $< $@ \
+# on the database too: make does not look again at the DEF, which has no recipe of its own, after the final stage
+$(B)/final.gds: $(B)/final.odb $(B)/final.def flow/scripts/gds.sh
+	$(call run,flow/scripts/gds.sh ctx_bank $(B)/final.def $@ \
 	  "$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef" "",\
 	  $(B)/logs/gds.log)
 
@@ -393,8 +395,8 @@ $(T)/final.odb: $(T)/eco_route.odb $(T)/eco_swaps.txt flow/scripts/final.tcl flo
 	  ECO_SWAPS=$(T)/eco_swaps.txt FINAL_REPAIR=$(FINAL_REPAIR) $(OPENROAD) flow/scripts/final.tcl,$(T)/logs/final.log)
 $(T)/final.def $(T)/final.v: $(T)/final.odb
 
-$(T)/final.gds: $(T)/final.def $(B)/final.gds flow/scripts/gds.sh
-	$(call run,flow/scripts/gds.sh ctx_cache $< $@ \
+$(T)/final.gds: $(T)/final.odb $(T)/final.def $(B)/final.gds flow/scripts/gds.sh
+	$(call run,flow/scripts/gds.sh ctx_cache $(T)/final.def $@ \
 	  "$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(CURDIR)/$(B)/abstract/ctx_bank.lef" "$(CURDIR)/$(B)/final.gds",\
 	  $(T)/logs/gds.log)
 
@@ -425,9 +427,13 @@ signoff-ctx_cache: $(T)/final.odb $(T)/final.gds $(T)/synth.v $(B)/abstract/ctx_
 	$(call signoff_run,ctx_cache)
 
 # the project's own checks read the sign-off runs' folders, whatever their verdicts
+# the simulations run after a failed timing check too, since make stops a recipe at its first failing line
 signoff-checks:
-	$(MAKE) -k -f scripts/checks.mk own-checks show-check-faults
-	$(MAKE) -k -f scripts/sim_checks.mk NUM_CORES=$(NUM_CORES) check-four-state check-scan-shift show-sim-check-faults
+	status=0; \
+	$(MAKE) -k -f scripts/checks.mk own-checks show-check-faults || status=1; \
+	$(MAKE) -k -f scripts/sim_checks.mk NUM_CORES=$(NUM_CORES) check-four-state check-scan-shift \
+	  show-sim-check-faults || status=1; \
+	exit $$status
 
 # both levels are built first, side by side under -j; then one sign-off run at a time, and the own checks
 signoff:

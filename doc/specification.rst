@@ -853,7 +853,10 @@ incremental global route, and makes each net that an earlier session created aga
 knows only the nets that existed when it started. It removes the marked nets' wires, routes them globally, stops if
 any net of two pins or more is left without a route, and runs the detailed router. Its own
 ``repair_design`` (``TOP_ECO_REPAIR=1``) is left out, since the timing ECO does that repair, and so is the swap stage
-(``TOP_ECO_TRIALS=0``, where a trial takes about 5 s at the top). ``TOP_ECO_TIMING=0`` leaves the timing ECO out.
+(``TOP_ECO_TRIALS=0``, where a trial takes about 5 s at the top). The timing ECO is off by default
+(``TOP_ECO_TIMING=0``): on its first whole run the hold sessions, which see one corner and one mode, put delay cells
+behind input ports and the reset port that cost setup at SS in the functional mode, and the new routes broke the
+trunk's spacing on M6.
 
 At the top, the clock tree's repair of hold is followed by a stage of its own (``flow/scripts/hold_corner.tcl``)
 that repairs hold in four sessions, each with one corner and one mode loaded (SS and FF, func and shift). With both

@@ -169,3 +169,23 @@ The DRC column of the routed run is the router's own count and sign-off's drc ch
      - 0 routing violations after 64 minutes on 6 threads; drc passes on the windows drawn
      - 6,021 cell area
      - ``ctx_cache_tree/record.rst``
+   * - ``make signoff`` from a clean checkout of 6c530e6
+     - both levels
+     - GDS, sign-off runs and own checks of both levels
+     - partition +2.4, top -97.2 (extracted, sign-off)
+     - top -4,196 (149 endpoints)
+     - partition +2.8, top -31.3 at FF
+     - 0
+     - 0 routing violations at both levels; drc passes on the windows drawn
+     - partition 4,691, top 6,021 cell area
+     - ``make_signoff_6c530e6/record.rst``
+   * - top, timing ECO of ab3a553 on the routed top of cd0e6c5 (``TOP_ECO_TIMING=1``)
+     - ``ctx_cache``
+     - sign-off run; routing ECO with 0 router violations
+     - -175.2 (extracted, sign-off)
+     - -7,531 (225 endpoints)
+     - +0.4 at FF
+     - 0
+     - 42 spacing markers on M6 in the routing check; drc and lvs in ``ctx_cache_eco/record.rst``
+     - 6,110 cell area
+     - ``ctx_cache_eco/record.rst``

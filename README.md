@@ -10,15 +10,16 @@ the top `ctx_cache` and the bank partition `ctx_bank`, hardened once and placed 
 ![top floorplan: four partitions along the north edge, the victim-buffer macros in the strip's east](runs/ctx_cache_place/floorplan_small.png)
 
 The design is **not signed off**. The partition `ctx_bank` is **signed off**: its whole sign-off run reads SIGNOFF
-PASS on the layout of 14a8e25 (`runs/ctx_bank_eco/record.rst`), and a `make signoff` run from a clean checkout of
-47af87c rebuilt it from synthesis to GDS and read SIGNOFF PASS again with the same figures
-(`runs/make_signoff_47af87c/record.rst`). The top `ctx_cache` is routed with GDS and 0 routing violations. Its
-latest sign-off run, on the flow of cd0e6c5 (`runs/ctx_cache_tree/record.rst`), passes equivalence, the RTL
-comparison, the macro LEF comparison, IR drop (0.73%), DRC, LVS, routing, gate-level simulation, bench, mutants and
-coverage, and misses setup (-97.2 ps at SS), hold (-31.3 ps at FF), shift removal (-32.5 ps), slew (185 pins),
-clock-pin slew (92.5 ps) and port skew (80.3 ps). Its levels check, which failed because the partition's report
-predated a comment change in `ctx_cache.sv`, passes (`--only levels`) after the partition's sign-off was made again
-on the same layout (SIGNOFF PASS, 28 checks). What is open is listed below and in `signoff/pending`.
+PASS on the layout of 14a8e25 (`runs/ctx_bank_eco/record.rst`), and `make signoff` runs from clean checkouts of
+47af87c and 6c530e6 rebuilt it from synthesis to GDS and read SIGNOFF PASS again with the same figures. The top
+`ctx_cache` is routed with GDS and 0 routing violations. The `make signoff` run from a clean checkout of 6c530e6
+(`runs/make_signoff_6c530e6/record.rst`) gave it SIGNOFF OPEN: 26 checks pass, among them equivalence, the RTL
+comparison, macros, IR drop (0.73%), DRC, LVS, routing, gate-level simulation, bench, mutants, coverage and levels,
+and the three that miss are on the pending list: setup (-97.2 ps at SS), hold (-31.3 ps at FF), shift removal
+(-32.5 ps), slew (185 pins), clock-pin slew (92.5 ps) and port skew (80.3 ps). Its figures equal those of the
+working build's run of cd0e6c5. A timing ECO on the routed top met hold and removal but lost setup, and its routes
+broke the trunk's spacing, so it is off (`runs/ctx_cache_eco/record.rst`). What is open is listed below and in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -31,7 +32,7 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | throughput, hits spread over the banks | at least 64 GB/s | 64.00 GB/s | met | partition sign-off run (471547e) |
 | read hit latency | at most 9 cycles | 6 cycles | met | same run |
 | throughput with misses outstanding | reported | 34.52 GB/s | reported | same run |
-| bench runs | all pass | 11 of 11 pass (14 of 14 bench items) | met | CI in a fresh clone (6eb10da) |
+| bench runs | all pass | 11 of 11 pass (14 of 14 bench items) | met | CI in a fresh clone (ab3a553) |
 | mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | met | `--only lock,design,bench,mutants,coverage` (cc249b5) |
 | mutants, partition | 85% of 30, 70% of 20 | 29 of 30 (96.7%), 17 of 20 (85%) | met | partition sign-off run on the layout of 14a8e25, configuration of 2118607 |
 | coverage, top | 90% of lines and branches | 100% lines, 99.24% branches | met | `--only lock,design,bench,mutants,coverage` (cc249b5) |
@@ -48,16 +49,17 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | partition DRC, LVS, antennas | clean | 0 routing violations; the kit deck passes on the 39 of 195 windows that sign-off drew; LVS passes (metal and vias traced to pins, no device extraction in ASAP7); no antenna rules in ASAP7 | met | partition sign-off run (14a8e25) |
 | partition static IR drop | 2.0% | 1.52% | met | partition sign-off run (14a8e25) |
 | partition power at TT | reported | 50.26 mW | reported | partition sign-off run (14a8e25) |
-| scan shift | every chain shifts | partition: 4 chains of 1,565 flops; top: 16 chains of 1,948 to 1,949 flops, each from its port through its bank chain and then the top's segment; 256 bits each, on the routed netlists | met | `scripts/scan_shift.py` on the sign-off runs of 14a8e25 (partition) and cd0e6c5 (top) |
-| four-state reset | no control output unknown | passes on the RTL and on the routed netlists of both levels | met | `scripts/four_state_reset.py` on the sign-off run of cd0e6c5 |
-| top setup and hold, routed | not negative | setup -97.2 ps at SS (149 endpoints), met at TT and FF; hold -31.3 ps at FF (57 endpoints); shift hold -8.2 ps, shift removal -32.5 ps | missed | top sign-off run (cd0e6c5), `runs/ctx_cache_tree/record.rst` |
-| top slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | 657.0 ps at SS (185 pins), 92.5 ps at TT (17 pins), 80.3 ps (2 registers) | missed | top sign-off run (cd0e6c5), `runs/ctx_cache_tree/record.rst` |
-| top DRC, LVS, routing | clean | 0 routing violations, LVS passes, DRC passes on the windows drawn | met | top sign-off run (cd0e6c5), `runs/ctx_cache_tree/record.rst` |
-| top static IR drop | 1.0% | 0.73% VDD, 0.55% VSS | met | top sign-off run (cd0e6c5), `runs/ctx_cache_tree/record.rst` |
-| flat timing | not negative | setup -102.7 ps at SS, hold -31.3 ps at FF, shift hold -27.5 ps at SS | missed | `scripts/flat_checks.py` on the sign-off run of cd0e6c5 |
-| clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | core 906.8 ps and 581.6 ps skew at SS; register clock 449.0 ps and 13.3 ps | core missed, register clock met | `scripts/flat_checks.py` on the sign-off run of cd0e6c5 |
-| clock-tree slew, flat | the SDC's 60 ps at every tree pin | 140.4 ps at SS, 275 pins over (196 inside the partitions) | missed | `scripts/flat_checks.py` on the sign-off run of cd0e6c5 |
-| SLVT share | at most 32% of cells | 2.85% of the routed hierarchy | met | `scripts/slvt_share.py` on the sign-off run of cd0e6c5 |
+| scan shift | every chain shifts | partition: 4 chains of 1,565 flops; top: 16 chains of 1,948 to 1,949 flops, each from its port through its bank chain and then the top's segment; 256 bits each, on the routed netlists | met | `scripts/scan_shift.py` on the sign-off runs of the clean run of 6c530e6 |
+| four-state reset | no control output unknown | passes on the RTL and on the routed netlists of both levels | met | `scripts/four_state_reset.py` on the sign-off runs of the clean run of 6c530e6 |
+| top setup and hold, routed | not negative | setup -97.2 ps at SS (149 endpoints), met at TT and FF; hold -31.3 ps at FF (57 endpoints); shift hold -8.2 ps, shift removal -32.5 ps | missed | `make signoff` from a clean checkout of 6c530e6, `runs/make_signoff_6c530e6/record.rst` |
+| top slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | 657.0 ps at SS (185 pins), 92.5 ps at TT (17 pins), 80.3 ps (2 registers) | missed | same run |
+| top timing ECO (off by default) | sign-off clean | hold +0.4 ps at FF and removal met; setup -175.2 ps at SS; slew 472.8 ps (156 pins); 42 spacing markers on M6 | missed | `TOP_ECO_TIMING=1` on the routed top of cd0e6c5 (flow of ab3a553), `runs/ctx_cache_eco/record.rst` |
+| top DRC, LVS, routing | clean | 0 routing violations, LVS passes, DRC passes on the windows drawn | met | `make signoff` from a clean checkout of 6c530e6 |
+| top static IR drop | 1.0% | 0.73% VDD, 0.55% VSS | met | `make signoff` from a clean checkout of 6c530e6 |
+| flat timing | not negative | setup -102.7 ps at SS, hold -31.3 ps at FF, shift hold -27.5 ps at SS | missed | `scripts/flat_checks.py` in `make signoff` from a clean checkout of 6c530e6 |
+| clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | core 700.7 ps and 146.5 ps skew at SS (func), with the divider's register counted as part of the tree; register clock 449.0 ps and 13.3 ps | core missed, register clock met | `scripts/flat_checks.py` of 100a7a9 on the sign-off run of cd0e6c5 (func, SS); 906.8 ps and 581.6 ps by the earlier check in the clean run of 6c530e6 |
+| clock-tree slew, flat | the SDC's 60 ps at every tree pin | 140.4 ps at SS, 270 pins over (196 inside the partitions) | missed | `scripts/flat_checks.py` of ecd27b6 on the sign-off run of cd0e6c5 (func, SS); 275 pins by the earlier walk in the clean run of 6c530e6 |
+| SLVT share | at most 32% of cells | 2.85% of the routed hierarchy | met | `scripts/slvt_share.py` in `make signoff` from a clean checkout of 6c530e6 |
 | revision B ECO | signed off | | not run | |
 
 ## What is closed and what is open
@@ -66,7 +68,7 @@ Closed: the specification, the interface manual, the verification manual and the
 models (`make model`: both pass, and each of 13 versions with one rule removed fails); the whole RTL at full size;
 the testbench, with mutants and coverage in CI; constraints of both levels and modes; the flow of both levels from
 synthesis through the clock tree, routing, fill and GDS; the partition `ctx_bank`, signed off (SIGNOFF PASS); the project's own scan shift and four-state reset simulations, and its floorplan check; CI,
-which passed all five steps in a fresh clone with an empty HOME at 6eb10da in 13 minutes.
+which passed all five steps in a fresh clone with an empty HOME at ab3a553 in 12 minutes.
 
 RTL freeze: the RTL was frozen at commit f4fe789. Four changes followed, each with its reason in its commit message:
 403dad3 (a lookup counts every bad tag word, for the failing bench run `test=parity_ways`), acf0f73 (the RTL's
@@ -79,16 +81,19 @@ of d9e82f9 failed on the partitions' scan inputs.
 
 Open: the top's setup, hold, slew, clock-pin slew and port skew, and the project's flat checks of timing, clock
 insertion and skew and clock-tree slew, each in `signoff/pending` with its figure and cause; the revision B ECO.
-One `make signoff` run from a clean checkout was made, of 47af87c: it rebuilt both levels to GDS in 2 hours 29
-minutes and gave the partition SIGNOFF PASS and the top FAIL on its then listed items; the own checks, which the
-Makefile then skipped after a FAIL verdict, were run by their own targets in the same clone, and the Makefile now
-runs them whatever the verdicts (`runs/make_signoff_47af87c/record.rst`). The later top run of cd0e6c5 was made in
-the working build, not from a clean checkout. Two ECO stages on the routed database closed the partition: a routing
-ECO that splits high-slew nets (`flow/scripts/eco_route.tcl`) and threshold-voltage swaps (`flow/scripts/eco.tcl`),
-in `runs/ctx_bank_eco/record.rst`. At the top the routing ECO buffers its long nets with `repair_design`
-(`flow/scripts/eco_repair_route.tcl`); its first run took the kit's delay cells as repeaters and lost 500 ps of
-setup, so it is off (`TOP_ECO_REPAIR`) until it has run with them barred, and the swap stage is off too
-(`TOP_ECO_TRIALS`), since its endpoint lookup stopped on an earlier routed top.
+Two `make signoff` runs were made from clean checkouts. The one of 6c530e6 rebuilt both levels to GDS (the top's
+after 3 hours 32 minutes, 26.5 of them with its detailed route held while another route used the memory), gave the
+partition SIGNOFF PASS and the top SIGNOFF OPEN, and ran the flat checks; its two simulations were run afterwards by
+the same command in the same clone, because the recipe stopped at the failing flat checks, which the Makefile now
+runs past (`runs/make_signoff_6c530e6/record.rst`). Two ECO stages on the routed database closed the partition: a
+routing ECO that splits high-slew nets (`flow/scripts/eco_route.tcl`) and threshold-voltage swaps
+(`flow/scripts/eco.tcl`), in `runs/ctx_bank_eco/record.rst`. At the top, a timing ECO on the routed layout
+(`flow/scripts/eco_timing.tcl`, one corner and one mode a session) and a routing ECO for the cells that it changed
+(`flow/scripts/eco_repair_route.tcl`) ran once on the top of cd0e6c5. They met hold and removal and brought slew,
+clock-pin slew and port skew down, but the hold sessions put delay cells behind input ports and the reset port,
+which cost setup at SS (-175.2 ps), and the new routes left 42 spacing markers against the trunk. Both stages are off
+(`TOP_ECO_TIMING`, `TOP_ECO_REPAIR`), and so is the swap stage (`TOP_ECO_TRIALS`), so `make` builds the layout of
+the clean run (`runs/ctx_cache_eco/record.rst`).
 
 ## Layout of the repository
 
