@@ -37,15 +37,8 @@ proc ctx_over_limit {} {
 set before [ctx_over_limit]
 puts "eco repair route: $before input pins over $eco_route_slew_limit ps of slew"
 
-set touched [dict create]
-set changed 0
-remove_fillers
-global_route -start_incremental
-detailed_placement
-
-# Each pin of a cell that the timing ECO changed is connected again, so that the incremental router sees its net.
+set eco_cells [dict create]
 if {[info exists ::env(CHANGED)] && $::env(CHANGED) != ""} {
-  set eco_cells [dict create]
   set file [open $::env(CHANGED)]
   foreach name [split [read $file] "\n"] {
     if {$name != ""} {
@@ -53,6 +46,24 @@ if {[info exists ::env(CHANGED)] && $::env(CHANGED) != ""} {
     }
   }
   close $file
+}
+set repair [expr {!([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0)}]
+
+# nothing to change: the routed database as it is
+if {[dict size $eco_cells] == 0 && !($repair && $before > 0)} {
+  puts "eco repair route: no cell to route again"
+  write_db $::env(OUT_DB)
+  exit
+}
+
+set touched [dict create]
+set changed 0
+remove_fillers
+global_route -start_incremental
+detailed_placement
+
+# Each pin of a cell that the timing ECO changed is connected again, so that the incremental router sees its net.
+if {[dict size $eco_cells] > 0} {
   set fresh 0
   foreach name [dict keys $eco_cells] {
     set inst [$block findInst $name]
@@ -98,7 +109,7 @@ if {[info exists ::env(CHANGED)] && $::env(CHANGED) != ""} {
   puts "eco repair route: [dict size $eco_cells] cells from the timing ECO, $fresh of their nets made again"
 }
 
-if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 0} {
+if {!$repair} {
   puts "eco repair route: the repair is left out in this run"
 } elseif {$before > 0} {
   # cells changed by repair
