@@ -186,6 +186,6 @@ The DRC column of the routed run is the router's own count and sign-off's drc ch
      - -7,531 (225 endpoints)
      - +0.4 at FF
      - 0
-     - 42 spacing markers on M6 in the routing check; drc and lvs in ``ctx_cache_eco/record.rst``
+     - 0 router violations; 42 spacing markers on M6 in the routing check; drc and lvs pass on the new GDS
      - 6,110 cell area
      - ``ctx_cache_eco/record.rst``

@@ -70,7 +70,7 @@ Sign-off
    SIGNOFF FAIL ctx_cache (not signed off): 23 passed; failed: routing, drc, lvs; open: slack, clocks, electrical
 
 The run was made with ``--record``, but its figures were not kept in ``runs/signoff.csv``, which holds those of the
-layout that ``make`` builds. The check lines are in ``signoff.txt``.
+layout that ``make`` builds. The check lines are in ``signoff.txt``, and those of the run on the new GDS in ``signoff_gds.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,8 @@ layout that ``make`` builds. The check lines are in ``signoff.txt``.
      - 42 spacing markers on M6 between the trunk's wide wires and nets that the ECO routed
    * - DRC and LVS
      - pass
-     - failed on the GDS of cd0e6c5, which the run had not replaced; run again on the new GDS below
+     - failed on the GDS of cd0e6c5, which the run had not replaced; on the new GDS (``signoff run --only
+       lvs,drc``) LVS passes, 7 of 7 items, and DRC passes, 3 of 3 items, on the windows drawn
 
 The ECO met hold and removal at every corner and in both modes, but its hold sessions broke setup. The FF session put
 an HB4xp67 behind input ports such as ``m_axi_awready`` (223 ps at SS), and the SS shift session put one at ``rst_n``
@@ -111,9 +112,14 @@ the endpoints rather than at the ports), and a routing ECO that keeps the trunk'
 Own checks
 ----------
 
-The flat checks of this run are in ``own_checks.txt``.
+The own checks ran on this sign-off run with the corrected checks (``own_checks.txt``): flat setup -180.0 ps at SS,
+met at TT and FF; flat hold -4.4 ps at FF in the functional mode (sign-off read +0.4 ps), met elsewhere and in shift;
+core-clock insertion 702.5 ps at SS, 550.3 ps at TT and 464.6 ps at FF, with 147.1, 130.3 and 126.9 ps of skew;
+register clock 449.1 ps and 13.3 ps; clock-tree slew 140.4 ps at SS with 235 pins over 60 ps; SLVT 2.84%. The
+four-state reset and the scan shift (16 chains of 1,948 to 1,949 flops) pass on this run's netlists
+(``sim_checks.txt``).
 
-The clock-slew walk and the insertion check were corrected in this session (ecd27b6, 100a7a9). On the sign-off run
+The clock-slew walk and the insertion check were corrected in ecd27b6 and 100a7a9. On the sign-off run
 of cd0e6c5 (func, SS only), the corrected checks read 270 clock-tree pins over 60 ps (275 before; 920 ports no longer
 listed), and core-clock insertion of 700.7 ps with 146.5 ps of skew over 31,089 sinks, the divider's register set
 aside as a clock generator (906.8 ps and 581.6 ps before).
@@ -122,4 +128,7 @@ A probe of a third attempt on the core clock's insertion: the tree stage of the 
 every 120 um instead of 60 um (a scratch copy of the settings, not committed) put the top's registers at 599.2 ps and
 the partitions' registers at 600.9 ps on placement parasitics at SS, against 642.9 ps and 651.1 ps, with the
 partitions' pins at 363.6 to 371.0 ps. The trunk is on M6 and M7, where a 60 um segment's wire adds little to its
-buffer's delay, so fewer stages are faster. This probe was not routed.
+buffer's delay, so fewer stages are faster. Its hold sessions read as before (SS func setup -9.0 ps against -7.8 ps),
+and its first whole global route ended without overflow at setup -263.9 ps and hold -52.9 ps before repair, against
+-344.8 ps and -40.2 ps on the trunk of 60 um. The probe's repair stage had not ended when this record was written,
+and it was not routed in detail.

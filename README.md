@@ -32,7 +32,7 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | throughput, hits spread over the banks | at least 64 GB/s | 64.00 GB/s | met | partition sign-off run (471547e) |
 | read hit latency | at most 9 cycles | 6 cycles | met | same run |
 | throughput with misses outstanding | reported | 34.52 GB/s | reported | same run |
-| bench runs | all pass | 11 of 11 pass (14 of 14 bench items) | met | CI in a fresh clone (ab3a553) |
+| bench runs | all pass | 11 of 11 pass (14 of 14 bench items) | met | CI in a fresh clone (59091f0) |
 | mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | met | `--only lock,design,bench,mutants,coverage` (cc249b5) |
 | mutants, partition | 85% of 30, 70% of 20 | 29 of 30 (96.7%), 17 of 20 (85%) | met | partition sign-off run on the layout of 14a8e25, configuration of 2118607 |
 | coverage, top | 90% of lines and branches | 100% lines, 99.24% branches | met | `--only lock,design,bench,mutants,coverage` (cc249b5) |
@@ -53,7 +53,7 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | four-state reset | no control output unknown | passes on the RTL and on the routed netlists of both levels | met | `scripts/four_state_reset.py` on the sign-off runs of the clean run of 6c530e6 |
 | top setup and hold, routed | not negative | setup -97.2 ps at SS (149 endpoints), met at TT and FF; hold -31.3 ps at FF (57 endpoints); shift hold -8.2 ps, shift removal -32.5 ps | missed | `make signoff` from a clean checkout of 6c530e6, `runs/make_signoff_6c530e6/record.rst` |
 | top slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | 657.0 ps at SS (185 pins), 92.5 ps at TT (17 pins), 80.3 ps (2 registers) | missed | same run |
-| top timing ECO (off by default) | sign-off clean | hold +0.4 ps at FF and removal met; setup -175.2 ps at SS; slew 472.8 ps (156 pins); 42 spacing markers on M6 | missed | `TOP_ECO_TIMING=1` on the routed top of cd0e6c5 (flow of ab3a553), `runs/ctx_cache_eco/record.rst` |
+| top timing ECO (off by default) | sign-off clean | hold +0.4 ps at FF and removal met; setup -175.2 ps at SS; slew 472.8 ps (156 pins); 42 spacing markers on M6 in the routing check; DRC and LVS pass on its GDS | missed | `TOP_ECO_TIMING=1` on the routed top of cd0e6c5 (flow of ab3a553), `runs/ctx_cache_eco/record.rst` |
 | top DRC, LVS, routing | clean | 0 routing violations, LVS passes, DRC passes on the windows drawn | met | `make signoff` from a clean checkout of 6c530e6 |
 | top static IR drop | 1.0% | 0.73% VDD, 0.55% VSS | met | `make signoff` from a clean checkout of 6c530e6 |
 | flat timing | not negative | setup -102.7 ps at SS, hold -31.3 ps at FF, shift hold -27.5 ps at SS | missed | `scripts/flat_checks.py` in `make signoff` from a clean checkout of 6c530e6 |
@@ -68,7 +68,7 @@ Closed: the specification, the interface manual, the verification manual and the
 models (`make model`: both pass, and each of 13 versions with one rule removed fails); the whole RTL at full size;
 the testbench, with mutants and coverage in CI; constraints of both levels and modes; the flow of both levels from
 synthesis through the clock tree, routing, fill and GDS; the partition `ctx_bank`, signed off (SIGNOFF PASS); the project's own scan shift and four-state reset simulations, and its floorplan check; CI,
-which passed all five steps in a fresh clone with an empty HOME at ab3a553 in 12 minutes.
+which passed all five steps in a fresh clone with an empty HOME at ab3a553 (12 minutes) and at 59091f0.
 
 RTL freeze: the RTL was frozen at commit f4fe789. Four changes followed, each with its reason in its commit message:
 403dad3 (a lookup counts every bad tag word, for the failing bench run `test=parity_ways`), acf0f73 (the RTL's
