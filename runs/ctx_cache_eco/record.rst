@@ -130,5 +130,6 @@ the partitions' registers at 600.9 ps on placement parasitics at SS, against 642
 partitions' pins at 363.6 to 371.0 ps. The trunk is on M6 and M7, where a 60 um segment's wire adds little to its
 buffer's delay, so fewer stages are faster. Its hold sessions read as before (SS func setup -9.0 ps against -7.8 ps),
 and its first whole global route ended without overflow at setup -263.9 ps and hold -52.9 ps before repair, against
--344.8 ps and -40.2 ps on the trunk of 60 um. The probe's repair stage had not ended when this record was written,
-and it was not routed in detail.
+-344.8 ps and -40.2 ps on the trunk of 60 um. The repair stage then loaded it at setup -107.4 ps and hold -0.3 ps,
+against -188.8 ps on the trunk of 60 um. That stage had not ended when this record was written, and the probe was
+not routed in detail.
