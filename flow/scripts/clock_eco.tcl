@@ -70,6 +70,14 @@ proc ctx_stats {pins {offset 0.0}} {
   return [list [llength $values] [lindex $values 0] [expr {$total / max(1, [llength $values])}] [lindex $values end]]
 }
 
+# A buffer at the pin's end of each partition's riser: behind the 64 um riser alone, bank 2's root buffers read
+# 68.9 ps of slew at SS on the top of f06ef3f, over the SDC's 60 ps, since the riser's resistance lay between the tap
+# and the pin. The buffer drives a short stub into the pin; its delay (estimated below, at SS, with the riser then
+# loaded by one buffer's input only) is charged to the partition's group before the target is set, and the report
+# step measures it.
+set eco_riser_delay 16.0
+set riser_plan {}
+
 # the groups: {name input_iterm count min mean max}
 set groups {}
 foreach inst [$block getInsts] {
@@ -77,7 +85,59 @@ foreach inst [$block getInsts] {
     set pin [$inst findITerm $partition_clock_pin]
     set tap [[[$pin getNet] getFirstOutput] getInst]
     set arrival [expr {[get_property [ctx_pin $pin] arrival_max_rise] + $bank_insertion}]
+    if {[string match clkriser_* [$tap getName]]} {
+      # the riser's buffer: the group's chain stands ahead of the tap that feeds it
+      set tap [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+    } elseif {$step == "pad"} {
+      lappend riser_plan $inst
+      set arrival [expr {$arrival + $eco_riser_delay}]
+    }
     lappend groups [list partition_[$inst getName] [$tap findITerm A] 1 $arrival $arrival $arrival]
+  }
+}
+
+# Clock-tree input pins, and the forwarded clock's port, over the guard at SS on the extraction: the buffer that
+# drives each takes a larger SLVT size. The flat check of f06ef3f read 70.5 ps at reg_clk_out behind its BUFx2 port
+# buffer and 60.5 to 60.9 ps at two middle buffers behind their tap. Measured here, before any change.
+set clock_slew_guard 55.0
+set upsize_map {BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx8 BUFx6f BUFx12f BUFx8 BUFx12f
+  BUFx10 BUFx16f BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24}
+set slew_drivers [dict create]
+proc ctx_note_driver {net pin_name slew} {
+  global slew_drivers upsize_map
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL"} {
+    return
+  }
+  set inst [$driver getInst]
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size vt] ||
+      ![dict exists $upsize_map $size]} {
+    puts "clock eco: $pin_name at [format %.1f $slew] ps behind [$inst getName]      ([[$inst getMaster] getName]), which has no larger size; left as it is"
+    return
+  }
+  if {![dict exists $slew_drivers [$inst getName]]} {
+    dict set slew_drivers [$inst getName] [list $inst "[dict get $upsize_map $size]_ASAP7_75t_SL" $pin_name $slew]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set slew [expr {[get_property [ctx_pin $iterm] slew_max] * 1.0}]
+    if {$slew > $clock_slew_guard} {
+      ctx_note_driver $net [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $slew
+    }
+  }
+}
+if {[info exists forwarded_clock_port]} {
+  set port [get_ports $forwarded_clock_port]
+  set slew [expr {[get_property $port slew_max] * 1.0}]
+  if {$slew > $clock_slew_guard} {
+    ctx_note_driver [[$block findBTerm $forwarded_clock_port] getNet] $forwarded_clock_port $slew
   }
 }
 foreach inst [$block getInsts] {
@@ -210,10 +270,11 @@ proc ctx_add {iterm buffers} {
   lassign [$iterm getAvgXY] found x y
   for {set k 0} {$k < $buffers} {incr k} {
     set name clkeco_$index
-    insert_buffer -buffer_cell $delay_buffer -net [[$iterm getNet] getName] -load_pins [list $pin_name] \
-      -location [list [expr {$x / 1000.0 - 1.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+    # the resizer may give the cell another name than the one asked for, so the list takes the name it gave
+    set buffer [insert_buffer -buffer_cell $delay_buffer -net [[$iterm getNet] getName] -load_pins [list $pin_name] \
+      -location [list [expr {$x / 1000.0 - 1.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net]
     [$iterm getNet] setSigType CLOCK
-    lappend changed $name
+    lappend changed [[sta::sta_to_db_inst $buffer] getName]
     incr index
     incr added
   }
@@ -247,8 +308,42 @@ foreach entry $plan {
     }
   }
 }
+# the riser buffers, just under each partition's pin
+set risers 0
+foreach inst $riser_plan {
+  set iterm [$inst findITerm $partition_clock_pin]
+  lassign [$iterm getAvgXY] found x y
+  set name clkriser_[$inst getName]
+  set y_buffer [expr {[[$inst getBBox] yMin] / double($dbu) - 3.0}]
+  set buffer [insert_buffer -buffer_cell $tap_buffer -net [[$iterm getNet] getName] \
+    -load_pins [list [$inst getName]/$partition_clock_pin] -location [list [expr {$x / double($dbu) - 1.0}] $y_buffer] \
+    -buffer_name $name -net_name ${name}_net]
+  [$iterm getNet] setSigType CLOCK
+  set name [[sta::sta_to_db_inst $buffer] getName]
+  lappend changed $name
+  incr risers
+  puts $out "riser buffer $name ($tap_buffer) under [$inst getName]/$partition_clock_pin, charged [format %.1f $eco_riser_delay] ps"
+}
+# the larger drivers of the pins over the slew guard
+set upsized 0
+dict for {name entry} $slew_drivers {
+  lassign $entry inst master pin_name slew
+  if {[$block findInst $name] == "NULL"} {
+    continue
+  }
+  if {$step == "pad"} {
+    set old [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    lappend changed $name
+    incr upsized
+    puts $out "slew: $pin_name at [format %.1f $slew] ps, its driver $name from $old to $master"
+  } else {
+    puts $out "slew: $pin_name at [format %.1f $slew] ps, over the guard of $clock_slew_guard ps"
+  }
+}
 set changed [lsort -unique $changed]
-puts $out "$added delay buffers added and $removed taken out in [llength $plan] groups"
+puts $out "$added delay buffers added and $removed taken out in [llength $plan] groups; $risers riser buffers;\
+  $upsized drivers upsized for slew"
 close $out
 puts "clock eco: $added delay buffers added and $removed taken out in [llength $plan] groups, target\
   [format %.1f $target] ps"

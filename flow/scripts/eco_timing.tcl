@@ -12,6 +12,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set ::clock_tree_built 1
 set ::ctx_one_corner 1
 read_sdc $::env(SDC)
+# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so under the shift SDC's case
+# on scan_en every gated register of the top had no clock in this session, and sign-off's shift hold miss on the
+# top of f06ef3f (-27.1 ps at FF into u_request_port.head_fields_q[134]/SI, behind the request port's head gate)
+# was never seen here. The enable is left free in the shift sessions, so that those registers are clocked and their
+# scan inputs timed; sign-off holds it by the SDC.
+if {$::env(MODE) == "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 set block [ord::get_db_block]
@@ -210,12 +218,171 @@ proc ctx_split_leaves {block limit reach} {
   return $added
 }
 
+# the master that a data cell takes on a path under the margin: SLVT, and for a net longer than the reach, the
+# largest size of its function that the kit has in the cell's own family of sizes (BUFx12f for a buffer)
+set setup_upsize_margin 15.0
+set upsize_reach 25.0
+proc ctx_upsized_master {inst} {
+  global upsize_reach
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Z0-9a-z]+?)(x[0-9p]+f?)_ASAP7_75t_(L|R|SL)$} $master -> function size vt]} {
+    return ""
+  }
+  # the span of the net that the cell drives
+  set span 0.0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+      set xs {}
+      set ys {}
+      foreach load [[$iterm getNet] getITerms] {
+        lassign [$load getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [[$iterm getNet] getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      set span [expr {max($span, ([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0)}]
+    }
+  }
+  set sizes [dict create BUF {x4f x6f x12f} OR2 {x4 x6} AND2 {x4 x6} OR3 {x2 x4} AND3 {x2 x4} AO21 {x2} OA21 {x2}]
+  set new_size $size
+  if {$span > $upsize_reach && [dict exists $sizes $function]} {
+    set ladder [dict get $sizes $function]
+    set pick [expr {$span > 2 * $upsize_reach ? [lindex $ladder end] : [lindex $ladder [expr {([llength $ladder] - 1) / 2}]]}]
+    # never smaller than the cell is
+    set order {x1 x2 x3 x4 x4f x5 x6 x6f x8 x10 x12 x12f x16f x24}
+    if {[lsearch -exact $order $pick] > [lsearch -exact $order $size]} {
+      set new_size $pick
+    }
+  }
+  set name ${function}${new_size}_ASAP7_75t_SL
+  if {$name == $master || [[ord::get_db] findMaster $name] == "NULL"} {
+    return ""
+  }
+  return $name
+}
+
+proc ctx_data_cell {inst} {
+  # no register, clock gate, latch, hold delay cell (which a faster flavour would undo) or tie cell
+  if {$inst == "NULL" || [[$inst getMaster] isBlock] ||
+      [regexp {DFF|SDF|ICG|DLL|DHL|HB[0-9]|TIE} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set ctx_repeaters 0
+proc ctx_path_upsize {block margin rounds} {
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set cells [dict create]
+    set ends 0
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 \
+      -endpoint_path_count 1] {
+      incr ends
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_ports -quiet [get_full_name $pin]] != ""} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[ctx_data_cell $inst]} {
+          dict set cells [$inst getName] $inst
+        }
+      }
+    }
+    # drivers of input pins over the slew bound; a pin whose driver can grow no more (the largest size, a
+    # partition's output) gets a repeater half way along, from the second round on
+    set slews 0
+    set far_pins {}
+    foreach pin [get_pins -hierarchical *] {
+      if {[get_property $pin direction] == "input" && [get_property $pin slew_max] > 290.0} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net != "NULL" && [$net getFirstOutput] != "NULL" && [$net getSigType] != "CLOCK"} {
+          set driver [$net getFirstOutput]
+          set inst [$driver getInst]
+          set slew [format %.1f [get_property $pin slew_max]]
+          if {[ctx_data_cell $inst] && [ctx_upsized_master $inst] != ""} {
+            dict set cells [$inst getName] $inst
+            incr slews
+          } elseif {[regexp {^SDFH(x[12])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size vt]} {
+            # a scan register driving a long net: the next sizes up of its own flavour
+            set master SDFHx3_ASAP7_75t_$vt
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            puts "eco timing: [get_full_name $pin] at $slew ps behind [$inst getName], now $master"
+            incr slews
+          } elseif {$slew > 295.0} {
+            lappend far_pins [list $pin $driver $slew]
+          } else {
+            puts "eco timing: [get_full_name $pin] at $slew ps behind [$inst getName]\
+              ([[$inst getMaster] getName]); left as it is"
+          }
+        }
+      }
+    }
+    if {$round > 0} {
+      global ctx_repeaters
+      foreach entry $far_pins {
+        lassign $entry pin driver slew
+        lassign [$driver getAvgXY] found dx dy
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found lx ly
+        set location [list [expr {($dx + $lx) / 2000.0}] [expr {($dy + $ly) / 2000.0}]]
+        set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [list $pin] -location $location \
+          -buffer_name eco_slew_$ctx_repeaters]
+        incr ctx_repeaters
+        puts "eco timing: [get_full_name $pin] at $slew ps behind [[$driver getInst] getName], a repeater\
+          [get_full_name $buffer] at $location um"
+      }
+    }
+    set changed 0
+    dict for {name inst} $cells {
+      set master [ctx_upsized_master $inst]
+      if {$master != ""} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr changed
+      }
+    }
+    puts "eco timing: upsizing round $round: $ends endpoints under $margin ps, $slews pins over 290 ps,\
+      [dict size $cells] cells, $changed changed; setup [format %.1f [sta::worst_slack -max]] ps"
+    incr total $changed
+    if {$changed == 0 && ($round > 0 || [llength $far_pins] == 0)} {
+      break
+    }
+  }
+  return $total
+}
+
 if {$step == "setup"} {
   # split leaves
   set split [ctx_split_leaves $block 60.0 [expr {round($cts_cluster_diameter * 1000)}]]
   puts "$label: $split leaf nets split"
   if {$split > 0} {
     global_connect
+  }
+  # The forwarded clock's port buffer: a BUFx2 of the slowest flavour drove reg_clk_out's 10 fF at 70.3 ps on the
+  # flat check of f06ef3f, over the SDC's clock slew limit of 60 ps. It takes a BUFx6f in SLVT.
+  if {[info exists forwarded_clock_port]} {
+    set driver [[[$block findBTerm $forwarded_clock_port] getNet] getFirstOutput]
+    if {$driver != "NULL"} {
+      set inst [$driver getInst]
+      set slew [get_property [ctx_output_pin $inst] slew_max]
+      if {$slew > 55.0 && [regexp {^BUFx[2-5]f?_} [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+        puts "$label: $forwarded_clock_port's driver [$inst getName] at [format %.1f $slew] ps, now BUFx6f_ASAP7_75t_SL"
+      } else {
+        puts "$label: $forwarded_clock_port's driver [$inst getName] at [format %.1f $slew] ps, left as it is"
+      }
+    }
   }
   # 300 ps, since sign-off reads the fast corner's slew up to 3.5% above the slow one's
   puts "$label: [ctx_slew_misses 300.0] input pins over 300 ps of slew"
@@ -225,6 +392,15 @@ if {$step == "setup"} {
   # (signal 11) once the delay cells were in.
   repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
     -skip_vt_swap -skip_crit_vt_swap
+  # The resizer stops at its worst endpoint, and leaves the rest of the misses as they are: on the top of f06ef3f
+  # the partitions' responses into the response merge kept BUFx2 and BUFx4 repeaters of the slower flavours
+  # driving 20 to 31 fF of wire, 821 ps from the partition's pin to the register. Every data cell on a path under
+  # the margin, and every driver of a pin over the slew bound, takes the SLVT flavour, and a buffer or a gate
+  # that drives a long net takes a larger size of its own function.
+  set upsized [ctx_path_upsize $block $setup_upsize_margin 3]
+  puts "$label: $upsized cells took a faster flavour or a larger size"
+  puts "$label: [ctx_slew_misses 300.0] input pins over 300 ps after the upsizing"
+  report_checks -path_delay max -group_path_count 10 -format end
 } elseif {$step == "hold"} {
   # The delay goes at the failing endpoint's own pin. The resizer's hold repair of ab3a553 put its cells on nets
   # ahead of their branches, where they delayed other endpoints: 123 ps on rst_n before every AXI4 valid and ready
