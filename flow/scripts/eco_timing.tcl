@@ -133,6 +133,24 @@ proc ctx_remove_cell {inst} {
   odb::dbNet_destroy $output
 }
 
+# the buffer that drives an output port and nothing else, or ""
+proc ctx_port_buffer {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm == "NULL" || [$bterm getIoType] != "OUTPUT" || [$bterm getNet] == "NULL"} {
+    return ""
+  }
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst findITerm A] == "NULL"} {
+    return ""
+  }
+  return $inst
+}
+
 proc ctx_output_pin {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -431,6 +449,19 @@ if {$step == "setup"} {
   dict for {name end} $ends {
     lassign $end pin role slack
     set iterm [sta::sta_to_db_pin $pin]
+    set load_pin $pin
+    set measure_pin $pin
+    if {$iterm == "NULL" && $role != "removal"} {
+      # An output port: the delay goes at the input of the port's own buffer, which drives the port alone, so
+      # that no other endpoint is delayed. In shift at FF the register block's read data missed hold by up to
+      # 14.2 ps at s_axil_rdata on the top of 77a7881, once the setup session had made its paths faster.
+      set port_buffer [ctx_port_buffer $block $name]
+      if {$port_buffer != ""} {
+        set iterm [$port_buffer findITerm A]
+        set load_pin [get_pins [$port_buffer getName]/A]
+        set measure_pin [ctx_output_pin $port_buffer]
+      }
+    }
     set room [expr {[dict exists $view $name] ? [dict get $view $name] : $setup_view_limit}]
     set need [expr {$hold_margin - $slack}]
     if {$role == "removal"} {
@@ -453,7 +484,7 @@ if {$step == "setup"} {
     set after $slack
     set cells {}
     while {$after < $hold_margin && [llength $cells] < 3} {
-      set buffer [insert_buffer -buffer_cell [lindex $hold_delay_cells 0] -load_pins [list $pin] \
+      set buffer [insert_buffer -buffer_cell [lindex $hold_delay_cells 0] -load_pins [list $load_pin] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name eco_hold_${corner}_$::env(MODE)_$count]
       incr count
@@ -462,7 +493,7 @@ if {$step == "setup"} {
         if {[[$inst getMaster] getName] != $master} {
           $inst swapMaster [[ord::get_db] findMaster $master]
         }
-        set after [get_property $pin slack_min]
+        set after [get_property $measure_pin slack_min]
         if {$after >= $hold_margin} {
           break
         }
