@@ -368,25 +368,29 @@ $(T)/reports/clock_groups.txt: $(T)/clock_eco.odb $(T)/reports/clock_eco.spef fl
 
 # the timing ECO on the routed layout's extraction, one corner and one mode a session: slew repair, sizing and
 # split leaf nets at SS, then delay cells at the hold endpoints in each session, each session's cells timed at SS in
-# func by a check session that takes out those that cost setup; it lists the cells that it changed
+# func by a check session that takes out those that cost setup; it lists the cells that it changed. Arguments: step,
+# corner, mode, input, output, SDC, extraction, prefix of the round's lists.
 eco_timing = $(call run,LEVEL=ctx_cache STEP=$(1) CORNER=$(2) MODE=$(3) IN_DB=$(4) OUT_DB=$(5) \
-  SPEF=$(T)/reports/clock_eco.spef CHANGED=$(T)/eco_changed.txt SETUP_VIEW=$(T)/eco_setup_view.txt \
-  HOLD_CELLS=$(T)/eco_hold_cells.txt SDC=$(6) $(OPENROAD) flow/scripts/eco_timing.tcl,\
+  SPEF=$(7) CHANGED=$(T)/$(8)changed.txt SETUP_VIEW=$(T)/$(8)setup_view.txt \
+  HOLD_CELLS=$(T)/$(8)hold_cells.txt SDC=$(6) $(OPENROAD) flow/scripts/eco_timing.tcl,\
   $(T)/logs/$(basename $(notdir $(5)))_$(1)_$(2)_$(3).log)
+eco_flow_sdc := constraints/ctx_cache_flow.sdc
+eco_shift_sdc := constraints/ctx_cache_shift.sdc
+eco1 = $(call eco_timing,$(1),$(2),$(3),$(4),$(5),$(6),$(T)/reports/clock_eco.spef,eco_)
 $(T)/eco_timing.odb: $(T)/clock_eco.odb $(T)/reports/clock_eco.spef $(T)/reports/clock_groups.txt \
   flow/scripts/eco_timing.tcl flow/scripts/load.tcl \
   $(top_route_settings) $(top_all_views) $(top_flow_sdc) constraints/ctx_cache_shift.sdc
 	rm -f $(T)/eco_changed.txt $(T)/eco_setup_view.txt $(T)/eco_hold_cells.txt $(T)/eco_timing_*.odb
 	touch $(T)/eco_changed.txt
-	$(call eco_timing,setup,SS,func,$(T)/clock_eco.odb,$(T)/eco_timing_1.odb,constraints/ctx_cache_flow.sdc)
-	$(call eco_timing,hold,SS,func,$(T)/eco_timing_1.odb,$(T)/eco_timing_2.odb,constraints/ctx_cache_flow.sdc)
-	$(call eco_timing,check,SS,func,$(T)/eco_timing_2.odb,$(T)/eco_timing_3.odb,constraints/ctx_cache_flow.sdc)
-	$(call eco_timing,hold,SS,shift,$(T)/eco_timing_3.odb,$(T)/eco_timing_4.odb,constraints/ctx_cache_shift.sdc)
-	$(call eco_timing,check,SS,func,$(T)/eco_timing_4.odb,$(T)/eco_timing_5.odb,constraints/ctx_cache_flow.sdc)
-	$(call eco_timing,hold,FF,func,$(T)/eco_timing_5.odb,$(T)/eco_timing_6.odb,constraints/ctx_cache_flow.sdc)
-	$(call eco_timing,check,SS,func,$(T)/eco_timing_6.odb,$(T)/eco_timing_7.odb,constraints/ctx_cache_flow.sdc)
-	$(call eco_timing,hold,FF,shift,$(T)/eco_timing_7.odb,$(T)/eco_timing_8.odb,constraints/ctx_cache_shift.sdc)
-	$(call eco_timing,check,SS,func,$(T)/eco_timing_8.odb,$@,constraints/ctx_cache_flow.sdc)
+	$(call eco1,setup,SS,func,$(T)/clock_eco.odb,$(T)/eco_timing_1.odb,$(eco_flow_sdc))
+	$(call eco1,hold,SS,func,$(T)/eco_timing_1.odb,$(T)/eco_timing_2.odb,$(eco_flow_sdc))
+	$(call eco1,check,SS,func,$(T)/eco_timing_2.odb,$(T)/eco_timing_3.odb,$(eco_flow_sdc))
+	$(call eco1,hold,SS,shift,$(T)/eco_timing_3.odb,$(T)/eco_timing_4.odb,$(eco_shift_sdc))
+	$(call eco1,check,SS,func,$(T)/eco_timing_4.odb,$(T)/eco_timing_5.odb,$(eco_flow_sdc))
+	$(call eco1,hold,FF,func,$(T)/eco_timing_5.odb,$(T)/eco_timing_6.odb,$(eco_flow_sdc))
+	$(call eco1,check,SS,func,$(T)/eco_timing_6.odb,$(T)/eco_timing_7.odb,$(eco_flow_sdc))
+	$(call eco1,hold,FF,shift,$(T)/eco_timing_7.odb,$(T)/eco_timing_8.odb,$(eco_shift_sdc))
+	$(call eco1,check,SS,func,$(T)/eco_timing_8.odb,$@,$(eco_flow_sdc))
 # the routing ECO: the nets of the timing ECO's cells routed again, clear of the trunk's wide wires
 $(T)/eco_route.odb: $(T)/eco_timing.odb flow/scripts/eco_repair_route.tcl flow/scripts/rename_nets.tcl \
   $(top_route_settings)
@@ -394,13 +398,33 @@ $(T)/eco_route.odb: $(T)/eco_timing.odb flow/scripts/eco_repair_route.tcl flow/s
 	  $(OPENROAD) flow/scripts/eco_repair_route.tcl,$(T)/logs/eco_route.log)
 $(T)/reports/eco_route.spef: $(T)/eco_route.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(T)/logs/extract_eco_route.log)
-$(T)/eco_swaps.txt: $(T)/eco_route.odb $(T)/reports/eco_route.spef flow/scripts/eco.tcl flow/scripts/load_corners.tcl \
+# A second round on the routed layout's new extraction: the first round's new buffers and repeaters had no
+# parasitics in its sessions, and its routing ECO routed the nets of some 4,300 cells again, which made some paths
+# longer (on the top of 566989a, -218.8 ps at SS on a path that the first round read at +27.7 ps). The second round
+# sizes on the whole extraction and repairs hold at FF again; its routing ECO touches only its own cells.
+eco2 = $(call eco_timing,$(1),$(2),$(3),$(4),$(5),$(6),$(T)/reports/eco_route.spef,eco2_)
+$(T)/eco_timing2.odb: $(T)/eco_route.odb $(T)/reports/eco_route.spef flow/scripts/eco_timing.tcl flow/scripts/load.tcl \
+  $(top_route_settings) $(top_all_views) $(top_flow_sdc) constraints/ctx_cache_shift.sdc
+	rm -f $(T)/eco2_changed.txt $(T)/eco2_setup_view.txt $(T)/eco2_hold_cells.txt $(T)/eco_timing2_*.odb
+	touch $(T)/eco2_changed.txt
+	$(call eco2,setup,SS,func,$(T)/eco_route.odb,$(T)/eco_timing2_1.odb,$(eco_flow_sdc))
+	$(call eco2,hold,FF,func,$(T)/eco_timing2_1.odb,$(T)/eco_timing2_2.odb,$(eco_flow_sdc))
+	$(call eco2,check,SS,func,$(T)/eco_timing2_2.odb,$(T)/eco_timing2_3.odb,$(eco_flow_sdc))
+	$(call eco2,hold,FF,shift,$(T)/eco_timing2_3.odb,$(T)/eco_timing2_4.odb,$(eco_shift_sdc))
+	$(call eco2,check,SS,func,$(T)/eco_timing2_4.odb,$@,$(eco_flow_sdc))
+$(T)/eco_route2.odb: $(T)/eco_timing2.odb flow/scripts/eco_repair_route.tcl flow/scripts/rename_nets.tcl \
+  $(top_route_settings)
+	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ CHANGED=$(T)/eco2_changed.txt REPORT_DIR=$(T)/reports \
+	  $(OPENROAD) flow/scripts/eco_repair_route.tcl,$(T)/logs/eco_route2.log)
+$(T)/reports/eco_route2.spef: $(T)/eco_route2.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
+	$(call run,LEVEL=ctx_cache IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(T)/logs/extract_eco_route2.log)
+$(T)/eco_swaps.txt: $(T)/eco_route2.odb $(T)/reports/eco_route2.spef flow/scripts/eco.tcl flow/scripts/load_corners.tcl \
   $(top_route_settings) \
   $(top_all_views) $(top_flow_sdc)
-	$(call run,LEVEL=ctx_cache IN_DB=$< SPEF=$(T)/reports/eco_route.spef OUT=$@ SDC=constraints/ctx_cache_flow.sdc \
+	$(call run,LEVEL=ctx_cache IN_DB=$< SPEF=$(T)/reports/eco_route2.spef OUT=$@ SDC=constraints/ctx_cache_flow.sdc \
 	  ECO_MAX_TRIALS=$(TOP_ECO_TRIALS) $(OPENROAD) flow/scripts/eco.tcl,$(T)/logs/eco.log)
 
-$(T)/final.odb: $(T)/eco_route.odb $(T)/eco_swaps.txt flow/scripts/final.tcl flow/scripts/rename_nets.tcl flow/scripts/load_corners.tcl \
+$(T)/final.odb: $(T)/eco_route2.odb $(T)/eco_swaps.txt flow/scripts/final.tcl flow/scripts/rename_nets.tcl flow/scripts/load_corners.tcl \
   $(top_route_settings) $(top_all_views) $(top_flow_sdc)
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ SDC=constraints/ctx_cache_flow.sdc REPORT_DIR=$(T)/reports \
 	  ECO_SWAPS=$(T)/eco_swaps.txt $(OPENROAD) flow/scripts/final.tcl,$(T)/logs/final.log)
