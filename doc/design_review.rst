@@ -311,9 +311,52 @@ the first plan only, by working cases through them in numbers.
        and the top: on the response merge's bus the capture clock comes 62.6 ps earlier under the early derate
        than late, with 9.3 ps of common path credited.
      - serious
-     - Open: put the shared part of that delay into a common feed of the top's taps, so that less of the clock path
-       is parted.
-     - sign-off setup at SS (-75.9 ps on the top of f06ef3f); open
+     - Not changed in the tree: the derate stays on the parted delay. The data paths between the partitions and
+       the top take the time back instead (next row). A common feed of the top's taps, which would part less of the
+       clock path, needs the tree built again from the clock tree stage, and was not tried.
+     - sign-off setup at SS
+   * - The timing ECO's resizer stopped at its worst endpoint, a partition input, and left the rest of the misses
+       as they were: the responses of banks 2 and 3 crossed to the response merge through BUFx2 and BUFx4 repeaters
+       and OR stages of the slower flavours driving 20 to 31 fF of wire, 821 ps from bank 3's pin to the register
+       (-75.9 ps at SS on the top of f06ef3f).
+     - serious
+     - In the timing ECO's setup session every data cell on a path under 15 ps takes SLVT and, on a net longer than
+       25 um, a larger size of its function; pins over 295 ps behind a driver that can grow no more get a repeater
+       half way. On the clock ECO database of the rebuilt top the session left setup at -3.3 ps on the flow's
+       extraction, on one endpoint that sign-off does not time (``scan_en`` into bank 3, held at 0 in func), with
+       2,179 cells changed.
+     - sign-off setup at SS (+2.6 ps on the top of ``runs/ctx_cache_eco2/record.rst``); the timing ECO's log
+   * - The timing ECO's own buffers and repeaters have no parasitics in its sessions, and its routing ECO routes
+       again the nets of every cell that it lists, resized, moved or only swapped in flavour (4,287 cells): a path
+       that the setup session read at +27.7 ps read -218.8 ps on the new extraction, behind a BUFx2 of the slew
+       repair that drove 37.9 fF.
+     - serious
+     - A second timing ECO round on the routed layout's new extraction, with its own routing ECO, ahead of the swap
+       stage: setup at SS came to -2.3 ps on the flow's reading (the flow-only ``scan_en`` endpoint) and +2.6 ps at
+       sign-off. Open: a cell that only changes flavour keeps its footprint and pins and need not be routed again,
+       and the slew repair's buffers should start strong; neither is in the stages yet.
+     - sign-off setup at SS
+   * - Behind the 64 um riser from its tap, bank 2's two root buffers read 68.9 and 70.0 ps of slew at SS, over the
+       SDC's 60 ps, and bank 3's 58.4 ps; the forwarded clock's BUFx2 port buffer drove ``reg_clk_out`` at 70.5 ps.
+     - medium
+     - A BUFx16f at the pin end of each partition's riser, put in by the clock ECO and charged in its balance; the
+       drivers of clock-tree pins over 55 ps take larger SLVT buffers; the port buffer takes a BUFx6f.
+     - the flat clock-tree slew check (58.4 ps at most at SS, no pin over, on the top of
+       ``runs/ctx_cache_eco2/record.rst``)
+   * - OpenSTA gives no clock to registers behind a clock gate whose test enable is held at 1, so the flow's shift
+       sessions, which read the shift SDC's case on ``scan_en``, left every gated register's scan input untimed:
+       sign-off read -27.1 ps at FF into ``u_request_port.head_fields_q[134]/SI`` where the flow read no path.
+     - serious
+     - The timing ECO's shift sessions leave ``scan_en`` free, so that those registers are clocked; the FF shift
+       session then read -27.7 ps at that pin and repaired it. Hold at an output port, which the sessions had left,
+       is repaired at the input of the port's own buffer (``s_axil_rdata`` in shift at FF, up to -14.2 ps).
+     - sign-off hold in shift at FF (+5.2 ps on the top of ``runs/ctx_cache_eco2/record.rst``)
+   * - The clock ECO listed each delay buffer under the name that it asked for, but the resizer appends a number
+       (``clkeco_0`` became ``clkeco_030015``), so the routing ECO stopped on a cell that it could not find. No run
+       before had added a buffer.
+     - minor
+     - The list takes the name of the instance that the resizer returns.
+     - the routing ECO, which stops on a listed cell that is not in the database
    * - The trunk's rule of three times the minimum width is not in the width table of M6 and M7 (0.032, 0.160,
        0.288 um and up), and double spacing (0.064 um) is under the table's 0.072 um for wide wires.
      - serious

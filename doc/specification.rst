@@ -821,13 +821,17 @@ repeaters from the free root, at most 60 um apart, and a BUFx12 beside each cloc
 padded by delay buffers only until its earliest register is within 34 ps of the latest register, and the SRAMs go
 to the middle of the registers' range.
 
-At the top, a BUFx16f at the clock port drives a riser to the strip's north edge, where a trunk of BUFx16f stations
-runs east 4 um below the partitions' clock pins. A station stands just west of each partition's pin, and further
-stations share any gap longer than 70 um. The trunk nets carry a rule of double spacing at the minimum width on M6
-and M7, and the router keeps every clock net that drives no register on M6 and M7. A wider trunk gains nothing in
-sign-off's extraction, which credits no width (the routed trunk of cd0e6c5, at three times the minimum width, read
-13.7 ohm/um against the plain layer's 11.9), and five times the minimum width took so many tracks beside the
-partitions that the global route overflowed. A BUFx16f tap beside each station drives its partition's pin. The top's own registers hang on taps at regular positions along the trunk, one region every 60 um,
+At the top, a BUFx16f at the clock port drives a riser to the trunk, a line of BUFx16f stations that runs east at
+y 55 um, 65 um below the partitions' clock pins and clear of the victim buffer's SRAMs. A trunk 4 um below the pins
+shared the band where every bus to the partitions' pins runs, and the router took each 70 um station through 216 um
+of M6 and M7. A station stands below each partition's pin, and further stations share any gap longer than 70 um. The
+trunk nets carry a rule of double spacing at the minimum width on M6 and M7, and the router keeps every clock net
+that drives no register on M6 and M7. A wider trunk gains nothing in sign-off's extraction, which credits no width
+(the routed trunk of cd0e6c5, at three times the minimum width, read 13.7 ohm/um against the plain layer's 11.9), and
+five times the minimum width took so many tracks beside the partitions that the global route overflowed. A BUFx16f
+tap beside each partition's station drives a 65 um riser to the partition's pin, and the clock ECO on the routed
+layout puts a BUFx16f at the riser's pin end (section Closure on the routed layout), since behind the riser alone
+bank 2's root buffers read 68.9 ps of slew at SS on the top of f06ef3f. The top's own registers hang on taps at regular positions along the trunk, one region every 60 um,
 split further where a region holds more than 64 leaves. Below each tap there are two levels: middle BUFx12 buffers
 over at most 8 leaves within 60 um, and BUFx8 leaves of at most 16 registers within 30 um.
 
@@ -891,24 +895,40 @@ writing the hand-off views; a swap whose instance no longer has the master that 
 stage. Repair that adds cells on the routed database (``FINAL_REPAIR=1``) stays off by default: on the first routed
 partition the incremental global route after it gave every net new guides and the detailed router did not converge.
 
-The top's last misses are repaired by a timing ECO on its routed layout (``flow/scripts/eco_timing.tcl``),
-in five sessions, each with one corner and one mode loaded and the routed layout's own extraction read, as sign-off
-reads them. The first (SS, func) splits each leaf net that has a register clock pin over the SDC's 60 ps: the sinks
-more than a cluster's diameter (30 um) from the leaf buffer move to a new buffer of the same size, fed from the leaf
-buffer's input and placed among them. It then buffers the nets over 300 ps with ``repair_design`` (the kit's delay
-cells barred) and sizes cells on the setup misses, with no new buffers, pin swaps or threshold-voltage moves: a new
-net has no parasitics until it is routed, and the threshold-voltage move stopped with signal 11 on this top once its
-delay cells were in. The other four sessions (SS and FF, func and shift) repair hold and removal with the kit's delay
-cells, to 10 ps of margin. Each session lists the cells that it added, resized or moved. The routing ECO
-(``flow/scripts/eco_repair_route.tcl``) then connects every pin of those cells again, which marks their nets for the
-incremental global route, and makes each net that an earlier session created again, since the incremental router
-knows only the nets that existed when it started. It removes the marked nets' wires, routes them globally, stops if
-any net of two pins or more is left without a route, and runs the detailed router. Its own
-``repair_design`` (``TOP_ECO_REPAIR=1``) is left out, since the timing ECO does that repair, and so is the swap stage
-(``TOP_ECO_TRIALS=0``, where a trial takes about 5 s at the top). The timing ECO is off by default
-(``TOP_ECO_TIMING=0``): on its first whole run the hold sessions, which see one corner and one mode, put delay cells
-behind input ports and the reset port that cost setup at SS in the functional mode, and the new routes broke the
-trunk's spacing on M6.
+The top's routed layout first takes a clock ECO (``flow/scripts/clock_eco.tcl``), at SS in func on the layout's own
+extraction. Every group of sinks that hangs off the trunk (each partition, counted as its pin plus its own mean
+insertion delay, each tap of the top's registers, each clock gate's registers and the register clock's registers) is
+measured, and each is brought to the latest group's mean by taking out or adding SLVT BUFx2 delay buffers ahead of
+it. In the same stage a BUFx16f goes at the pin end of each partition's riser (charged 16 ps in the balance), and
+the driver of each clock-tree pin over 55 ps takes a larger SLVT buffer. The changed cells are routed by the routing
+ECO, the layout is extracted again and the groups are measured again (``reports/clock_groups.txt``).
+
+The top's last misses are then repaired by a timing ECO (``flow/scripts/eco_timing.tcl``) in nine sessions, each
+with one corner and one mode loaded and the routed layout's own extraction read, as sign-off reads them:
+
+- setup, SS func: leaf nets with a register clock pin over the SDC's 60 ps are split (sinks more than a cluster's
+  diameter from the leaf buffer move to a new buffer of the same size); ``reg_clk_out``'s port buffer takes a
+  BUFx6f if it drives the port at over 55 ps; ``repair_design`` buffers the nets over 300 ps (the kit's delay cells
+  barred); the resizer sizes cells on the setup misses, with no new buffers, pin swaps or threshold-voltage moves,
+  since a new net has no parasitics until it is routed and the threshold-voltage move stopped with signal 11 on this
+  top. The resizer stops at its worst endpoint, so every data cell on a path under 15 ps of slack then takes the
+  SLVT flavour and, where it drives a net longer than 25 um, a larger size of its own function; a scan register that
+  drives a pin over 290 ps takes SDFHx3; and a pin over 295 ps behind a driver that can grow no more gets a BUFx12f
+  repeater half way along;
+- hold, SS func, SS shift, FF func and FF shift: delay cells at each failing endpoint's own pin, or, for an output
+  port, at the input of the buffer that drives that port alone, to 10 ps of margin, within the endpoint's setup room
+  at SS; the shift sessions leave ``scan_en`` free, since OpenSTA gives no clock to the registers behind a clock gate
+  whose test enable is held at 1 and would leave their scan inputs untimed;
+- check, SS func, after each hold session: every path through each delay cell is timed, and a cell that leaves a
+  path through it under 5 ps of setup slack is taken out again.
+
+Each session lists the cells that it added, resized or moved. The routing ECO (``flow/scripts/eco_repair_route.tcl``)
+then connects every pin of those cells again, which marks their nets for the incremental global route, and makes each
+net that an earlier session created again, since the incremental router knows only the nets that existed when it
+started. It removes the marked nets' wires, routes them globally, stops if any net of two pins or more is left
+without a route, and runs the detailed router. The layout is extracted again, and the swap stage above
+(``flow/scripts/eco.tcl``) takes at most ``TOP_ECO_TRIALS`` (60) trials on it, since a trial times the whole top
+(about 24 s).
 
 At the top, the clock tree's repair of hold is followed by a stage of its own (``flow/scripts/hold_corner.tcl``)
 that repairs hold in four sessions, each with one corner and one mode loaded (SS and FF, func and shift). With both
@@ -1000,8 +1020,9 @@ Size of the change
 
 At most 3% of the top's instances and 1% of the partition's may be added or moved. Instances are counted as the
 sign-off command counts placed cells, which are the logic and tie cells without taps, fill, decap cells and macros.
-The sign-off run of revision A's present routed top counts 40,692, which bounds the cells added and moved together at 1,220. The bound is
-set again from revision A's final count once that is routed again. The partition has 34,651 placed cells and takes no
+The sign-off run of revision A's routed top (the run of ``runs/ctx_cache_eco2/record.rst``) counts 42,464,
+which bounds the cells added and moved together at 1,273 (3%, rounded down). The bound is set again from revision
+A's final count whenever revision A is routed again. The partition has 34,651 placed cells and takes no
 change, since it keeps revision A's GDS. Resized cells are listed with the change but are not bounded.
 
 Placement for revision B

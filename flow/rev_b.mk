@@ -5,7 +5,7 @@ TB := $(BUILD)/ctx_cache_b
 REV_B_SOURCE ?= $(T)/final.odb
 REV_B_SPEF ?= $(basename $(REV_B_SOURCE)).spef
 # at most 3% of revision A's placed cells may be added or moved (the specification's section Revision B)
-REV_B_BOUND ?= 1220
+REV_B_BOUND ?= 1273
 
 rev_b_sdc := constraints/ctx_cache_b_func.sdc constraints/ctx_cache_func.sdc
 rev_b_scripts := flow/scripts/rev_b_report.tcl flow/scripts/load.tcl flow/scripts/rename_nets.tcl

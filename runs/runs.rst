@@ -229,3 +229,13 @@ The DRC column of the routed run is the router's own count and sign-off's drc ch
      - 0 router violations after both routing ECOs; drc passes
      - 6,411 cell area
      - ``ctx_cache_trunk55/record.rst``
+   * - top, riser buffers, path upsizing and a second timing ECO round (flow of 4204d42)
+     - ``ctx_cache``
+     - whole sign-off run, SIGNOFF PASS (29 checks), recorded
+     - +2.6 (sign-off)
+     - 0
+     - +5.5 at FF; shift +5.2 at FF (sign-off)
+     - 0
+     - 0 router violations after the three routing ECOs; drc passes
+     - 6,688 cell area
+     - ``ctx_cache_eco2/record.rst``

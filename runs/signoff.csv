@@ -21,16 +21,16 @@ ctx_cache,bench_read_hit_latency_cycles,6
 ctx_cache,bench_read_latency_misses_cycles,85
 ctx_cache,bench_throughput_gbps,64
 ctx_cache,bench_throughput_misses_gbps,34.52
-ctx_cache,cell_area_um2,6411.13
+ctx_cache,cell_area_um2,6688.11
 ctx_cache,core_area_um2,147584
 ctx_cache,die_area_um2,148512
 ctx_cache,excepted_endpoints,1101
 ctx_cache,exceptions,9
-ctx_cache,hold_slack_ns,-0.027086
+ctx_cache,hold_slack_ns,0.005183
 ctx_cache,max_delays_ns,3
 ctx_cache,period_ns,1
-ctx_cache,power_mw,244.765
-ctx_cache,setup_slack_ns,-0.075888
+ctx_cache,power_mw,246.258
+ctx_cache,setup_slack_ns,0.002554
 ctx_cache,synth_cells,25658
 ctx_cache,timed_endpoints,34081
-ctx_cache,wire_length_um,1.63159e+06
+ctx_cache,wire_length_um,1.63155e+06

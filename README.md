@@ -7,20 +7,22 @@ buffer, which serves them back on a later miss and writes them to host memory ov
 error capture and configuration are on an AXI4-Lite port at half the core clock. It is built in ASAP7 in two levels:
 the top `ctx_cache` and the bank partition `ctx_bank`, hardened once and placed four times.
 
-![routed top: four partitions along the north edge, the strip below them with the straight clock trunk at y 55 um, its risers to the partitions, and the victim-buffer macros](runs/ctx_cache_trunk55/routed.png)
+![routed top: four partitions along the north edge, the strip below them with the straight clock trunk at y 55 um, its risers to the partitions, and the victim-buffer macros](runs/ctx_cache_eco2/routed.png)
 
-The design is **not signed off**. The partition `ctx_bank` is **signed off** on its scripted clock tree: its whole
+The design is **not signed off** as a whole: revision A signs off at both levels, revision B does not yet, and
+release 1.0 has not been made. The partition `ctx_bank` is **signed off** on its scripted clock tree: its whole
 sign-off run reads SIGNOFF PASS with 28 checks on the layout of 53cea3f, rebuilt in the main build
-(`runs/ctx_bank_slew/record.rst`). The top `ctx_cache` was rebuilt on that partition with its clock trunk moved out
-of the bus band under the partitions, where the router had taken each trunk station three times its length, and
-with a clock ECO that balances the tree's groups on the routed layout's extraction (`runs/ctx_cache_trunk55/record.rst`).
-Its whole sign-off run reads SIGNOFF OPEN with 27 checks passed and two open (slack and slew): it passes every clock item, func hold at every corner, setup at TT and FF, DRC, LVS, IR drop,
-routing and gate-level simulation; it misses setup at SS by 75.9 ps on 58 endpoints of one bus (the partitions'
-responses into the response merge), shift hold by 27.1 ps on one scan hop, and slew at 12 pins. The project's flat
-check of the core clock now passes: 478.8 ps of insertion and 48.9 ps of skew at SS against 595 and 100 ps.
-Revision B's flow, constraints and sign-off configuration are written, and a trial took it as far as the pin move
-and global route; it has not run on a routed revision A that signs off. What is open is listed below and in
-`signoff/pending`.
+(`runs/ctx_bank_slew/record.rst`). The top `ctx_cache` of revision A is **signed off**: its whole sign-off run reads
+SIGNOFF PASS with 29 checks on the layout of the flow of 4204d42 (`runs/ctx_cache_eco2/record.rst`), with setup
++2.6 ps at SS, hold +5.5 ps at FF (shift +5.2 ps), slew at most 301 ps, every clock item, DRC, LVS, IR drop,
+routing, gate-level simulation and mutants met. That layout took a buffer at the pin end of each partition's clock
+riser, data-path upsizing on the routed layout and a second timing ECO round after the first one's routing ECO.
+The project's own flat checks pass for clock insertion (core 490.0 ps and 49.5 ps of skew at SS against 595 and
+100 ps), clock-tree slew (58.4 ps at most against 60 ps) and SLVT share, and miss flat setup at SS by 14.2 ps on
+five paths into bank 3's input registers, which sign-off times through the partition's Liberty view. Revision B was
+built on that layout as far as its routed database and GDS, and misses setup on its moved host inputs by 61.5 ps on
+the flow's extraction; its sign-off was not run. No `make signoff` from a clean checkout has been made on the present
+flow. What is open is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -53,24 +55,25 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | partition die area | at most 19,450 um2 | 19,045 um2 | met | same run |
 | scan shift | every chain shifts | partition: 4 chains of 1,565 flops; top: 16 chains of 1,948 to 1,949 flops, each from its port through its bank chain and then the top's segment; 256 bits each, on the routed netlists | met | `scripts/scan_shift.py` on the sign-off runs of the clean run of 6c530e6 |
 | four-state reset | no control output unknown | passes on the RTL and on the routed netlists of both levels | met | `scripts/four_state_reset.py` on the sign-off runs of the clean run of 6c530e6 |
-| top setup and hold, routed | not negative | setup -75.9 ps at SS (58 endpoints), met at TT and FF; func hold met at SS, TT and FF; shift hold -27.1 ps at FF and -9.2 ps at TT (1 endpoint) | missed | `signoff run signoff/ctx_cache.toml` on the top of f06ef3f, `runs/ctx_cache_trunk55/record.rst` |
-| top slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | slew 377.0 ps at SS (12 pins); clock-pin slew and port skew met at every corner | slew missed, clocks met | same run |
-| top sign-off, trunk at y 55 um and clock ECO | SIGNOFF PASS | SIGNOFF OPEN (27 passed; slack and electrical open): setup -75.9 ps at SS (58 endpoints, responses into the response merge; met at TT and FF), func hold met at every corner, shift hold -27.1 ps at FF (1 endpoint), slew 12 pins over (377.0 ps); every clock item met (port skew, clock-pin slew); LVS, IR drop, routing, gate-level simulation met | missed | `signoff run signoff/ctx_cache.toml --record` on the top of f06ef3f, `runs/ctx_cache_trunk55/record.rst` |
+| top setup and hold, routed | not negative | setup +2.6 ps at SS, +171.7 ps at TT, +213.7 ps at FF; func hold +18.3 ps at SS, +17.1 ps at TT, +5.5 ps at FF; shift hold +5.2 ps at FF | met | `signoff run signoff/ctx_cache.toml --record` on the top of the flow of 4204d42, `runs/ctx_cache_eco2/record.rst` |
+| top slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | slew 301.0 ps at SS; clock-pin slew 48.4 ps; port skew 19.3 ps at SS, 28.2 ps at FF | met | same run |
+| top sign-off, revision A | SIGNOFF PASS | SIGNOFF PASS, 29 checks (not applicable: frozen, antenna, rebuilt, faults, record) | met | same run |
 | top die area | at most 155,000 um2 | 148,513 um2 | met | `make signoff` from a clean checkout of 6c530e6 (same floorplan) |
-| top DRC, LVS, routing | clean | 0 routing violations, LVS passes, DRC passes on the windows drawn | met | `make signoff` from a clean checkout of 6c530e6 |
-| top static IR drop | 1.0% | 0.73% VDD, 0.55% VSS | met | `make signoff` from a clean checkout of 6c530e6 |
-| flat timing | not negative | func setup -88.5 ps at SS (met at TT and FF), func hold met at every corner, shift hold -27.1 ps at FF and -9.2 ps at TT | missed | `scripts/flat_checks.py` on the sign-off run of the top of f06ef3f |
-| clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | core 478.8 ps and 48.9 ps skew at SS (387.0 and 60.1 ps at TT, 342.7 and 73.4 ps at FF); register clock 451.3 ps and 17.3 ps | met | `scripts/flat_checks.py` on the sign-off run of the top of f06ef3f, both modes |
-| clock-tree slew, flat | the SDC's 60 ps at every tree pin | 70.5 ps at SS, 5 pins over (reg_clk_out's port buffer, bank 2's two root buffers, two middle buffers) | missed | `scripts/flat_checks.py` on the sign-off run of the top of f06ef3f |
-| SLVT share | at most 32% of cells | 5.3% (8,923 of 167,452 cells) | met | `scripts/slvt_share.py` on the sign-off run of the top of f06ef3f |
-| revision B ECO | signed off | flow, SDCs, sign-off configuration and pin-order check written; trial on the routed top of cd0e6c5 as far as the pin move and global route: 690 pins in order, no overflow, port setup -88.1 ps (request inputs) and -43.1 ps (host outputs) on the global route's estimate | not run in full | trial of ca8784b |
+| top DRC, LVS, routing | clean | 0 router violations after the three routing ECOs; LVS passes; DRC passes on the 308 windows drawn | met | same run |
+| top static IR drop | 1.0% | 0.48% VDD, 0.46% VSS | met | same run |
+| flat timing | not negative | func setup -14.2 ps at SS (5 paths from the request port into bank 3's input registers, total -38.8 ps), met at TT and FF; hold met at every corner in both modes (+5.3 ps at FF) | missed | `scripts/flat_checks.py` on the sign-off run of `runs/ctx_cache_eco2/record.rst` |
+| clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | core 490.0 ps and 49.5 ps skew at SS (395.7 and 61.8 ps at TT, 349.3 and 74.4 ps at FF), the same in shift; register clock 466.3 ps and 17.4 ps at SS | met | same check |
+| clock-tree slew, flat | the SDC's 60 ps at every tree pin | 58.4 ps at SS (core domain, `_36733_/B`), 41.7 ps (register domain); 0 pins over in either mode | met | same check |
+| SLVT share | at most 32% of cells | 7.24% (12,134 of 167,604 cells; top 13.0%, partition 5.3%) | met | `scripts/slvt_share.py` on the same sign-off run |
+| revision B ECO | signed off | built on the routed top of `runs/ctx_cache_eco2/record.rst` through its detailed route, final stage and GDS: 690 host pins in order on the south edge (pin-order check passes), 471 cells changed, 0 router violations; setup on the flow's extraction at SS with B's budgets: host inputs -61.5 ps (40 endpoints), host outputs +13.6 ps, request inputs +47.6 ps, request outputs +59.0 ps; sign-off not run | missed | `make rev_b` on the top of the flow of 4204d42 |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface manual, the verification manual and the review table; the two Murphi
 models (`make model`: both pass, and each of 13 versions with one rule removed fails); the whole RTL at full size;
 the testbench, with mutants and coverage in CI; constraints of both levels and modes; the flow of both levels from
-synthesis through the clock tree, routing, fill and GDS; the partition `ctx_bank`, signed off (SIGNOFF PASS); the
+synthesis through the clock tree, routing, fill and GDS; the partition `ctx_bank`, signed off (SIGNOFF PASS); the top `ctx_cache` of revision A, signed off (SIGNOFF PASS,
+`runs/ctx_cache_eco2/record.rst`); the project's flat checks of clock insertion, skew and clock-tree slew; the
 project's own scan shift and four-state reset simulations, and its floorplan check; the hand-off views of each
 revision (`make handoff`); CI, which passed all five steps in a fresh clone with an empty HOME at de7a974
 (17 minutes) and at 43a8c74 (20 minutes).
@@ -84,16 +87,16 @@ the strip against the plan's 1,700). The RTL is frozen again at cc249b5. Commit 
 `ctx_cache.sv` to the order in which the flow stitches the top's scan chains, after the sign-off equivalence check
 of d9e82f9 failed on the partitions' scan inputs.
 
-Open: the top's sign-off (setup at SS on the response merge's bus, one shift hold hop, slew at 12 pins), the
-project's flat checks of timing and clock-tree slew, revision B, the hand-off package of a signed-off top and
-release 1.0, each in `signoff/pending` with its figure and cause. The top's tree is built by script, its trunk runs
-straight at y 55 um, and a clock ECO after the detailed route brings every group of the tree to one target on the
-routed layout's extraction; the earlier record's reading of 17 to 22 ps a trunk station was an artefact of reading
-an extraction under other net names (`runs/ctx_cache_trunk55/record.rst`). The timing ECO on the routed top runs in
-`make`: it puts hold delay cells only at failing endpoints and keeps a cell only while setup at SS through it holds.
-Scan mode is settled in the interface manual: both resets are held high in shift and capture, and the shift SDC
-states it. Two `make signoff` runs were made from clean checkouts, of 47af87c and 6c530e6
-(`runs/make_signoff_6c530e6/record.rst`); none has been made on the present flow.
+Open: flat setup at SS on five paths into bank 3 (-14.2 ps), revision B (a timing ECO after its detailed route,
+then its sign-off), the hand-off package of the signed-off top, a `make signoff` from a clean checkout on the present
+flow and release 1.0, each in `signoff/pending` with its figure and cause, and CI on the present commit. The top's
+tree is built by script, its trunk runs straight at y 55 um, and a clock ECO after the detailed route brings every
+group of the tree to one target on the routed layout's extraction and puts a buffer at each partition riser's pin
+end. Two timing ECO rounds run in `make` on the routed top: they upsize the data paths under 15 ps, repeat long
+nets, put hold delay cells only at failing endpoints or output port buffers and keep a cell only while setup at SS
+through it holds. Scan mode is settled in the interface manual: both resets are held high in shift and capture, and
+the shift SDC states it. Two `make signoff` runs were made from clean checkouts, of 47af87c and 6c530e6
+(`runs/make_signoff_6c530e6/record.rst`).
 
 ## Layout of the repository
 
