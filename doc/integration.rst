@@ -7,8 +7,9 @@ revision A's routed database with the AXI4 master pins moved to the south edge a
 port. Its logic, clock tree and partitions are those of revision A. Each revision has its own set of hand-off views,
 built by ``make`` from its routed database.
 
-Neither revision is signed off yet. Figures marked "present layout" come from the run named with them and will
-change when the closure runs end. Figures that rest on the partition's timing abstract, or on the typical-only
+Revision A signs off at both levels (the top's run record *Top: riser buffers, path upsizing and a second timing
+ECO round on the routed layout*); revision B does not yet. Figures marked "present layout" come from the run named
+with them and were not all measured again on revision A's signed-off layout. Figures that rest on the partition's timing abstract, or on the typical-only
 Liberty of the victim-data macro ``fakeram7_64x256``, are marked as estimates.
 
 Outline and layers
@@ -145,11 +146,11 @@ typical-only view, with 10% derates on that macro's own delays, so the top's sla
      - value
      - source
    * - top setup at SS, hold at FF, mode ``func`` (estimate)
-     - -97.2 ps and -31.3 ps
-     - run record *make signoff from a clean checkout of 6c530e6*
-   * - request port setup slack at 400 ps, of which revision B's 520 ps need 120 ps more than revision A
-     - +15.2 ps on the inputs, +47.5 ps on the outputs
-     - trial of revision B on the present routed top, specification, section Revision B
+     - +2.6 ps and +5.5 ps (shift hold +5.2 ps at FF)
+     - run record *Top: riser buffers, path upsizing and a second timing ECO round on the routed layout*
+   * - request port setup slack with revision B's 520 ps, on revision A's layout and pins
+     - +47.6 ps on the inputs, +59.0 ps on the outputs (flow's extraction)
+     - same record, section Revision B on this layout
 
 Clocks
 ------
@@ -174,21 +175,19 @@ tree, so its insertion equals revision A's within extraction noise.
    * - figure (present layout)
      - value
      - source
-   * - mean arrival at each interface's port registers
-     - not yet recorded for each interface
-     - the Liberty views of a build carry it
-   * - top's registers, mean arrival at SS
-     - 642.9 ps, on placement parasitics
-     - run record *Top: scan order, clock trunk, hold per corner, grid and slew limits*
+   * - mean arrival at the port registers at SS
+     - core clock 459.8 ps, register clock 456.8 ps
+     - sign-off run of run record *Top: riser buffers, path upsizing and a second timing ECO round on the routed
+       layout*
    * - core clock, latest sink and skew, flat at SS
-     - 700.7 ps and 146.5 ps
-     - run record *Top: timing ECO on the routed layout* (the sign-off run of cd0e6c5)
+     - 490.0 ps and 49.5 ps (349.3 and 74.4 ps at FF)
+     - same record, the project's own checks
    * - register clock, insertion and skew, flat at SS
-     - 449.0 ps and 13.3 ps
-     - run record *make signoff from a clean checkout of 6c530e6*
-   * - port register skew at SS
-     - 80.3 ps, on two registers
+     - 466.3 ps and 17.4 ps
      - same record
+   * - port register skew
+     - core clock 19.3 ps at SS, 28.2 ps at FF; register clock 7.7 ps at SS
+     - same sign-off run
 
 Resets
 ------
@@ -333,13 +332,13 @@ own, because the top's GDS already holds it. Revision B carries the same partiti
 Every view repeats exactly from the same database, except the SPEF files, which carry the date of their
 extraction.
 
-Revision A's views were built by these rules from the routed database of the timing ECO run (run record *Top: timing
-ECO on the routed layout*), in about six minutes on three threads, with at most 1.9 GB in one session. OpenSTA then
-read the delivered netlist, the partition's SS Liberty and the SS SPEF. With the written functional SDC it gave a
-worst setup slack at SS of -175.6 ps, and -173.7 ps with the committed SDC, and a worst hold slack of 12.7 ps with
-either (estimates, since the partitions are timed by their abstract). Written with a driving cell on ``clk``, the SS
-view's clock insertion and clock-to-output arcs read 8.2 ps more. Revision B's views have not been built, because
-its database does not exist yet.
+Revision A's views were built by these rules (``make handoff-a``) from the signed-off routed database of the run
+record *Top: riser buffers, path upsizing and a second timing ECO round on the routed layout*, at commit 5108839, in
+about eight minutes beside other runs; ``build/handoff/a/manifest.txt`` lists each view's size and checksum. Those
+views were not read back by a timer in this run. The figures of an earlier reading, on the views of the first timing
+ECO run (a worst setup slack at SS of -175.6 ps and hold of 12.7 ps, and 8.2 ps more clock insertion and
+clock-to-output when written with a driving cell on ``clk``), belong to that older layout. Revision B's views have
+not been built: its database exists, but revision B is not signed off.
 
 Revision A and revision B
 -------------------------

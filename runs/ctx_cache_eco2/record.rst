@@ -180,3 +180,10 @@ The host inputs lost 63 ps between the global route's estimate and the routed ex
 timing ECO after its detailed route, and its sign-off was not run. The first attempt at B's detailed route, made side
 by side with the sign-off run of revision A, was stopped by the kernel's out-of-memory killer (24 GB); it was made
 again after that run.
+
+Hand-off views
+--------------
+
+``make NUM_CORES=12 BANK_CORES=6 handoff-a`` built revision A's views from this run's final database at commit
+5108839 (``build/handoff/a/manifest.txt``: GDS 156,031,882 bytes, sha256 b59a1708...; database 169,802,531 bytes,
+sha256 3fb03614...). They were not read back by a timer.
