@@ -76,7 +76,7 @@ synthesis through the clock tree, routing, fill and GDS; the partition `ctx_bank
 `runs/ctx_cache_eco2/record.rst`); the project's flat checks of clock insertion, skew and clock-tree slew; the
 project's own scan shift and four-state reset simulations, and its floorplan check; the hand-off views of each
 revision (`make handoff`); CI, which passed all five steps in a fresh clone with an empty HOME at de7a974
-(17 minutes) and at 43a8c74 (20 minutes).
+(17 minutes), at 43a8c74 (20 minutes) and at 5108839 (15 minutes).
 
 RTL freeze: the RTL was frozen at commit f4fe789. Four changes followed, each with its reason in its commit message:
 403dad3 (a lookup counts every bad tag word, for the failing bench run `test=parity_ways`), acf0f73 (the RTL's
@@ -89,7 +89,7 @@ of d9e82f9 failed on the partitions' scan inputs.
 
 Open: flat setup at SS on five paths into bank 3 (-14.2 ps), revision B (a timing ECO after its detailed route,
 then its sign-off), the hand-off package of the signed-off top, a `make signoff` from a clean checkout on the present
-flow and release 1.0, each in `signoff/pending` with its figure and cause, and CI on the present commit. The top's
+flow and release 1.0, each in `signoff/pending` with its figure and cause. The top's
 tree is built by script, its trunk runs straight at y 55 um, and a clock ECO after the detailed route brings every
 group of the tree to one target on the routed layout's extraction and puts a buffer at each partition riser's pin
 end. Two timing ECO rounds run in `make` on the routed top: they upsize the data paths under 15 ps, repeat long
