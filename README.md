@@ -88,7 +88,7 @@ the strip against the plan's 1,700). The RTL is frozen again at cc249b5. Commit 
 of d9e82f9 failed on the partitions' scan inputs.
 
 Open: flat setup at SS on five paths into bank 3 (-14.2 ps), revision B (a timing ECO after its detailed route,
-then its sign-off), the hand-off package of the signed-off top, a `make signoff` from a clean checkout on the present
+then its sign-off), revision B's hand-off views, a `make signoff` from a clean checkout on the present
 flow and release 1.0, each in `signoff/pending` with its figure and cause. The top's
 tree is built by script, its trunk runs straight at y 55 um, and a clock ECO after the detailed route brings every
 group of the tree to one target on the routed layout's extraction and puts a buffer at each partition riser's pin
