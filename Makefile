@@ -453,7 +453,7 @@ SIGNOFF_JOBS ?= 8
 signoff_run = mkdir -p build/signoff && signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) \
   2>&1 | tee build/signoff/$(1).log; grep -Eq '^SIGNOFF (PASS|OPEN)' build/signoff/$(1).log
 
-.PHONY: signoff-ctx_bank signoff-ctx_cache signoff-checks
+.PHONY: signoff-ctx_bank signoff-ctx_cache signoff-checks signoff-checks-b
 signoff-ctx_bank: $(B)/final.odb $(B)/final.gds $(B)/synth.v
 	$(call signoff_run,ctx_bank)
 
@@ -470,6 +470,16 @@ signoff-checks:
 	  show-sim-check-faults || status=1; \
 	exit $$status
 
+# the same checks on revision B's sign-off run: the flat timing and clocks with revision B's constraints, the SLVT
+# share, and the four-state reset and scan shift simulations of revision B's netlist
+signoff-checks-b:
+	status=0; \
+	$(MAKE) -k -f scripts/checks.mk TOP_RUN=ctx_cache-b TOP_SDC=ctx_cache_b CHECKS_OUT=build/timing_checks_b \
+	  own-checks || status=1; \
+	$(MAKE) -k -f scripts/sim_checks.mk NUM_CORES=$(NUM_CORES) SIM_OUT=build/simchecks_b \
+	  SIM_TOP_NETLIST=build/signoff/ctx_cache-b/layout/final.v check-four-state check-scan-shift || status=1; \
+	exit $$status
+
 # both levels are built first, side by side under -j; then one sign-off run at a time, revision B on revision A's
 # routed top, the own checks and the hand-off views
 signoff:
@@ -479,9 +489,16 @@ signoff:
 	$(MAKE) -k NUM_CORES=$(NUM_CORES) signoff-ctx_cache check-floorplan-top || status=1; \
 	$(MAKE) -k NUM_CORES=$(NUM_CORES) rev_b rev_b-changes check-floorplan-b check-pin-order-faults \
 	  signoff-ctx_cache-b || status=1; \
-	$(MAKE) -k NUM_CORES=$(NUM_CORES) signoff-checks || status=1; \
+	$(MAKE) -k NUM_CORES=$(NUM_CORES) signoff-checks signoff-checks-b || status=1; \
 	$(MAKE) -k NUM_CORES=$(NUM_CORES) handoff || status=1; \
 	exit $$status
+
+# the release run's record of its routed databases and GDS, against the closure run's build folder
+.PHONY: release-record
+release-record:
+	test -n "$(CLOSURE_BUILD)" || { echo "release-record: CLOSURE_BUILD must name the closure run's build folder"; exit 1; }
+	mkdir -p runs/release
+	python3 scripts/release_record.py --build build --closure $(CLOSURE_BUILD) --out runs/release/layouts.rst
 
 clean-flow:
 	rm -rf $(B) $(T)

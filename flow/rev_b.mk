@@ -10,13 +10,14 @@ REV_B_BOUND ?= 1273
 rev_b_sdc := constraints/ctx_cache_b_func.sdc constraints/ctx_cache_func.sdc
 rev_b_scripts := flow/scripts/rev_b_report.tcl flow/scripts/load.tcl flow/scripts/rename_nets.tcl
 
-.PHONY: rev_b ctx_cache_b-global_route ctx_cache_b-route ctx_cache_b-final ctx_cache_b-reports rev_b-changes
+.PHONY: rev_b ctx_cache_b-global_route ctx_cache_b-route ctx_cache_b-eco ctx_cache_b-final ctx_cache_b-reports rev_b-changes
 .PHONY: check-pin-order check-pin-order-faults check-floorplan-b signoff-ctx_cache-b
 
 rev_b: $(TB)/final.odb $(TB)/final.gds ctx_cache_b-reports check-pin-order
 
 ctx_cache_b-global_route: $(TB)/global_route.odb
 ctx_cache_b-route: $(TB)/route.odb
+ctx_cache_b-eco: $(TB)/eco_route.odb
 ctx_cache_b-final: $(TB)/final.odb $(TB)/final.gds
 ctx_cache_b-reports: $(TB)/reports/timing_start_SS.txt $(TB)/reports/timing_start_FF.txt \
   $(TB)/reports/timing_global_route_SS.txt $(TB)/reports/timing_global_route_FF.txt \
@@ -35,8 +36,21 @@ $(TB)/route.odb: $(TB)/global_route.odb $(top_route_settings) flow/scripts/rev_b
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ REPORT_DIR=$(TB)/reports \
 	  $(OPENROAD) flow/scripts/rev_b_detail_route.tcl,$(TB)/logs/route.log)
 
+# the timing ECO on the routed layout's extraction: port path cells sized in place at SS, the larger ones legalized
+# with every other cell held; then the routing ECO of revision A on the cells whose footprint changed
+$(TB)/reports/route.spef: $(TB)/route.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
+	$(call run,LEVEL=ctx_cache IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(TB)/logs/extract_route.log)
+$(TB)/eco.odb: $(TB)/route.odb $(TB)/reports/route.spef $(top_route_settings) $(top_all_views) $(rev_b_sdc) \
+  $(rev_b_scripts) flow/scripts/rev_b_eco.tcl
+	$(call run,LEVEL=ctx_cache CORNER=SS IN_DB=$< SPEF=$(TB)/reports/route.spef OUT_DB=$@ \
+	  SDC=constraints/ctx_cache_b_func.sdc CHANGED=$(TB)/eco_changed.txt \
+	  $(OPENROAD) flow/scripts/rev_b_eco.tcl,$(TB)/logs/eco.log)
+$(TB)/eco_route.odb: $(TB)/eco.odb flow/scripts/eco_repair_route.tcl flow/scripts/rename_nets.tcl $(top_route_settings)
+	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ CHANGED=$(TB)/eco_changed.txt REPORT_DIR=$(TB)/reports \
+	  $(OPENROAD) flow/scripts/eco_repair_route.tcl,$(TB)/logs/eco_route.log)
+
 # revision A's final stage, on revision B's constraints and with no repair of its own
-$(TB)/final.odb: $(TB)/route.odb flow/scripts/final.tcl flow/scripts/rename_nets.tcl flow/scripts/load_corners.tcl \
+$(TB)/final.odb: $(TB)/eco_route.odb flow/scripts/final.tcl flow/scripts/rename_nets.tcl flow/scripts/load_corners.tcl \
   $(top_route_settings) $(top_all_views) $(rev_b_sdc)
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ SDC=constraints/ctx_cache_b_func.sdc REPORT_DIR=$(TB)/reports \
 	  FINAL_REPAIR=0 $(OPENROAD) flow/scripts/final.tcl,$(TB)/logs/final.log)

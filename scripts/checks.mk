@@ -5,12 +5,16 @@ CHECKS_OUT ?= build/timing_checks
 FLAT_CORNERS ?= SS TT FF
 FLAT_JOBS ?= 1
 
-flat_levels = --top ctx_cache --level $(SIGNOFF_OUT)/ctx_cache --block ctx_bank=$(SIGNOFF_OUT)/ctx_bank
-flat_modes = --mode func=constraints/ctx_cache_func.sdc,constraints/ctx_cache_flat.sdc \
-  --mode shift=constraints/ctx_cache_shift.sdc,constraints/ctx_cache_flat.sdc
+# the top's sign-off run and its constraints: revision A's by default; revision B's with
+# TOP_RUN=ctx_cache-b TOP_SDC=ctx_cache_b CHECKS_OUT=build/timing_checks_b
+TOP_RUN ?= ctx_cache
+TOP_SDC ?= ctx_cache
+flat_levels = --top ctx_cache --level $(SIGNOFF_OUT)/$(TOP_RUN) --block ctx_bank=$(SIGNOFF_OUT)/ctx_bank
+flat_modes = --mode func=constraints/$(TOP_SDC)_func.sdc,constraints/ctx_cache_flat.sdc \
+  --mode shift=constraints/$(TOP_SDC)_shift.sdc,constraints/ctx_cache_flat.sdc
 flat_views = $(foreach corner,$(FLAT_CORNERS),--corner $(corner)) \
   --macro fakeram7_64x256 --macro fakeram7_64x28 --macro fakeram_256x128
-flat_inputs = $(foreach level,ctx_cache ctx_bank,$(SIGNOFF_OUT)/$(level)/layout/final.v \
+flat_inputs = $(foreach level,$(TOP_RUN) ctx_bank,$(SIGNOFF_OUT)/$(level)/layout/final.v \
   $(foreach corner,$(FLAT_CORNERS),$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef))
 # In shift the clock mux gives the register block clk, so its own tree is walked from the buffer after the divider in
 # both modes.
@@ -21,7 +25,7 @@ insertion_limits = --mode func --mode shift --domain core=595 --domain register=
 
 own-checks: check-flat-timing check-clock-insertion check-clock-slew check-slvt
 
-$(CHECKS_OUT)/flat/measured: $(flat_inputs) constraints/ctx_cache_func.sdc constraints/ctx_cache_shift.sdc \
+$(CHECKS_OUT)/flat/measured: $(flat_inputs) constraints/$(TOP_SDC)_func.sdc constraints/$(TOP_SDC)_shift.sdc \
   constraints/ctx_cache_flat.sdc scripts/flat_session.tcl scripts/flat_checks.py
 	$(PYTHON) scripts/flat_checks.py measure $(flat_levels) $(flat_modes) $(flat_views) $(flat_domains) \
 	  --jobs $(FLAT_JOBS) --out $(CHECKS_OUT)/flat
@@ -38,7 +42,7 @@ check-clock-slew: $(CHECKS_OUT)/flat/measured
 
 check-slvt:
 	$(PYTHON) scripts/slvt_share.py --top ctx_cache --limit 32 \
-	  --netlist $(SIGNOFF_OUT)/ctx_cache/layout/final.v --netlist $(SIGNOFF_OUT)/ctx_bank/layout/final.v
+	  --netlist $(SIGNOFF_OUT)/$(TOP_RUN)/layout/final.v --netlist $(SIGNOFF_OUT)/ctx_bank/layout/final.v
 
 # each check on its committed bad case: the target passes only when every check fails there with its message
 faults = $(CHECKS_OUT)/cases

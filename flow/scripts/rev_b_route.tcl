@@ -18,6 +18,12 @@ foreach {layer adjustment} $grt_layer_adjustments {
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 
+# every instance as revision A left it, against which the change list is taken
+set start_state [dict create]
+foreach inst [$block getInsts] {
+  dict set start_state [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+
 # revision A's routes, with revision B's budgets
 read_spef $::env(SPEF)
 rev_b_port_report "start, extracted"
@@ -78,6 +84,68 @@ foreach net $host_nets {
     $iterm connect $net
   }
 }
+
+# A host input's port buffer follows its pin. The input driver of the SDC (a BUFx2) cannot drive the 80 to 155 um
+# from the south edge to a port buffer that revision A placed at the east edge: on the routed layout of the first
+# build of revision B, m_axi_arready's wire read 34 fF and 226 ps of slew at its BUFx12f, and its paths missed setup
+# by 61.5 ps, against +1.3 ps on the global route's estimate. The buffer drives the long wire instead. A hold delay
+# cell (HB*, which revision A's hold repair put on 268 of the 274 host input nets) stays beside its endpoints: moved
+# to the pin on a trial of this stage it drove the long wire at -383.4 ps. Output port buffers stay, since they
+# drive their wire already.
+set core [$block getCoreArea]
+set moved_ports [dict create]
+foreach net $host_nets {
+  set bterm [lindex [$net getBTerms] 0]
+  if {[$bterm getIoType] != "INPUT" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  set master [$inst getMaster]
+  if {![regexp {^BUFx} [$master getName]] || [$inst isFixed]} {
+    continue
+  }
+  set pin [pin_box $bterm]
+  set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+  $inst setLocation [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}] [$core yMin]
+  dict set moved_ports [$inst getName] [list $inst $bterm]
+}
+# legalized with every other cell held where it is
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $moved_ports [$inst getName]] && [$inst getPlacementStatus] in {PLACED SUGGESTED}} {
+    lappend held $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set farthest_port 0.0
+dict for {name entry} $moved_ports {
+  lassign $entry inst bterm
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    # connected again, which marks the net for the incremental router
+    foreach other [$net getITerms] {
+      $other disconnect
+      $other connect $net
+    }
+  }
+  set pin [pin_box $bterm]
+  lassign [$inst getLocation] x y
+  set distance [expr {double(abs($x - [$pin xMin]) + abs($y - [$pin yMin])) / $dbu}]
+  set farthest_port [expr {max($farthest_port, $distance)}]
+}
+puts [format "rev_b route: %d host input port buffers moved to their pins, the farthest %.1f um from its pin" \
+  [dict size $moved_ports] $farthest_port]
+
 global_route -end_incremental -congestion_report_file $report_dir/congestion_rev_b.rpt -verbose
 set moved_length [host_wire_length $host_names -global_route $report_dir/rev_b_host_wire_moved.txt]
 puts [format "rev_b route: %d host nets, %.1f um routed at revision A, %.1f um at this global route" \
@@ -187,11 +255,13 @@ set changed {}
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} {
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 3]
+  }
+  if {![dict exists $start_state $name]} {
     lappend changed [list added $inst]
   } else {
-    lassign [dict get $before $name] master x y status
-    $inst setPlacementStatus $status
+    lassign [dict get $start_state $name] master x y
     if {$master != [$inst getMaster]} {
       lappend changed [list resized $inst]
     } elseif {[list $x $y] != [$inst getLocation]} {
