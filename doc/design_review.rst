@@ -383,3 +383,56 @@ the first plan only, by working cases through them in numbers.
      - The top's delay buffers and the builder's buffers are SLVT, like the trunk's, and the register clock's
        balance is measured at FF too before routing; hold at FF is repaired in its own session.
      - the flat insertion check per domain at FF, and sign-off hold at FF
+
+Revision B on the routed top
+----------------------------
+
+Cases found while taking revision B through its detailed route and sign-off on revision A's signed-off layout (the
+specification's section Revision B's stages).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - With the pins moved and nothing else, ``m_axi_arready``'s port net ran 154 um from the south edge to its
+       BUFx12f at the east edge, driven by the SDC's BUFx2: 34 fF and 226 ps of slew on the routed layout, and
+       -61.5 ps of setup on 40 endpoints, where the global route's estimate read +1.3 ps.
+     - serious
+     - A host input's port buffer moves to the core row nearest its pin at the pin move (4 buffers).
+     - revision B's port timing reports and its sign-off slack check
+   * - Revision A's hold repair had put an HB4xp67 delay cell on 268 of the 274 host input nets. Moved to the pins
+       with the port buffers on a trial, each drove the long wire, and the host inputs read -383.4 ps.
+     - serious
+     - The delay cells stay beside their registers. Two of them, 158 um from their pins at the end of the input
+       driver, read 324.0 and 351.8 ps of slew at sign-off; the timing ECO moves each half way to its pin.
+     - revision B's sign-off electrical check
+   * - Nine host output ports read up to 379.9 ps of slew at sign-off: their BUFx2 port buffers stayed at the east
+       edge and drove about 148 um to the south edge. The flow's sessions missed them, because the timer's property
+       ``slew_max`` of an output port reads lower than its slew check (319.3 against 379.9 ps on ``m_axi_arid[3]``).
+     - serious
+     - Revision B's timing ECO reads output ports' slews from the timer's slew check report and sizes their drivers
+       until they are under 300 ps.
+     - revision B's sign-off electrical check
+   * - The global route stage's port repair gave its 5 ps margin to the timer in seconds where the timer reads
+       picoseconds, so only the cells of failing paths were free to change.
+     - minor
+     - The timing ECO after the detailed route takes its 15 ps margin in picoseconds and closes what the repair
+       left (one endpoint at -0.1 ps, to +15.6 ps). Open: the global route stage still passes seconds.
+     - revision B's port timing reports
+   * - The detailed route of revision B rerouted four clock leaf nets where the new nets crossed them (each within
+       1.3 um of its former length), and the new host nets run beside clock wires. Clock arrivals of revision B
+       differ from revision A's by up to 6.0 ps at SS and 3.4 ps at FF, where two extractions of revision A agree
+       exactly.
+     - medium
+     - Listed per register in the change list. Open: holding the clock nets as fixed wiring during revision B's
+       detailed route, as the routing ECO holds wide-rule nets.
+     - the change list (``runs/ctx_cache_b/changes.txt``) and revision B's sign-off timing
+   * - Revision A's own flow has the same blind spot for output ports: its timing ECO scans input pins for slew and
+       never output ports. Its sign-off passed, since its output port nets are short.
+     - minor
+     - Open for revision A's flow.
+     - revision A's sign-off electrical check

@@ -1089,3 +1089,77 @@ are needed. Repair on the port paths alone, with every other cell held, added 22
 the bound of 1,220, and left the host outputs 47 ps below their slack at revision A. Revision A must therefore keep
 its hold delay off the host port nets, its port buffers beside the registers, at least about 50 ps of setup slack on
 the host port paths and at least 150 ps on the request port's paths and gates.
+
+Revision B's stages
+~~~~~~~~~~~~~~~~~~~
+
+``make rev_b`` runs these stages on revision A's final routed database, in ``build/ctx_cache_b``:
+
+#. **Pins and port buffers** (``flow/scripts/rev_b_route.tcl``, with ``rev_b_pins.tcl``). The host pins move as
+   above. Each host input whose port net ends at one buffer (``BUFx*``) moves that buffer to the core row nearest its
+   pin, legalized with every other cell held, because the input driver of the SDC (a BUFx2) cannot drive the 80 to
+   155 um from the south edge to a buffer at the east edge: on the first routed build of revision B,
+   ``m_axi_arready``'s port net read 34 fF and 226 ps of slew at its BUFx12f, and its paths missed setup by 61.5 ps
+   where the global route's estimate read +1.3 ps. On the present top 4 buffers move. The hold delay cells that
+   revision A's hold repair put on 268 of the 274 host input nets stay beside their registers: moved to the pins on a
+   trial of this stage, each drove the long wire and the host inputs read -383.4 ps. The host nets and the moved
+   buffers' nets are routed again globally.
+#. **Port path repair** on the placement estimate, with every cell held that is not on a port path under the margin,
+   no clock cell and no register (sizing and buffering; no buffer removed, so that every net keeps its name), then
+   fill with revision A's names wherever the fill repeats.
+#. **Detailed route** of the nets that lost their wires; every other wire of revision A stays.
+#. **Timing ECO** (``flow/scripts/rev_b_eco.tcl``) on the routed layout's own extraction at SS in the functional mode
+   with revision B's budgets. Every data cell on a port path under 15 ps takes the SLVT flavour at its size, which
+   keeps its footprint and pins, so it needs no new wire. A cell whose output slew is over 40 ps takes the next size
+   of its function. Then every pin over 300 ps of slew (sign-off's limit is 320 ps) is repaired: a data cell that
+   drives it becomes faster in the same way, one size a round; the single load of an input port's net moves half
+   way towards the pin, since the input driver cannot be sized. The slews of output ports come from the timer's slew
+   check, since its property ``slew_max`` of an output port reads low (319.3 ps against 379.9 ps on
+   ``m_axi_arid[3]``). A larger or moved cell is legalized with every other cell held, and its nets go to revision
+   A's routing ECO (``flow/scripts/eco_repair_route.tcl``). No register, clock cell, tie cell or macro is resized,
+   and no cell is added or removed by this stage.
+#. **Final stage** of revision A with revision B's constraints and no repair of its own, then GDS with the partitions'
+   GDS of revision A, the port timing reports and the pin-order check.
+
+The stage's own figures on the present top (``make rev_b`` of 2456b3d on the routed top of the flow of 4204d42), at
+SS in the functional mode on the flow's extraction, with revision B's budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first routed build (pins only)
+     - port buffers at their pins, routed
+     - after the timing ECO
+   * - host inputs, setup slack (endpoints missing)
+     - -61.5 ps (40)
+     - -0.1 ps (1)
+     - +15.6 ps
+   * - host outputs, setup slack
+     - +13.6 ps
+     - +16.7 ps
+     - +16.7 ps
+   * - request inputs, setup slack
+     - +47.6 ps
+     - +47.6 ps
+     - +47.6 ps
+   * - request outputs, setup slack
+     - +59.0 ps
+     - +59.0 ps
+     - +59.0 ps
+   * - ``rst_n`` gates of the handshake outputs, setup slack
+     - +13.6 ps
+     - +16.7 ps
+     - +16.7 ps
+   * - host inputs, hold slack at FF
+     - +23.2 ps
+     - +20.4 ps
+     - +20.4 ps
+   * - cells changed by the global route stage (added, resized or moved)
+     - 471
+     - 474
+     - 474, and 38 cells to SLVT by the timing ECO
+
+The port repair of the global route stage keeps only the cells of paths that miss on the estimate free: its margin
+of 5 ps is passed to the timer in seconds where the timer reads picoseconds, so only failing paths count. The timing
+ECO after the detailed route takes the margin in picoseconds.

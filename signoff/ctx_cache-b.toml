@@ -66,11 +66,8 @@ modes = ["func"]
 stages = 3
 reason = "asynchronous reset ports, asserted at any time and released through the synchronizers of their own domains"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in test mode both resets are held high and test_mode bypasses the synchronizers, as the interface manual's section Test mode states, so in shift they make no crossing"
+# In shift both resets are held high by the shift SDC (the interface manual's section Test mode), so they make no
+# crossing there and need no entry; an entry for shift matched nothing and failed the check.
 
 # fixed fields of the AXI4 master and ignored fields of the AXI4-Lite slave
 [[allow]]

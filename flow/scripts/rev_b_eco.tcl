@@ -3,8 +3,9 @@
 # inputs read -61.5 ps where that estimate read +1.3 ps. This stage sizes the cells of the port paths that the routed
 # layout leaves under the margin, in place, and lists those whose footprint changed for the routing ECO.
 #
-# Only data cells of port paths change: no register, clock gate, clock buffer, hold delay cell, tie cell or macro,
-# and no cell is added, removed or moved, so the frozen clock tree and the bound on added and moved cells hold.
+# Only data cells change: no register, clock gate, clock buffer, tie cell or macro is resized, no cell is added or
+# removed, and the only cells moved are the loads of input port nets over the slew bound, so the frozen clock tree
+# holds and the bound on added and moved cells is barely touched.
 source $::env(FLOW_DIR)/ctx_cache/settings.tcl
 source $::env(FLOW_DIR)/ctx_cache/route_settings.tcl
 read_db $::env(IN_DB)
@@ -120,6 +121,104 @@ for {set round 0} {$round < $rounds} {incr round} {
   }
 }
 
+# Slew. The port nets are longer at revision B, and the global route's estimate read them short: the first sign-off
+# run of revision B found 11 pins over its 320 ps at SS, 9 host outputs driven across about 148 um by BUFx2 port
+# buffers (up to 379.9 ps at m_axi_arid[3]) and 2 hold delay cells that revision A had put on host input nets, now
+# 158 um from their pins at the end of the SDC's BUFx2 input driver (351.8 ps). A pin over the bound whose driver
+# is a data cell makes that cell faster as above, its size growing while the pin stays over. A pin of an input port's
+# net, which has no cell to size, has its load moved half way towards the port's pin, which halves the wire that
+# the input driver sees and leaves the path's delay about as it is, so that the hold margin of revision A stays.
+set slew_bound 300.0
+set moved_cells [dict create]
+# The timer's property slew_max of an output port is not the slew that its slew check reads (on m_axi_arid[3],
+# 319.3 ps against 379.9 ps in the path report and at sign-off), so the ports' slews come from the slew check's own
+# report, with the bound as the ports' limit.
+set output_ports [dict create]
+foreach port [get_ports -filter "direction == output" *] {
+  dict set output_ports [get_full_name $port] $port
+}
+set_max_transition $slew_bound [all_outputs]
+proc rev_b_slew_misses {bound} {
+  global output_ports
+  set misses {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] == "input" && [get_property $pin slew_max] > $bound} {
+      lappend misses [list pin $pin [get_property $pin slew_max]]
+    }
+  }
+  sta::with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  foreach line [split $text "\n"] {
+    if {[llength $line] >= 4 && [dict exists $output_ports [lindex $line 0]] && [string match *VIOLATED* $line]} {
+      lappend misses [list port [dict get $output_ports [lindex $line 0]] [lindex $line 2]]
+    }
+  }
+  return $misses
+}
+for {set round 0} {$round < 6} {incr round} {
+  set changed 0
+  set misses [rev_b_slew_misses $slew_bound]
+  foreach miss $misses {
+    lassign $miss kind pin slew
+    set name [get_full_name $pin]
+    if {$kind == "port"} {
+      set net [[sta::sta_to_db_port $pin] getNet]
+    } else {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    }
+    if {$net == "NULL" || [$net getSigType] == "CLOCK"} {
+      puts "rev_b eco: $name at [format %.1f $slew] ps is on no data net; left as it is"
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver != "NULL"} {
+      set inst [$driver getInst]
+      set master ""
+      if {[rev_b_sizable $inst]} {
+        set master [rev_b_faster $inst 1e9]
+      }
+      if {$master != ""} {
+        puts "rev_b eco: $name at [format %.1f $slew] ps: [$inst getName] [[$inst getMaster] getName] -> $master"
+        $inst swapMaster [$db findMaster $master]
+        incr changed
+      } else {
+        puts "rev_b eco: $name at [format %.1f $slew] ps: [$inst getName] can grow no more"
+      }
+      continue
+    }
+    # an input port's net
+    set bterms [$net getBTerms]
+    set iterms [$net getITerms]
+    if {[llength $bterms] != 1 || [llength $iterms] != 1} {
+      puts "rev_b eco: $name at [format %.1f $slew] ps on [$net getName], which has no single load; left as it is"
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[dict exists $moved_cells [$inst getName]] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      puts "rev_b eco: $name at [format %.1f $slew] ps: [$inst getName] moves no further"
+      continue
+    }
+    set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+    lassign [$inst getLocation] x y
+    set new_x [expr {($x + ([$box xMin] + [$box xMax]) / 2) / 2}]
+    set new_y [expr {($y + ([$box yMin] + [$box yMax]) / 2) / 2}]
+    dict set moved_cells [$inst getName] [list $inst $x $y]
+    $inst setLocation $new_x $new_y
+    puts [format "rev_b eco: %s at %.1f ps: %s moves half way to its pin, from (%.2f, %.2f) to (%.2f, %.2f) um" \
+      $name $slew [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$new_x / 1000.0}] \
+      [expr {$new_y / 1000.0}]]
+    incr changed
+  }
+  puts "rev_b eco: slew round $round: [llength $misses] pins over $slew_bound ps, $changed cells changed"
+  if {$changed == 0} {
+    break
+  }
+}
+# a moved cell's new wires have no parasitics in this session, so its pins are read again after the route
+puts "rev_b eco: [llength [rev_b_slew_misses $slew_bound]] pins over $slew_bound ps, not counting the nets of\
+  [dict size $moved_cells] moved cells"
+
 rev_b_port_report "routed, after the ECO"
 report_checks -path_delay max -group_path_count 5 -format end
 
@@ -143,7 +242,10 @@ if {[llength [$block getInsts]] != [dict size $start_masters]} {
   error "rev_b eco: the number of instances changed"
 }
 
-# A larger cell is legalized with every other cell held where it is, so that no clock cell moves.
+# A larger or moved cell is legalized with every other cell held where it is, so that no clock cell moves.
+dict for {name entry} $moved_cells {
+  dict set new_footprint $name [lindex $entry 0]
+}
 if {[dict size $new_footprint] > 0} {
   remove_fillers
   set held {}
@@ -157,6 +259,9 @@ if {[dict size $new_footprint] > 0} {
   dict for {name inst} $new_footprint {
     dict set locations $name [$inst getLocation]
   }
+  dict for {name entry} $moved_cells {
+    dict set locations $name [lrange $entry 1 2]
+  }
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -167,7 +272,8 @@ if {[dict size $new_footprint] > 0} {
       incr moved
     }
   }
-  puts "rev_b eco: [dict size $new_footprint] larger cells legalized, $moved of them moved"
+  puts "rev_b eco: [dict size $new_footprint] larger or moved cells legalized, $moved of them away from where\
+    they stood"
   set violations [check_placement -verbose]
   if {$violations > 0} {
     error "rev_b eco: $violations cells are not legal"
@@ -178,5 +284,6 @@ foreach name [dict keys $new_footprint] {
   puts $out $name
 }
 close $out
-puts "rev_b eco: $resized cells resized, [dict size $new_footprint] of them with a new footprint for the routing ECO"
+puts "rev_b eco: $resized cells resized, [dict size $moved_cells] moved, [dict size $new_footprint] for the routing\
+  ECO"
 write_db $::env(OUT_DB)
