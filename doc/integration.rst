@@ -148,9 +148,15 @@ typical-only view, with 10% derates on that macro's own delays, so the top's sla
    * - top setup at SS, hold at FF, mode ``func`` (estimate)
      - +2.6 ps and +5.5 ps (shift hold +5.2 ps at FF)
      - run record *Top: riser buffers, path upsizing and a second timing ECO round on the routed layout*
-   * - request port setup slack with revision B's 520 ps, on revision A's layout and pins
-     - +47.6 ps on the inputs, +59.0 ps on the outputs (flow's extraction)
-     - same record, section Revision B on this layout
+   * - request port setup slack at SS, revision A at 400 ps and revision B at 520 ps (flow's extraction)
+     - A: +167.6 ps on the inputs, +179.0 ps on the outputs; B: +47.6 ps and +59.0 ps
+     - run record *Revision B: the I/O ECO on revision A's signed-off top*
+   * - ``rst_n`` to the handshake outputs, setup slack at SS (flow's extraction)
+     - A: +93.4 ps; B: +16.8 ps
+     - same record
+   * - host port setup slack at SS, inputs and outputs (flow's extraction)
+     - A: +77.7 ps and +93.4 ps; B: +15.6 ps and +16.8 ps
+     - same record
 
 Clocks
 ------
@@ -166,8 +172,10 @@ of ``clk``. ``clk`` must run whenever either reset is asserted or released.
 The chip sees the clock insertion of each interface as the arrival of ``clk`` at that interface's port registers,
 from which the budgets above count. The Liberty views carry it in their arcs. The specification's limits at SS are
 595 ps of insertion for the core clock and 714 ps for the register clock, with 100 ps of skew in each domain, and
-sign-off holds the port registers of each clock within 50 ps of their mean. Revision B does not change the clock
-tree, so its insertion equals revision A's within extraction noise.
+sign-off holds the port registers of each clock within 50 ps of their mean. Revision B changes no clock cell, but
+its new host nets run beside clock wires and its detailed route rerouted four leaf nets, so its clock arrivals
+differ from revision A's by up to 5.9 ps at SS and 3.4 ps at FF, where two extractions of revision A agree exactly
+(``runs/ctx_cache_b/changes.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -337,8 +345,9 @@ record *Top: riser buffers, path upsizing and a second timing ECO round on the r
 about eight minutes beside other runs; ``build/handoff/a/manifest.txt`` lists each view's size and checksum. Those
 views were not read back by a timer in this run. The figures of an earlier reading, on the views of the first timing
 ECO run (a worst setup slack at SS of -175.6 ps and hold of 12.7 ps, and 8.2 ps more clock insertion and
-clock-to-output when written with a driving cell on ``clk``), belong to that older layout. Revision B's views have
-not been built: its database exists, but revision B is not signed off.
+clock-to-output when written with a driving cell on ``clk``), belong to that older layout. Revision B's views were
+built by ``make handoff-b`` at commit 172fa71 from the routed database of the run record *Revision B: the I/O ECO on
+revision A's signed-off top*; ``build/handoff/b/manifest.txt`` lists them. They were not read back by a timer.
 
 Revision A and revision B
 -------------------------
@@ -367,8 +376,14 @@ Revision A and revision B
      - unchanged
    * - cells
      - as built
-     - revision A's, with the AXI4 port nets routed again and buffers added or resized on the port paths, with at most
-       3% of the top's placed cells added or moved
+     - revision A's, with the AXI4 port nets routed again: 222 buffers added, 279 cells resized, 11 moved (4 input
+       port buffers to their pins, 2 hold delay cells half way to theirs, and cells that legalization shifted), 233
+       added or moved against the bound of 1,273 (3% of revision A's placed cells); ``runs/ctx_cache_b/changes.txt``
+       lists each
+   * - clock arrivals at the registers
+     - as built
+     - within 5.9 ps of revision A's at SS and 3.4 ps at FF: no clock cell changed, but four leaf nets were rerouted
+       where the new nets crossed them, and the new nets run beside clock wires
    * - hand-off views
      - ``build/handoff/a``
      - ``build/handoff/b``

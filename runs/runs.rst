@@ -239,3 +239,14 @@ The DRC column of the routed run is the router's own count and sign-off's drc ch
      - 0 router violations after the three routing ECOs; drc passes
      - 6,688 cell area
      - ``ctx_cache_eco2/record.rst``
+   * - revision B, the I/O ECO on the top of ``ctx_cache_eco2`` (flow of 172fa71)
+     - ``ctx_cache`` revision B
+     - pins moved, detailed route, timing ECO, routing ECO, GDS; whole sign-off run, SIGNOFF PASS (30 checks),
+       recorded
+     - +1.7 (sign-off)
+     - 0
+     - +9.5 at FF; shift +9.5 at FF (sign-off)
+     - 0
+     - 0 router violations after the routing ECO; drc passes
+     - 6,740 cell area
+     - ``ctx_cache_b/record.rst``

@@ -34,3 +34,22 @@ ctx_cache,setup_slack_ns,0.002554
 ctx_cache,synth_cells,25658
 ctx_cache,timed_endpoints,34081
 ctx_cache,wire_length_um,1.63155e+06
+ctx_cache-b,bench_cycles,6650
+ctx_cache-b,bench_read_hit_latency_cycles,6
+ctx_cache-b,bench_read_latency_misses_cycles,85
+ctx_cache-b,bench_throughput_gbps,64
+ctx_cache-b,bench_throughput_misses_gbps,34.52
+ctx_cache-b,cell_area_um2,6739.6
+ctx_cache-b,core_area_um2,147584
+ctx_cache-b,die_area_um2,148512
+ctx_cache-b,eco_cells_added_or_moved,233
+ctx_cache-b,excepted_endpoints,1101
+ctx_cache-b,exceptions,9
+ctx_cache-b,hold_slack_ns,0.009528
+ctx_cache-b,max_delays_ns,3
+ctx_cache-b,period_ns,1
+ctx_cache-b,power_mw,246.318
+ctx_cache-b,setup_slack_ns,0.001736
+ctx_cache-b,synth_cells,25658
+ctx_cache-b,timed_endpoints,34081
+ctx_cache-b,wire_length_um,1.70638e+06

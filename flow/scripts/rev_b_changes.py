@@ -59,6 +59,8 @@ def main():
             kind = "removed"
         elif name not in before:
             kind = "added"
+        elif before[name][0] != after[name][0] and before[name][1:3] != after[name][1:3]:
+            kind = "resized-and-moved"
         elif before[name][0] != after[name][0]:
             kind = "resized"
         elif before[name][1:3] != after[name][1:3]:
@@ -69,9 +71,24 @@ def main():
         changes.append((physical, kind, name, before.get(name), after.get(name)))
     changes.sort(key=lambda change: (change[0], change[1], change[2]))
     logic = [change for change in changes if not change[0]]
-    counts = {kind: sum(1 for change in logic if change[1] == kind) for kind in ("added", "removed", "resized", "moved")}
-    physical_counts = {kind: sum(1 for change in changes if change[0] and change[1] == kind)
-                       for kind in ("added", "removed", "resized", "moved")}
+    kinds = ("added", "removed", "resized", "moved", "resized-and-moved")
+    counts = {kind: sum(1 for change in logic if change[1] == kind) for kind in kinds}
+    physical_counts = {kind: sum(1 for change in changes if change[0] and change[1] == kind) for kind in kinds}
+    # a cell that was resized and moved counts as moved against the bound
+    bounded = counts["added"] + counts["moved"] + counts["resized-and-moved"]
+
+    # clock nets whose routed wires differ from revision A's, by length and number of wire codes
+    def clock_wires(one):
+        wires = {}
+        for net in one.getNets():
+            if net.getSigType() == "CLOCK" and not net.isSpecial():
+                wire = net.getWire()
+                wires[net.getName()] = (wire.getLength(), wire.count()) if wire else (0, 0)
+        return wires
+    clock_before = clock_wires(start)
+    clock_after = clock_wires(block)
+    rewired = sorted(name for name in set(clock_before) | set(clock_after)
+                     if clock_before.get(name) != clock_after.get(name))
 
     # clock arrivals at revision A, at a second extraction of revision A, and at revision B
     arrivals = {}
@@ -98,10 +115,15 @@ def main():
         out.write("# Do not edit: run the target again.\n")
         out.write("#\n")
         out.write(f"# logic cells: {counts['added']} added, {counts['removed']} removed, {counts['resized']} resized, "
-                  f"{counts['moved']} moved; added and moved {counts['added'] + counts['moved']} against the bound "
-                  f"of {args.bound}\n")
+                  f"{counts['moved']} moved, {counts['resized-and-moved']} resized and moved; added and moved "
+                  f"{bounded} against the bound of {args.bound}\n")
         out.write(f"# fill, decap and taps: {physical_counts['added']} added, {physical_counts['removed']} removed, "
-                  f"{physical_counts['resized']} resized, {physical_counts['moved']} moved\n")
+                  f"{physical_counts['resized']} resized, {physical_counts['moved']} moved, "
+                  f"{physical_counts['resized-and-moved']} resized and moved\n")
+        out.write(f"# clock nets: {len(clock_before)} at revision A, {len(clock_after)} at revision B; "
+                  f"{len(rewired)} with routed wires that differ (length in database units, wire codes): "
+                  + (", ".join(f"{name} {clock_before.get(name)} -> {clock_after.get(name)}" for name in rewired)
+                     or "none") + "\n")
         out.write(f"# clock pins: {len(pins)}, late arrival of the rising edge in ps, extracted, one corner a session\n")
         for corner in CORNERS:
             out.write(f"# {corner}: two extractions of revision A differ by at most {noise[corner]:.3f} ps "

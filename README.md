@@ -9,20 +9,20 @@ the top `ctx_cache` and the bank partition `ctx_bank`, hardened once and placed 
 
 ![routed top: four partitions along the north edge, the strip below them with the straight clock trunk at y 55 um, its risers to the partitions, and the victim-buffer macros](runs/ctx_cache_eco2/routed.png)
 
-The design is **not signed off** as a whole: revision A signs off at both levels, revision B does not yet, and
-release 1.0 has not been made. The partition `ctx_bank` is **signed off** on its scripted clock tree: its whole
-sign-off run reads SIGNOFF PASS with 28 checks on the layout of 53cea3f, rebuilt in the main build
-(`runs/ctx_bank_slew/record.rst`). The top `ctx_cache` of revision A is **signed off**: its whole sign-off run reads
-SIGNOFF PASS with 29 checks on the layout of the flow of 4204d42 (`runs/ctx_cache_eco2/record.rst`), with setup
-+2.6 ps at SS, hold +5.5 ps at FF (shift +5.2 ps), slew at most 301 ps, every clock item, DRC, LVS, IR drop,
-routing, gate-level simulation and mutants met. That layout took a buffer at the pin end of each partition's clock
-riser, data-path upsizing on the routed layout and a second timing ECO round after the first one's routing ECO.
-The project's own flat checks pass for clock insertion (core 490.0 ps and 49.5 ps of skew at SS against 595 and
-100 ps), clock-tree slew (58.4 ps at most against 60 ps) and SLVT share, and miss flat setup at SS by 14.2 ps on
-five paths into bank 3's input registers, which sign-off times through the partition's Liberty view. Revision B was
-built on that layout as far as its routed database and GDS, and misses setup on its moved host inputs by 61.5 ps on
-the flow's extraction; its sign-off was not run. No `make signoff` from a clean checkout has been made on the present
-flow. What is open is listed below and in `signoff/pending`.
+The design is **not signed off** as a whole: revision A and revision B each sign off at both levels, but the
+project's own flat timing check misses on both, and release 1.0 (a `make signoff` from a clean checkout and
+`signoff run --release` on each configuration) has not been made. The partition `ctx_bank` is **signed off** on its
+scripted clock tree: its whole sign-off run reads SIGNOFF PASS with 28 checks on the layout of 53cea3f, rebuilt in
+the main build (`runs/ctx_bank_slew/record.rst`), and `signoff run --release` on it reads SIGNOFF PASS with 29
+checks. The top `ctx_cache` of revision A is **signed off**: its whole sign-off run reads SIGNOFF PASS with 29
+checks on the layout of the flow of 4204d42 (`runs/ctx_cache_eco2/record.rst`), with setup +2.6 ps at SS, hold
++5.5 ps at FF (shift +5.2 ps), slew at most 301 ps, every clock item, DRC, LVS, IR drop, routing, gate-level
+simulation and mutants met. Revision B, the I/O ECO on that layout, is **signed off**: its whole sign-off run reads
+SIGNOFF PASS with 30 checks (`runs/ctx_cache_b/record.rst`, flow of 172fa71), with the AXI4 master pins on the
+south edge in revision A's order, the clock tree, logic, outline and ports frozen, 233 cells added or moved against
+the bound of 1,273, setup +1.7 ps at SS and hold +9.5 ps at FF. The project's own flat checks miss setup at SS by
+14.2 ps on revision A, on five paths into bank 3's input registers that sign-off times through the partition's
+Liberty view. What is open is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -65,7 +65,12 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | core 490.0 ps and 49.5 ps skew at SS (395.7 and 61.8 ps at TT, 349.3 and 74.4 ps at FF), the same in shift; register clock 466.3 ps and 17.4 ps at SS | met | same check |
 | clock-tree slew, flat | the SDC's 60 ps at every tree pin | 58.4 ps at SS (core domain, `_36733_/B`), 41.7 ps (register domain); 0 pins over in either mode | met | same check |
 | SLVT share | at most 32% of cells | 7.24% (12,134 of 167,604 cells; top 13.0%, partition 5.3%) | met | `scripts/slvt_share.py` on the same sign-off run |
-| revision B ECO | signed off | built on the routed top of `runs/ctx_cache_eco2/record.rst` through its detailed route, final stage and GDS: 690 host pins in order on the south edge (pin-order check passes), 471 cells changed, 0 router violations; setup on the flow's extraction at SS with B's budgets: host inputs -61.5 ps (40 endpoints), host outputs +13.6 ps, request inputs +47.6 ps, request outputs +59.0 ps; sign-off not run | missed | `make rev_b` on the top of the flow of 4204d42 |
+| revision B sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (not applicable: antenna, rebuilt, faults, record); frozen logic, clock tree, outline and ports: 0 changes | met | `signoff run signoff/ctx_cache-b.toml --record` on `make rev_b` of 172fa71, `runs/ctx_cache_b/record.rst` |
+| revision B setup and hold, routed | not negative | setup +1.7 ps at SS, +95.4 ps at TT, +137.5 ps at FF; hold +9.5 ps at FF, shift hold +9.5 ps at FF | met | same run |
+| revision B slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | 303.4 ps; 48.4 ps; 20.1 ps at SS | met | same run |
+| revision B size of the change | at most 3% of the top's 42,464 placed cells added or moved (1,273) | 233 (222 added, 11 moved; 287 resized, not bounded); partitions unchanged | met | same run, goal `eco_cells_added_or_moved`; `runs/ctx_cache_b/changes.txt` |
+| revision B request port, at 520 ps | not negative | setup +47.6 ps on the inputs, +59.0 ps on the outputs at SS (revision A at 400 ps: +167.6 and +179.0 ps); `rst_n` to the handshake outputs +16.8 ps (A: +93.4 ps) | met | flow's extraction, `runs/ctx_cache_b/record.rst` |
+| revision B clock arrivals against revision A | equal up to extraction noise | up to 5.9 ps at SS and 3.4 ps at FF, where the noise is 0.000 ps: no clock cell changed, but four leaf nets were rerouted and the new nets run beside clock wires | missed | `runs/ctx_cache_b/changes.txt` |
 
 ## What is closed and what is open
 
