@@ -16,3 +16,4 @@ frequency, and is built as a top level with one bank partition placed four times
    protocol_models
    verification
    design_review
+   release

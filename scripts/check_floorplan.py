@@ -390,7 +390,8 @@ def scan_enable_nets(block):
     while frontier:
         net = frontier.pop()
         for iterm in net.getITerms():
-            if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith("BUF"):
+            # buffers, and the hold delay cells that a routed layout's timing ECO puts on the enable's tree
+            if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(("BUF", "HB")):
                 for output in iterm.getInst().getITerms():
                     if output.isOutputSignal() and output.getNet() is not None \
                             and output.getNet().getId() not in nets:

@@ -1,0 +1,98 @@
+Release notes
+=============
+
+Release 1.0 of ``ctx_cache`` is to hold both levels (the top ``ctx_cache`` and the partition ``ctx_bank``) in two
+revisions: revision A, built from this repository's RTL and flow, and revision B, the I/O ECO of revision A's routed
+top that moves the AXI4 master pins to the south edge and raises the request port's budget to 520 ps.
+
+**Release 1.0 has not been made, and the design is not signed off as a whole.** Each revision signs off at both
+levels on the closure runs below, but the project's own flat timing check misses on both revisions, and the release
+run (every level and both revisions built from a clean checkout with an empty build folder by ``make signoff``,
+with its record) has not been made on the present flow.
+
+Contents
+--------
+
+- RTL (``rtl/``), SRAM models (``macros/``), testbench (``tb/``), reference model (``model/``) and protocol models
+  (``murphi/``).
+- Constraints of both levels and modes, and revision B's (``constraints/ctx_cache_b_func.sdc``,
+  ``constraints/ctx_cache_b_shift.sdc``).
+- The flow of both levels and of revision B (``make bank``, ``make top``, ``make rev_b``), and the hand-off views of
+  each revision (``make handoff``): GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without power
+  pins, SPEF per corner and the SDC of each mode, for the top and for the partition. No netlist, database, GDS, SPEF
+  or log is committed; ``make`` builds them.
+- Sign-off configurations: ``signoff/ctx_bank.toml``, ``signoff/ctx_cache.toml`` and ``signoff/ctx_cache-b.toml``
+  with revision B's targets in ``signoff/ctx_cache-b.targets.toml``.
+- The reference manual: specification, interface manual, integration notes, protocol models, verification manual and
+  review table.
+
+Verdicts on the closure runs
+----------------------------
+
+These runs were made in the working build, stage by stage, not by one command from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - layout
+     - sign-off run
+     - ``--release``
+   * - ``ctx_bank``
+     - flow of 53cea3f (``runs/ctx_bank_slew/record.rst``)
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks (run at 2456b3d)
+   * - ``ctx_cache`` (revision A)
+     - flow of 4204d42 (``runs/ctx_cache_eco2/record.rst``)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks, the record check included (run at 172fa71)
+   * - ``ctx_cache-b`` (revision B)
+     - flow of 172fa71 (``runs/ctx_cache_b/record.rst``)
+     - SIGNOFF PASS, 30 checks
+     - RELEASE_B_PLACEHOLDER
+
+The project's own checks on the same runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - revision A
+     - revision B
+   * - flat timing (``scripts/flat_checks.py``)
+     - fails: setup -14.2 ps at SS on five paths into bank 3's input registers
+     - fails: -17.8 ps at SS on the same paths
+   * - clock insertion and skew, per domain and mode
+     - passes: core 490.0 ps, 49.5 ps of skew at SS
+     - passes: the same figures
+   * - clock-tree slew
+     - passes: 58.4 ps at most
+     - passes: 58.4 ps at most
+   * - SLVT share
+     - passes: 7.24%
+     - passes: 7.26%
+   * - four-state reset and scan shift (gate level)
+     - pass, on the clean run of 6c530e6
+     - pass: no control output unknown after both resets; 16 chains of 1,948 to 1,949 flops shift
+
+Estimates
+---------
+
+The top's timing, power and IR figures are estimates: sign-off times the top through the partition's Liberty
+abstract, and the victim-data macro ``fakeram7_64x256`` has a typical-only view (10% derates on its own delays, and
+only the power that its Liberty states).
+
+Open items
+----------
+
+- Flat timing misses at SS on both revisions (``signoff/pending``, row ``flat_timing``). Sign-off, which times the
+  partition through its Liberty view, meets the same paths.
+- Revision B's clock arrivals differ from revision A's by up to 5.9 ps at SS (row ``revision_b_clock_arrivals``).
+- The release run from a clean checkout, its record (``make release-record`` against the closure build) and
+  ``signoff run --release`` on its layouts (row ``release_1_0``). The flow of both levels and both revisions, run in
+  one go, takes about as long as a working session: the top's four detailed routes and routing ECOs alone took
+  about 2 hours 40 minutes on 12 threads, and revision B's two about 1 hour 10 minutes.
+- Weaknesses listed as open in the review table: the timing ECO of revision A lists cells that only changed flavour
+  for its routing ECO; the slew repair's buffers start as BUFx2; revision A's flow does not read output ports' slews;
+  revision B's global route stage passes its repair margin in the wrong unit; revision B's detailed route may
+  reroute clock wires.

@@ -17,7 +17,7 @@ the main build (`runs/ctx_bank_slew/record.rst`), and `signoff run --release` on
 checks. The top `ctx_cache` of revision A is **signed off**: its whole sign-off run reads SIGNOFF PASS with 29
 checks on the layout of the flow of 4204d42 (`runs/ctx_cache_eco2/record.rst`), with setup +2.6 ps at SS, hold
 +5.5 ps at FF (shift +5.2 ps), slew at most 301 ps, every clock item, DRC, LVS, IR drop, routing, gate-level
-simulation and mutants met. Revision B, the I/O ECO on that layout, is **signed off**: its whole sign-off run reads
+simulation and mutants met; `signoff run --release` on it reads SIGNOFF PASS with 30 checks. Revision B, the I/O ECO on that layout, is **signed off**: its whole sign-off run reads
 SIGNOFF PASS with 30 checks (`runs/ctx_cache_b/record.rst`, flow of 172fa71), with the AXI4 master pins on the
 south edge in revision A's order, the clock tree, logic, outline and ports frozen, 233 cells added or moved against
 the bound of 1,273, setup +1.7 ps at SS and hold +9.5 ps at FF. The project's own flat checks miss setup at SS by
@@ -28,7 +28,10 @@ Liberty view. What is open is listed below and in `signoff/pending`.
 
 Figures come from the runs named in the last column; `runs/runs.rst` has the table of runs and each run's record.
 Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% derates, 10% on the SRAMs and 30 ps of
-setup uncertainty. "Not run" means that no run has measured the figure yet.
+setup uncertainty. "Not run" means that no run has measured the figure yet. Figures marked *(estimate)* rest on
+the partition's Liberty abstract (sign-off times the top through it, not flat) or on the typical-only view of the
+victim-data macro `fakeram7_64x256` (whose own delays take 10% derates, and whose power is only what its Liberty
+states).
 
 | target | specification | measured | status | run (commit) |
 |---|---|---|---|---|
@@ -55,21 +58,24 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 | partition die area | at most 19,450 um2 | 19,045 um2 | met | same run |
 | scan shift | every chain shifts | partition: 4 chains of 1,565 flops; top: 16 chains of 1,948 to 1,949 flops, each from its port through its bank chain and then the top's segment; 256 bits each, on the routed netlists | met | `scripts/scan_shift.py` on the sign-off runs of the clean run of 6c530e6 |
 | four-state reset | no control output unknown | passes on the RTL and on the routed netlists of both levels | met | `scripts/four_state_reset.py` on the sign-off runs of the clean run of 6c530e6 |
-| top setup and hold, routed | not negative | setup +2.6 ps at SS, +171.7 ps at TT, +213.7 ps at FF; func hold +18.3 ps at SS, +17.1 ps at TT, +5.5 ps at FF; shift hold +5.2 ps at FF | met | `signoff run signoff/ctx_cache.toml --record` on the top of the flow of 4204d42, `runs/ctx_cache_eco2/record.rst` |
+| top setup and hold, routed | not negative | *(estimate)* setup +2.6 ps at SS, +171.7 ps at TT, +213.7 ps at FF; func hold +18.3 ps at SS, +17.1 ps at TT, +5.5 ps at FF; shift hold +5.2 ps at FF | met | `signoff run signoff/ctx_cache.toml --record` on the top of the flow of 4204d42, `runs/ctx_cache_eco2/record.rst` |
 | top slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | slew 301.0 ps at SS; clock-pin slew 48.4 ps; port skew 19.3 ps at SS, 28.2 ps at FF | met | same run |
 | top sign-off, revision A | SIGNOFF PASS | SIGNOFF PASS, 29 checks (not applicable: frozen, antenna, rebuilt, faults, record) | met | same run |
 | top die area | at most 155,000 um2 | 148,513 um2 | met | `make signoff` from a clean checkout of 6c530e6 (same floorplan) |
 | top DRC, LVS, routing | clean | 0 router violations after the three routing ECOs; LVS passes; DRC passes on the 308 windows drawn | met | same run |
-| top static IR drop | 1.0% | 0.48% VDD, 0.46% VSS | met | same run |
+| top static IR drop | 1.0% | *(estimate)* 0.48% VDD, 0.46% VSS | met | same run |
 | flat timing | not negative | func setup -14.2 ps at SS (5 paths from the request port into bank 3's input registers, total -38.8 ps), met at TT and FF; hold met at every corner in both modes (+5.3 ps at FF) | missed | `scripts/flat_checks.py` on the sign-off run of `runs/ctx_cache_eco2/record.rst` |
+| flat timing, revision B | not negative | func setup -17.8 ps at SS on the same five paths (total -40.2 ps), +95.4 ps at TT, +137.5 ps at FF; hold +22.4 ps at SS, +5.3 ps at FF, shift +5.3 ps at FF | missed | `make signoff-checks-b` on the sign-off run of `runs/ctx_cache_b/record.rst` |
+| clock insertion, skew and tree slew, flat, revision B | as for revision A | core 490.0 ps and 49.5 ps skew at SS, register clock 466.3 ps; tree slew 58.4 ps at most; the same in shift | met | same check |
+| SLVT share, revision B | at most 32% of cells | 7.26% (12,189 of 167,826) | met | same check |
 | clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | core 490.0 ps and 49.5 ps skew at SS (395.7 and 61.8 ps at TT, 349.3 and 74.4 ps at FF), the same in shift; register clock 466.3 ps and 17.4 ps at SS | met | same check |
 | clock-tree slew, flat | the SDC's 60 ps at every tree pin | 58.4 ps at SS (core domain, `_36733_/B`), 41.7 ps (register domain); 0 pins over in either mode | met | same check |
 | SLVT share | at most 32% of cells | 7.24% (12,134 of 167,604 cells; top 13.0%, partition 5.3%) | met | `scripts/slvt_share.py` on the same sign-off run |
 | revision B sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (not applicable: antenna, rebuilt, faults, record); frozen logic, clock tree, outline and ports: 0 changes | met | `signoff run signoff/ctx_cache-b.toml --record` on `make rev_b` of 172fa71, `runs/ctx_cache_b/record.rst` |
-| revision B setup and hold, routed | not negative | setup +1.7 ps at SS, +95.4 ps at TT, +137.5 ps at FF; hold +9.5 ps at FF, shift hold +9.5 ps at FF | met | same run |
+| revision B setup and hold, routed | not negative | *(estimate)* setup +1.7 ps at SS, +95.4 ps at TT, +137.5 ps at FF; hold +9.5 ps at FF, shift hold +9.5 ps at FF | met | same run |
 | revision B slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | 303.4 ps; 48.4 ps; 20.1 ps at SS | met | same run |
 | revision B size of the change | at most 3% of the top's 42,464 placed cells added or moved (1,273) | 233 (222 added, 11 moved; 287 resized, not bounded); partitions unchanged | met | same run, goal `eco_cells_added_or_moved`; `runs/ctx_cache_b/changes.txt` |
-| revision B request port, at 520 ps | not negative | setup +47.6 ps on the inputs, +59.0 ps on the outputs at SS (revision A at 400 ps: +167.6 and +179.0 ps); `rst_n` to the handshake outputs +16.8 ps (A: +93.4 ps) | met | flow's extraction, `runs/ctx_cache_b/record.rst` |
+| revision B request port, at 520 ps | not negative | *(estimate)* setup +47.6 ps on the inputs, +59.0 ps on the outputs at SS (revision A at 400 ps: +167.6 and +179.0 ps); `rst_n` to the handshake outputs +16.8 ps (A: +93.4 ps) | met | flow's extraction, `runs/ctx_cache_b/record.rst` |
 | revision B clock arrivals against revision A | equal up to extraction noise | up to 5.9 ps at SS and 3.4 ps at FF, where the noise is 0.000 ps: no clock cell changed, but four leaf nets were rerouted and the new nets run beside clock wires | missed | `runs/ctx_cache_b/changes.txt` |
 
 ## What is closed and what is open
@@ -77,11 +83,14 @@ setup uncertainty. "Not run" means that no run has measured the figure yet.
 Closed: the specification, the interface manual, the verification manual and the review table; the two Murphi
 models (`make model`: both pass, and each of 13 versions with one rule removed fails); the whole RTL at full size;
 the testbench, with mutants and coverage in CI; constraints of both levels and modes; the flow of both levels from
-synthesis through the clock tree, routing, fill and GDS; the partition `ctx_bank`, signed off (SIGNOFF PASS); the top `ctx_cache` of revision A, signed off (SIGNOFF PASS,
-`runs/ctx_cache_eco2/record.rst`); the project's flat checks of clock insertion, skew and clock-tree slew; the
-project's own scan shift and four-state reset simulations, and its floorplan check; the hand-off views of each
-revision (`make handoff`); CI, which passed all five steps in a fresh clone with an empty HOME at de7a974
-(17 minutes), at 43a8c74 (20 minutes) and at 5108839 (15 minutes).
+synthesis through the clock tree, routing, fill and GDS; the partition `ctx_bank`, signed off (SIGNOFF PASS, and
+PASS with `--release`); the top `ctx_cache` of revision A, signed off (SIGNOFF PASS, `runs/ctx_cache_eco2/record.rst`,
+and PASS with `--release`); revision B, signed off (SIGNOFF PASS, `runs/ctx_cache_b/record.rst`), with its change
+list (`runs/ctx_cache_b/changes.txt`); the project's flat checks of clock insertion, skew and clock-tree slew and
+the SLVT share on both revisions; the project's own scan shift and four-state reset simulations (on revision B's
+routed netlist in this session), and its floorplan check; the hand-off views of both revisions (`make handoff`,
+built from the signed-off databases); the release notes (`doc/release.rst`); CI, which passed all five steps in a
+fresh clone with an empty HOME at de7a974 (17 minutes), at 43a8c74 (20 minutes) and at 5108839 (15 minutes).
 
 RTL freeze: the RTL was frozen at commit f4fe789. Four changes followed, each with its reason in its commit message:
 403dad3 (a lookup counts every bad tag word, for the failing bench run `test=parity_ways`), acf0f73 (the RTL's
@@ -92,15 +101,19 @@ the strip against the plan's 1,700). The RTL is frozen again at cc249b5. Commit 
 `ctx_cache.sv` to the order in which the flow stitches the top's scan chains, after the sign-off equivalence check
 of d9e82f9 failed on the partitions' scan inputs.
 
-Open: flat setup at SS on five paths into bank 3 (-14.2 ps), revision B (a timing ECO after its detailed route,
-then its sign-off), revision B's hand-off views, a `make signoff` from a clean checkout on the present
-flow and release 1.0, each in `signoff/pending` with its figure and cause. The top's
-tree is built by script, its trunk runs straight at y 55 um, and a clock ECO after the detailed route brings every
-group of the tree to one target on the routed layout's extraction and puts a buffer at each partition riser's pin
-end. Two timing ECO rounds run in `make` on the routed top: they upsize the data paths under 15 ps, repeat long
-nets, put hold delay cells only at failing endpoints or output port buffers and keep a cell only while setup at SS
-through it holds. Scan mode is settled in the interface manual: both resets are held high in shift and capture, and
-the shift SDC states it. Two `make signoff` runs were made from clean checkouts, of 47af87c and 6c530e6
+Open: flat setup at SS on five paths into bank 3 (-14.2 ps on revision A, -17.8 ps on revision B); revision B's
+clock arrivals, up to 5.9 ps from revision A's; and release 1.0: a `make signoff` from a clean checkout on the
+present flow, its record and `--release` on its layouts. Each is in `signoff/pending` with its figure and cause. A
+clean-checkout run of 5f7a32b was started and stopped after two hours, during the top's detailed route, to
+give its memory to revision B's routing ECO; the whole flow of both levels and revisions takes about
+as long as a working session, so the release run needs one to itself. The top's tree is built by script, its trunk
+runs straight at y 55 um, and a clock ECO after the detailed route brings every group of the tree to one target on
+the routed layout's extraction and puts a buffer at each partition riser's pin end. Two timing ECO rounds run in
+`make` on the routed top: they upsize the data paths under 15 ps, repeat long nets, put hold delay cells only at
+failing endpoints or output port buffers and keep a cell only while setup at SS through it holds. Revision B moves
+the host input port buffers to their pins, sizes the port paths on its routed extraction and repairs the slew of
+its longer port nets. Scan mode is settled in the interface manual: both resets are held high in shift and capture,
+and the shift SDC states it. Two `make signoff` runs were made from clean checkouts, of 47af87c and 6c530e6
 (`runs/make_signoff_6c530e6/record.rst`).
 
 ## Layout of the repository
@@ -135,7 +148,10 @@ the ASAP7 kit of the installation is used.
 | `bash .ci/run` | the test command: function checks with mutants and coverage, the partition flow through placement with its floorplan check, and early sign-off of both levels |
 | `make bank`, `make top` | each level from synthesis through the clock tree, routing, fill and GDS, with reports |
 | `make model` | the Murphi models and their variants (outside CI, about 12 minutes) |
-| `make rev_b` | revision B, the I/O ECO, on revision A's routed top, in `build/ctx_cache_b/` |
+| `make rev_b` | revision B, the I/O ECO, on revision A's routed top, in `build/ctx_cache_b/`: pins and port buffers moved, port paths repaired, detailed route, timing ECO on the routed extraction, routing ECO, GDS, port timing reports and the pin-order check |
+| `make rev_b-changes` | revision B's change list with the clock arrivals of both revisions, `runs/ctx_cache_b/changes.txt` |
+| `make signoff-checks`, `make signoff-checks-b` | the project's own checks (flat timing, clock insertion and tree slew, SLVT share, four-state reset, scan shift) on revision A's or revision B's sign-off run |
+| `make release-record CLOSURE_BUILD=<folder>` | the release run's record of routed databases and GDS against the closure run's build folder, `runs/release/layouts.rst` |
 | `make handoff` | the hand-off views of both revisions (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) in `build/handoff/` |
 | `make signoff` | every level and revision B from a clean checkout, then the sign-off command on each, the project's own checks and the hand-off views |
 
