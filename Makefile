@@ -480,17 +480,16 @@ signoff-checks-b:
 	  SIM_TOP_NETLIST=build/signoff/ctx_cache-b/layout/final.v check-four-state check-scan-shift || status=1; \
 	exit $$status
 
-# both levels are built first, side by side under -j; then one sign-off run at a time, revision B on revision A's
-# routed top, the own checks and the hand-off views
+# Three phases, each one make so that -j runs its parts side by side: both levels, with the partition's sign-off
+# run as soon as the partition is built; revision A's sign-off run and hand-off views beside revision B's build; then
+# revision B's sign-off run beside the own checks of both revisions. With -j2 at most two heavy jobs run at once (a
+# detailed route takes about 25 GB, a sign-off run about 13 GB).
 signoff:
 	status=0; \
-	$(MAKE) -k NUM_CORES=$(NUM_CORES) bank top || status=1; \
-	$(MAKE) -k NUM_CORES=$(NUM_CORES) signoff-ctx_bank check-floorplan-faults || status=1; \
-	$(MAKE) -k NUM_CORES=$(NUM_CORES) signoff-ctx_cache check-floorplan-top || status=1; \
-	$(MAKE) -k NUM_CORES=$(NUM_CORES) rev_b rev_b-changes check-floorplan-b check-pin-order-faults \
-	  signoff-ctx_cache-b || status=1; \
-	$(MAKE) -k NUM_CORES=$(NUM_CORES) signoff-checks signoff-checks-b || status=1; \
-	$(MAKE) -k NUM_CORES=$(NUM_CORES) handoff || status=1; \
+	$(MAKE) -k NUM_CORES=$(NUM_CORES) bank top signoff-ctx_bank check-floorplan-faults || status=1; \
+	$(MAKE) -k NUM_CORES=$(NUM_CORES) signoff-ctx_cache check-floorplan-top handoff-a \
+	  rev_b rev_b-changes check-floorplan-b check-pin-order-faults handoff-b || status=1; \
+	$(MAKE) -k NUM_CORES=$(NUM_CORES) signoff-ctx_cache-b signoff-checks signoff-checks-b || status=1; \
 	exit $$status
 
 # the release run's record of its routed databases and GDS, against the closure run's build folder

@@ -436,3 +436,18 @@ specification's section Revision B's stages).
      - minor
      - Open for revision A's flow.
      - revision A's sign-off electrical check
+   * - Flat timing misses at SS on five paths from the request port into bank 3's input registers (-14.2 ps at
+       revision A), where sign-off, timing the partition through its Liberty view, reads +2.6 ps or better. Read on
+       the flat netlist of revision A: the same path reads +69.5 ps with the derates set to 1.0, so the 5% derates
+       cost it 83.7 ps, about 15 ps of them on the partition's own clock and data paths (its 150 ps from the pin
+       through two hold buffers and the input buffer, and its 142 ps of clock from its pin to the register),
+       which the partition's Liberty view does not carry. The top's part of the path runs through BUFx3 to BUFx16f
+       repeaters of the L and R flavours, which the timing ECO left as they were, since on the view the path had
+       more than its 15 ps margin.
+     - serious
+     - Open: the top's timing ECO should time the flat design, or hold paths into a partition's inputs to a margin
+       that covers the derate of the partition's own paths; either changes revision A's layout. A trial in a flat
+       timing session of revision A, not on the layout: the 968 top cells of the L and R flavours on paths under
+       15 ps took SLVT at their size (no new footprint, so no routing ECO) and the worst flat setup at SS went from
+       -14.2 ps to +11.8 ps (hold not read).
+     - the project's flat timing check

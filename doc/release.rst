@@ -86,10 +86,13 @@ Open items
 ----------
 
 - Flat timing misses at SS on both revisions (``signoff/pending``, row ``flat_timing``). Sign-off, which times the
-  partition through its Liberty view, meets the same paths.
+  partition through its Liberty view, meets the same paths. The cause, read on the flat netlist, is the 5% derate on
+  the partition's own clock and data paths, about 15 ps, which its Liberty view does not carry; the review table
+  gives the fix that a trial supports.
 - Revision B's clock arrivals differ from revision A's by up to 5.9 ps at SS (row ``revision_b_clock_arrivals``).
-- The release run from a clean checkout, its record (``make release-record`` against the closure build) and
-  ``signoff run --release`` on its layouts (row ``release_1_0``). The flow of both levels and both revisions, run in
+- The release run from a clean checkout (``make -j2 NUM_CORES=12 BANK_CORES=6 signoff``), its record
+  (``make release-record`` against the closure build) and ``signoff run --release`` on its layouts (row
+  ``release_1_0``). The flow of both levels and both revisions, run in
   one go, takes about as long as a working session: the top's four detailed routes and routing ECOs alone took
   about 2 hours 40 minutes on 12 threads, and revision B's two about 1 hour 10 minutes.
 - Weaknesses listed as open in the review table: the timing ECO of revision A lists cells that only changed flavour

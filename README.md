@@ -101,7 +101,9 @@ the strip against the plan's 1,700). The RTL is frozen again at cc249b5. Commit 
 `ctx_cache.sv` to the order in which the flow stitches the top's scan chains, after the sign-off equivalence check
 of d9e82f9 failed on the partitions' scan inputs.
 
-Open: flat setup at SS on five paths into bank 3 (-14.2 ps on revision A, -17.8 ps on revision B); revision B's
+Open: flat setup at SS on five paths into bank 3 (-14.2 ps on revision A, -17.8 ps on revision B), whose cause was
+read on the flat netlist: the 5% derates on the partition's own clock and data paths, about 15 ps, are not in the
+partition's Liberty view, so the top's timing ECO saw more margin than the flat design has; revision B's
 clock arrivals, up to 5.9 ps from revision A's; and release 1.0: a `make signoff` from a clean checkout on the
 present flow, its record and `--release` on its layouts. Each is in `signoff/pending` with its figure and cause. A
 clean-checkout run of 5f7a32b was started and stopped after two hours, during the top's detailed route, to
@@ -153,6 +155,6 @@ the ASAP7 kit of the installation is used.
 | `make signoff-checks`, `make signoff-checks-b` | the project's own checks (flat timing, clock insertion and tree slew, SLVT share, four-state reset, scan shift) on revision A's or revision B's sign-off run |
 | `make release-record CLOSURE_BUILD=<folder>` | the release run's record of routed databases and GDS against the closure run's build folder, `runs/release/layouts.rst` |
 | `make handoff` | the hand-off views of both revisions (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) in `build/handoff/` |
-| `make signoff` | every level and revision B from a clean checkout, then the sign-off command on each, the project's own checks and the hand-off views |
+| `make -j2 NUM_CORES=12 BANK_CORES=6 signoff` | every level and revision B from a clean checkout, the sign-off command on each, the project's own checks on both revisions and the hand-off views; with `-j2` the partition's sign-off runs beside the top's build and revision A's beside revision B's. The closure runs used 12 threads for the top and 6 for the partition, and a detailed route repeats only at the same count |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from committed files.
