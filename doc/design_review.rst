@@ -421,7 +421,8 @@ specification's section Revision B's stages).
        picoseconds, so only the cells of failing paths were free to change.
      - minor
      - The timing ECO after the detailed route takes its 15 ps margin in picoseconds and closes what the repair
-       left (one endpoint at -0.1 ps, to +15.6 ps). Open: the global route stage still passes seconds.
+       left (one endpoint at -0.1 ps, to +15.6 ps). The global route stage takes its margin in picoseconds too
+       from the commit after 32c2fb0; no build has run with it yet.
      - revision B's port timing reports
    * - The detailed route of revision B rerouted four clock leaf nets where the new nets crossed them (each within
        1.3 um of its former length), and the new host nets run beside clock wires. Clock arrivals of revision B
@@ -449,5 +450,5 @@ specification's section Revision B's stages).
        that covers the derate of the partition's own paths; either changes revision A's layout. A trial in a flat
        timing session of revision A, not on the layout: the 968 top cells of the L and R flavours on paths under
        15 ps took SLVT at their size (no new footprint, so no routing ECO) and the worst flat setup at SS went from
-       -14.2 ps to +11.8 ps (hold not read).
+       -14.2 ps to +11.8 ps, and its worst flat hold at FF stayed at +5.3 ps.
      - the project's flat timing check

@@ -97,5 +97,5 @@ Open items
   about 2 hours 40 minutes on 12 threads, and revision B's two about 1 hour 10 minutes.
 - Weaknesses listed as open in the review table: the timing ECO of revision A lists cells that only changed flavour
   for its routing ECO; the slew repair's buffers start as BUFx2; revision A's flow does not read output ports' slews;
-  revision B's global route stage passes its repair margin in the wrong unit; revision B's detailed route may
-  reroute clock wires.
+  revision B's detailed route may reroute clock wires. Revision B's global route stage passed its repair margin in
+  the wrong unit on the signed-off build; the fix is committed but no build has run with it.

@@ -1160,6 +1160,6 @@ SS in the functional mode on the flow's extraction, with revision B's budgets:
      - 474
      - 474, and 38 cells to SLVT by the timing ECO
 
-The port repair of the global route stage keeps only the cells of paths that miss on the estimate free: its margin
-of 5 ps is passed to the timer in seconds where the timer reads picoseconds, so only failing paths count. The timing
-ECO after the detailed route takes the margin in picoseconds.
+On the builds in the table, the port repair of the global route stage kept only the cells of paths that missed on
+the estimate free, because its margin of 5 ps reached the timer in seconds where the timer reads picoseconds. The
+stage takes it in picoseconds from the commit after 32c2fb0; no build of revision B has run with that change yet.

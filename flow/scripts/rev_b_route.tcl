@@ -176,11 +176,12 @@ rev_b_port_report "pins moved, global route"
 
 # Only the cells of port paths under the margin may change: every other instance and net is held, and so is
 # every cell with a pin on a clock, since the tree is frozen.
+# in ps, the unit in which find_timing_paths reads -slack_max
 set setup_margin 5
 set free [dict create]
 set clocked [dict create]
 foreach group [dict keys $rev_b_port_groups] {
-  foreach path [rev_b_port_paths $group max [expr {$setup_margin * 1e-12}]] {
+  foreach path [rev_b_port_paths $group max $setup_margin] {
     foreach pin [[$path path] pins] {
       if {[get_property $pin is_port]} {
         continue
