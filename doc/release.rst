@@ -49,7 +49,7 @@ These runs were made in the working build, stage by stage, not by one command fr
    * - ``ctx_cache-b`` (revision B)
      - flow of 172fa71 (``runs/ctx_cache_b/record.rst``)
      - SIGNOFF PASS, 30 checks
-     - RELEASE_B_PLACEHOLDER
+     - SIGNOFF PASS, 31 checks, the record check included (run at 4ad1db2)
 
 The project's own checks on the same runs:
 

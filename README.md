@@ -20,7 +20,9 @@ checks on the layout of the flow of 4204d42 (`runs/ctx_cache_eco2/record.rst`), 
 simulation and mutants met; `signoff run --release` on it reads SIGNOFF PASS with 30 checks. Revision B, the I/O ECO on that layout, is **signed off**: its whole sign-off run reads
 SIGNOFF PASS with 30 checks (`runs/ctx_cache_b/record.rst`, flow of 172fa71), with the AXI4 master pins on the
 south edge in revision A's order, the clock tree, logic, outline and ports frozen, 233 cells added or moved against
-the bound of 1,273, setup +1.7 ps at SS and hold +9.5 ps at FF. The project's own flat checks miss setup at SS by
+the bound of 1,273, setup +1.7 ps at SS and hold +9.5 ps at FF; `signoff run --release` on it reads SIGNOFF PASS
+with 31 checks. These `--release` runs were made on the closure builds, not on a release run from a clean
+checkout. The project's own flat checks miss setup at SS by
 14.2 ps on revision A, on five paths into bank 3's input registers that sign-off times through the partition's
 Liberty view. What is open is listed below and in `signoff/pending`.
 
@@ -71,6 +73,7 @@ states).
 | clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | core 490.0 ps and 49.5 ps skew at SS (395.7 and 61.8 ps at TT, 349.3 and 74.4 ps at FF), the same in shift; register clock 466.3 ps and 17.4 ps at SS | met | same check |
 | clock-tree slew, flat | the SDC's 60 ps at every tree pin | 58.4 ps at SS (core domain, `_36733_/B`), 41.7 ps (register domain); 0 pins over in either mode | met | same check |
 | SLVT share | at most 32% of cells | 7.24% (12,134 of 167,604 cells; top 13.0%, partition 5.3%) | met | `scripts/slvt_share.py` on the same sign-off run |
+| `signoff run --release` on the closure builds | SIGNOFF PASS for `ctx_bank`, `ctx_cache` and `ctx_cache-b` | `ctx_bank` PASS (29 checks, at 2456b3d), `ctx_cache` PASS (30 checks, at 172fa71), `ctx_cache-b` PASS (31 checks, at 4ad1db2) | met on the closure builds; the release run from a clean checkout is not made | `build/signoff/*_release` |
 | revision B sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (not applicable: antenna, rebuilt, faults, record); frozen logic, clock tree, outline and ports: 0 changes | met | `signoff run signoff/ctx_cache-b.toml --record` on `make rev_b` of 172fa71, `runs/ctx_cache_b/record.rst` |
 | revision B setup and hold, routed | not negative | *(estimate)* setup +1.7 ps at SS, +95.4 ps at TT, +137.5 ps at FF; hold +9.5 ps at FF, shift hold +9.5 ps at FF | met | same run |
 | revision B slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | 303.4 ps; 48.4 ps; 20.1 ps at SS | met | same run |
@@ -90,7 +93,8 @@ list (`runs/ctx_cache_b/changes.txt`); the project's flat checks of clock insert
 the SLVT share on both revisions; the project's own scan shift and four-state reset simulations (on revision B's
 routed netlist in this session), and its floorplan check; the hand-off views of both revisions (`make handoff`,
 built from the signed-off databases); the release notes (`doc/release.rst`); CI, which passed all five steps in a
-fresh clone with an empty HOME at de7a974 (17 minutes), at 43a8c74 (20 minutes) and at 5108839 (15 minutes).
+fresh clone with an empty HOME at de7a974 (17 minutes), at 43a8c74 (20 minutes), at 5108839 (15 minutes), at
+4ad1db2 (811 s) and at 32c2fb0 (791 s).
 
 RTL freeze: the RTL was frozen at commit f4fe789. Four changes followed, each with its reason in its commit message:
 403dad3 (a lookup counts every bad tag word, for the failing bench run `test=parity_ways`), acf0f73 (the RTL's
