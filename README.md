@@ -10,8 +10,8 @@ the top `ctx_cache` and the bank partition `ctx_bank`, hardened once and placed 
 ![routed top: four partitions along the north edge, the strip below them with the straight clock trunk at y 55 um, its risers to the partitions, and the victim-buffer macros](runs/ctx_cache_eco2/routed.png)
 
 The design is **not signed off** as a whole: revision A and revision B each sign off at both levels, but the
-project's own flat timing check misses on both, and release 1.0 (a `make signoff` from a clean checkout and
-`signoff run --release` on each configuration) has not been made. The partition `ctx_bank` is **signed off** on its
+project's own flat timing check misses on both, and release 1.0 (a `make signoff` from a clean checkout, with
+`signoff run --release` on the layouts that it builds) has not been made. The partition `ctx_bank` is **signed off** on its
 scripted clock tree: its whole sign-off run reads SIGNOFF PASS with 28 checks on the layout of 53cea3f, rebuilt in
 the main build (`runs/ctx_bank_slew/record.rst`), and `signoff run --release` on it reads SIGNOFF PASS with 29
 checks. The top `ctx_cache` of revision A is **signed off**: its whole sign-off run reads SIGNOFF PASS with 29
@@ -22,9 +22,8 @@ SIGNOFF PASS with 30 checks (`runs/ctx_cache_b/record.rst`, flow of 172fa71), wi
 south edge in revision A's order, the clock tree, logic, outline and ports frozen, 233 cells added or moved against
 the bound of 1,273, setup +1.7 ps at SS and hold +9.5 ps at FF; `signoff run --release` on it reads SIGNOFF PASS
 with 31 checks. These `--release` runs were made on the closure builds, not on a release run from a clean
-checkout. The project's own flat checks miss setup at SS by
-14.2 ps on revision A, on five paths into bank 3's input registers that sign-off times through the partition's
-Liberty view. What is open is listed below and in `signoff/pending`.
+checkout. The project's own flat checks miss setup at SS by 14.2 ps on revision A and 17.8 ps on revision B, on
+five paths into bank 3's input registers that sign-off times through the partition's Liberty view. What is open is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
