@@ -1119,7 +1119,17 @@ Revision B's stages
 #. **Port path repair** on the placement estimate, with every cell held that is not on a port path under the margin,
    no clock cell and no register (sizing and buffering; no buffer removed, so that every net keeps its name), then
    fill with revision A's names wherever the fill repeats.
-#. **Detailed route** of the nets that lost their wires; every other wire of revision A stays.
+#. **Detailed route** of the nets that lost their wires; every other wire of revision A stays. Revision A's clock
+   wires are held through it (``flow/scripts/rev_b_clock_hold.py``): each routed clock net becomes a special net whose
+   special wires repeat its wires shape for shape, which the router treats as fixed and never reroutes, and the free
+   stretches of the two tracks on each side of its wires on M4 to M7 become routing obstructions, so that no new wire
+   runs beside a clock wire and adds coupling to it. After the stage the obstructions and special wires go, and each
+   clock net's wire and cells are checked against revision A's database; the stage fails on any difference. The
+   keep-outs stop at M4, since clock leaf nets also run on M3 and M2 near their registers: with keep-outs on M2 and
+   M3 too, the router broke end-of-line rules of revision A's wires beside them and stopped on a pin without an
+   access point (DRT-1231). Without the hold, the router rerouted four clock leaf nets and ran new host nets beside
+   clock wires, and revision B's clock arrivals differed from revision A's by up to 5.9 ps at SS (the release run of
+   ``runs/release/record.rst``).
 #. **Timing ECO** (``flow/scripts/rev_b_eco.tcl``) on the routed layout's own extraction at SS in the functional mode
    with revision B's budgets. Every data cell on a port path under 15 ps takes the SLVT flavour at its size, which
    keeps its footprint and pins, so it needs no new wire. A cell whose output slew is over 40 ps takes the next size
@@ -1129,7 +1139,9 @@ Revision B's stages
    check, since its property ``slew_max`` of an output port reads low (319.3 ps against 379.9 ps on
    ``m_axi_arid[3]``). A larger or moved cell is legalized with every other cell held, and its nets go to revision
    A's routing ECO (``flow/scripts/eco_repair_route.tcl``). No register, clock cell, tie cell or macro is resized,
-   and no cell is added or removed by this stage.
+   and no cell is added or removed by this stage. The routing ECO is not held as the detailed route is: it
+   legalizes the placement first, and the placer's blocked-layer check fails every cell under a special wire (5,245
+   clock cells on a trial). It routes only the nets of the cells that this stage changed.
 #. **Final stage** of revision A with revision B's constraints and no repair of its own, then GDS with the partitions'
    GDS of revision A, the port timing reports and the pin-order check.
 

@@ -11,7 +11,7 @@ rev_b_sdc := constraints/ctx_cache_b_func.sdc constraints/ctx_cache_func.sdc
 rev_b_scripts := flow/scripts/rev_b_report.tcl flow/scripts/load.tcl flow/scripts/rename_nets.tcl
 
 .PHONY: rev_b ctx_cache_b-global_route ctx_cache_b-route ctx_cache_b-eco ctx_cache_b-final ctx_cache_b-reports rev_b-changes
-.PHONY: check-pin-order check-pin-order-faults check-floorplan-b signoff-ctx_cache-b
+.PHONY: check-pin-order check-pin-order-faults check-clock-hold-faults check-floorplan-b signoff-ctx_cache-b
 
 rev_b: $(TB)/final.odb $(TB)/final.gds ctx_cache_b-reports check-pin-order
 
@@ -31,10 +31,23 @@ $(TB)/global_route.odb: $(REV_B_SOURCE) $(top_route_settings) $(top_all_views) $
 	  SDC=constraints/ctx_cache_b_func.sdc CHANGED=$(TB)/changed.txt REPORT_DIR=$(TB)/reports \
 	  $(OPENROAD) flow/scripts/rev_b_route.tcl,$(TB)/logs/global_route.log)
 
+# Revision A's clock wires are held through revision B's detailed route: special wiring that the router does not
+# touch, with the free tracks beside them obstructed; released after the stage and checked against revision A's
+# database (flow/scripts/rev_b_clock_hold.py).
+rev_b_hold = $(OPENROAD_PYTHON) flow/scripts/rev_b_clock_hold.py hold --in $(1) --out $(2) --record $(3) \
+  > $(TB)/logs/$(notdir $(basename $(2))).log 2>&1 || { cat $(TB)/logs/$(notdir $(basename $(2))).log; exit 1; }
+rev_b_release = $(OPENROAD_PYTHON) flow/scripts/rev_b_clock_hold.py release --in $(1) --out $(2) --record $(3) \
+  --start $(REV_B_SOURCE) > $(TB)/logs/$(notdir $(basename $(2)))_release.log 2>&1 \
+  || { cat $(TB)/logs/$(notdir $(basename $(2)))_release.log; exit 1; }
+
 # the detailed router joins only the nets that lost their wires
-$(TB)/route.odb: $(TB)/global_route.odb $(top_route_settings) flow/scripts/rev_b_detail_route.tcl
+$(TB)/route_held.odb: $(TB)/global_route.odb flow/scripts/rev_b_clock_hold.py
+	$(call rev_b_hold,$<,$@,$(TB)/route_held.json)
+$(TB)/route_routed.odb: $(TB)/route_held.odb $(top_route_settings) flow/scripts/rev_b_detail_route.tcl
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ REPORT_DIR=$(TB)/reports \
 	  $(OPENROAD) flow/scripts/rev_b_detail_route.tcl,$(TB)/logs/route.log)
+$(TB)/route.odb: $(TB)/route_routed.odb $(REV_B_SOURCE) flow/scripts/rev_b_clock_hold.py
+	$(call rev_b_release,$<,$@,$(TB)/route_held.json)
 
 # the timing ECO on the routed layout's extraction: port path cells sized in place at SS, the larger ones legalized
 # with every other cell held; then the routing ECO of revision A on the cells whose footprint changed
@@ -45,6 +58,9 @@ $(TB)/eco.odb: $(TB)/route.odb $(TB)/reports/route.spef $(top_route_settings) $(
 	$(call run,LEVEL=ctx_cache CORNER=SS IN_DB=$< SPEF=$(TB)/reports/route.spef OUT_DB=$@ \
 	  SDC=constraints/ctx_cache_b_func.sdc CHANGED=$(TB)/eco_changed.txt \
 	  $(OPENROAD) flow/scripts/rev_b_eco.tcl,$(TB)/logs/eco.log)
+# The routing ECO is not held: it legalizes the placement first, and the placer's blocked-layer check fails every
+# cell under a special wire (5,245 clock cells on a trial). It routes only the nets of the cells that the timing
+# ECO changed; the change list shows any clock wire that it moved.
 $(TB)/eco_route.odb: $(TB)/eco.odb flow/scripts/eco_repair_route.tcl flow/scripts/rename_nets.tcl $(top_route_settings)
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ CHANGED=$(TB)/eco_changed.txt REPORT_DIR=$(TB)/reports \
 	  $(OPENROAD) flow/scripts/eco_repair_route.tcl,$(TB)/logs/eco_route.log)
@@ -130,6 +146,21 @@ check-pin-order-faults: $(TB)/global_route.odb $(REV_B_SOURCE) scripts/check_pin
 	  grep -q "^FAIL $${item//_/ }:" $(TB)/reports/pin_order_faults.txt || { echo "check-pin-order-faults: $${item//_/ } was not caught"; exit 1; }; \
 	done; \
 	echo "check-pin-order-faults: every fault of the case was caught"
+
+# the clock hold's release check, seen to fail: one obstruction lost, one clock sink moved, one clock wire given
+# to another net
+check-clock-hold-faults: $(TB)/route_routed.odb $(TB)/route_held.json $(REV_B_SOURCE) flow/scripts/rev_b_clock_hold.py
+	rm -f $(TB)/clock_hold_faults.odb; status=0; \
+	$(OPENROAD_PYTHON) flow/scripts/rev_b_clock_hold.py release --in $(TB)/route_routed.odb \
+	  --out $(TB)/clock_hold_faults.odb --record $(TB)/route_held.json --start $(REV_B_SOURCE) --inject \
+	  > $(TB)/reports/clock_hold_faults.txt 2>&1 || status=$$?; \
+	cat $(TB)/reports/clock_hold_faults.txt; \
+	test $$status -eq 1 || { echo "check-clock-hold-faults: the check did not fail as a check (status $$status)"; exit 1; }; \
+	for fault in "obstructions in the database" "its cells differ" "detached routed wire is lost" "routed wire differs"; do \
+	  grep -q "$$fault" $(TB)/reports/clock_hold_faults.txt || { echo "check-clock-hold-faults: '$$fault' was not caught"; exit 1; }; \
+	done; \
+	test ! -e $(TB)/clock_hold_faults.odb || { echo "check-clock-hold-faults: a database was written"; exit 1; }; \
+	echo "check-clock-hold-faults: every injected fault was caught"
 
 # the floorplan check with revision B's pin sides
 check-floorplan-b: $(TB)/final.odb scripts/check_floorplan.py flow/ctx_cache/settings.tcl
