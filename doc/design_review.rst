@@ -428,14 +428,31 @@ specification's section Revision B's stages).
      - revision B's port timing reports
    * - The detailed route of revision B rerouted four clock leaf nets where the new nets crossed them (each within
        1.3 um of its former length), and the new host nets run beside clock wires. Clock arrivals of revision B
-       differ from revision A's by up to 6.0 ps at SS and 3.4 ps at FF, where two extractions of revision A agree
+       differ from revision A's by up to 5.9 ps at SS and 3.4 ps at FF, where two extractions of revision A agree
        exactly.
      - medium
-     - Listed per register in the change list. Open: holding the clock nets as fixed wiring during revision B's
-       detailed route, as the routing ECO holds wide-rule nets. The detailed router has no option of its own for
-       it: in the OpenROAD thread "New Incremental Routing broke detailed routing", its maintainers state that the
-       incremental router does not honour FIXED routing.
-     - the change list (``runs/ctx_cache_b/changes.txt``) and revision B's sign-off timing
+     - Reduced, still open. From bea4f19 the detailed route holds every clock net as special wiring, with the free
+       stretches of the two tracks beside its wires on M4 to M7 obstructed, and checks each clock wire and cell
+       against revision A's database after the route (``flow/scripts/rev_b_clock_hold.py``). On the same revision
+       A: all 1,328 clock wires kept through the route; arrivals within 2.6 ps at SS and 1.6 ps at FF (772 pins
+       over 1 ps, 16 over 2 ps, against 1,731 and 1,558). What remains: the unheld routing ECO after the timing ECO
+       rerouted one leaf net, and new wires run beside the leaf nets' M2 and M3 stretches. Keep-outs on M2 and M3
+       made the router stop on a pin without an access point (DRT-1231); holding the routing ECO fails its
+       placement check on the cells under special wires (DPL-0010). Row ``revision_b_clock_arrivals`` of
+       ``signoff/pending``.
+     - the change list (``runs/ctx_cache_b/changes.txt``) of ``runs/ctx_cache_b_hold/record.rst``
+   * - Holding routed nets as special wiring through a detailed route meets three faults of the OpenROAD build
+       here, each seen on a trial: the global router stops (signal 11 in ``mergeSegments``) on a special net that
+       keeps its guides; the router's writer stops (signal 11 in ``dbITerm::setAccessPoint``) on special nets'
+       pins once a new pin access has destroyed their access points; and the writer destroys every routed wire
+       that is not FIXED, a special net's too, so that the held wires would be lost without any error.
+     - serious
+     - Fixed in the hold stage (bea4f19): guides kept in the hold's record, the held pins' preferred access points
+       cleared, the routed wires detached and attached again by their ids; the release check compares every held
+       wire with revision A's, and ``make check-clock-hold-faults`` shows it failing on injected faults. The
+       routing ECO of revision A's flow holds wide-rule nets the same way but found none to hold on the present
+       top, so it never met these faults.
+     - ``runs/ctx_cache_b_hold/record.rst``
    * - Revision A's own flow has the same blind spot for output ports: its timing ECO scans input pins for slew and
        never output ports. Its sign-off passed, since its output port nets are short.
      - minor

@@ -173,10 +173,12 @@ of ``clk``. ``clk`` must run whenever either reset is asserted or released.
 The chip sees the clock insertion of each interface as the arrival of ``clk`` at that interface's port registers,
 from which the budgets above count. The Liberty views carry it in their arcs. The specification's limits at SS are
 595 ps of insertion for the core clock and 714 ps for the register clock, with 100 ps of skew in each domain, and
-sign-off holds the port registers of each clock within 50 ps of their mean. Revision B changes no clock cell, but
-its new host nets run beside clock wires and its detailed route rerouted four leaf nets, so its clock arrivals
-differ from revision A's by up to 5.9 ps at SS and 3.4 ps at FF, where two extractions of revision A agree exactly
-(``runs/ctx_cache_b/changes.txt``).
+sign-off holds the port registers of each clock within 50 ps of their mean. Revision B changes no clock cell, and
+its detailed route keeps every clock wire of revision A (held as special wiring, with the free tracks beside the
+clock wires on M4 to M7 obstructed). Its routing ECO after the timing ECO reroutes one leaf net, and new wires run
+beside the leaf nets' M2 and M3 stretches near their registers, so its clock arrivals differ from revision A's by up
+to 2.6 ps at SS and 1.6 ps at FF, where two extractions of revision A agree exactly (``runs/ctx_cache_b/changes.txt``
+of ``runs/ctx_cache_b_hold/record.rst``; 5.9 and 3.4 ps in release 1.0, built before the hold).
 
 .. list-table::
    :header-rows: 1
@@ -377,14 +379,16 @@ Revision A and revision B
      - unchanged
    * - cells
      - as built
-     - revision A's, with the AXI4 port nets routed again: 222 buffers added, 279 cells resized, 11 moved (4 input
+     - revision A's, with the AXI4 port nets routed again: 222 buffers added, 422 cells resized (144 of them to SLVT
+       by the flat stage), 11 moved (4 input
        port buffers to their pins, 2 hold delay cells half way to theirs, and cells that legalization shifted), 233
        added or moved against the bound of 1,273 (3% of revision A's placed cells); ``runs/ctx_cache_b/changes.txt``
        lists each
    * - clock arrivals at the registers
      - as built
-     - within 5.9 ps of revision A's at SS and 3.4 ps at FF: no clock cell changed, but four leaf nets were rerouted
-       where the new nets crossed them, and the new nets run beside clock wires
+     - within 2.6 ps of revision A's at SS and 1.6 ps at FF: no clock cell changed and the detailed route keeps
+       every clock wire, but the routing ECO reroutes one leaf net and new wires run beside the leaf nets' M2 and M3
+       stretches (release 1.0: 5.9 and 3.4 ps, four leaf nets rerouted)
    * - hand-off views
      - ``build/handoff/a``
      - ``build/handoff/b``

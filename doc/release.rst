@@ -13,6 +13,12 @@ revisions. That run was stopped once and resumed, and the clone was brought forw
 (``signoff/pending``): revision B's clock arrivals differ from revision A's by up to 5.9 ps, since its detailed
 route reroutes four clock leaf nets.
 
+**After release 1.0.** Revision B's flow now holds revision A's clock wires through its detailed route (bea4f19;
+the specification's section Revision B's stages). Revision B built with it in the closure build, on the same
+revision A, reads SIGNOFF PASS with 31 checks at the release bars, and its clock arrivals come within 2.6 ps of
+revision A's at SS and 1.6 ps at FF (``runs/ctx_cache_b_hold/record.rst``). That build is not part of release 1.0,
+and no release run has been made with this flow.
+
 Contents
 --------
 
@@ -151,4 +157,5 @@ Open items
   40 minutes and its own checks 17 minutes.
 - Weaknesses listed as open in the review table: the timing ECO of revision A lists cells that only changed flavour
   for its routing ECO; the slew repair's buffers start as BUFx2; revision A's flow does not read output ports' slews;
-  revision B's detailed route reroutes four clock leaf nets (row ``revision_b_clock_arrivals``).
+  revision B's detailed route reroutes four clock leaf nets (row ``revision_b_clock_arrivals``; after release 1.0
+  the detailed route keeps every clock wire, and the arrivals come within 2.6 ps).

@@ -273,3 +273,15 @@ The DRC column of the routed run is the router's own count and sign-off's drc ch
      - 0 router violations; drc passes on every level
      - 4,536, 6,688, 6,740 cell area
      - ``release/record.rst``
+   * - revision B with revision A's clock wires held through its detailed route (bea4f19), on the top of the
+       release run
+     - ``ctx_cache`` revision B
+     - pins moved, held detailed route, timing ECO, routing ECO, GDS; whole sign-off run at the release bars,
+       SIGNOFF PASS (31 checks), and one with ``--record`` (30 checks); clock arrivals within 2.6 ps of revision A's
+     - +16.9 (sign-off)
+     - 0
+     - +9.9 at FF; shift +9.9 at FF (sign-off)
+     - 0
+     - 0 router violations after the route and the routing ECO; drc passes
+     - 6,740 cell area
+     - ``ctx_cache_b_hold/record.rst``

@@ -45,11 +45,11 @@ ctx_cache-b,die_area_um2,148512
 ctx_cache-b,eco_cells_added_or_moved,233
 ctx_cache-b,excepted_endpoints,1101
 ctx_cache-b,exceptions,9
-ctx_cache-b,hold_slack_ns,0.009528
+ctx_cache-b,hold_slack_ns,0.009948
 ctx_cache-b,max_delays_ns,3
 ctx_cache-b,period_ns,1
-ctx_cache-b,power_mw,246.318
-ctx_cache-b,setup_slack_ns,0.016797
+ctx_cache-b,power_mw,246.597
+ctx_cache-b,setup_slack_ns,0.016885
 ctx_cache-b,synth_cells,25658
 ctx_cache-b,timed_endpoints,34081
-ctx_cache-b,wire_length_um,1.70638e+06
+ctx_cache-b,wire_length_um,1.7064e+06

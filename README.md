@@ -19,9 +19,12 @@ SIGNOFF PASS with 31 checks (setup +16.8 ps at SS, hold +9.5 ps at FF, clock tre
 (+11.8 ps at SS, +5.3 ps of hold at FF), clock insertion, skew and tree slew per domain and mode, the SLVT share,
 the four-state reset and the scan shift of every chain. The partition and revision A of the release run are
 byte-identical to the closure build's. That run was stopped once and resumed, and its clone brought forward between
-phases; a run from one commit without a stop has not been made. One item stays open in `signoff/pending`: revision
-B's clock arrivals differ from revision A's by up to 5.9 ps, because its detailed route reroutes four clock leaf
-nets.
+phases; a run from one commit without a stop has not been made. Since release 1.0, revision B's flow holds revision
+A's clock wires through its detailed route (bea4f19). Revision B built with it in the closure build, on the same
+revision A, reads SIGNOFF PASS with 31 checks at the release bars (`runs/ctx_cache_b_hold/record.rst`); its clock
+arrivals come within 2.6 ps of revision A's at SS (5.9 ps in release 1.0). That difference stays open in
+`signoff/pending`: the routing ECO after the timing ECO reroutes one clock leaf net, and new wires run beside the
+leaf nets' M2 and M3 stretches. No release run has been made with this flow.
 
 ## Targets and measured results
 
@@ -64,20 +67,20 @@ states).
 | top DRC, LVS, routing | clean | 0 router violations after the three routing ECOs; LVS passes; DRC passes on the 308 windows drawn | met | same run |
 | top static IR drop | 1.0% | *(estimate)* 0.48% VDD, 0.46% VSS | met | same run |
 | flat timing | not negative | func setup +11.8 ps at SS (a path inside the partitions), +171.7 ps at TT, +211.8 ps at FF; hold +22.4 ps at SS, +11.9 ps at TT, +5.3 ps at FF, shift +5.3 ps at FF (before the flat stage: -14.2 ps at SS) | met | `scripts/flat_checks.py` on the sign-off run of `runs/ctx_cache_flat/record.rst` (a36d0ef) |
-| flat timing, revision B | not negative | func setup +11.8 ps at SS, +95.4 ps at TT, +137.5 ps at FF; hold +22.4 ps at SS, +11.9 ps at TT, +5.3 ps at FF, shift +5.3 ps at FF (before the flat stage, on 172fa71: -17.8 ps at SS) | met | `make signoff-checks-b` on the release run, `runs/release/record.rst` (b340321) |
+| flat timing, revision B | not negative | func setup +11.8 ps at SS, +95.5 ps at TT, +137.6 ps at FF; hold +22.4 ps at SS, +11.9 ps at TT, +5.3 ps at FF, shift +5.3 ps at FF (before the flat stage, on 172fa71: -17.8 ps at SS) | met | `make signoff-checks-b` on revision B with the clock hold, `runs/ctx_cache_b_hold/record.rst` (bea4f19); the same setup and hold at SS and FF in release 1.0 |
 | clock insertion, skew and tree slew, flat, revision B | as for revision A | core 490.0 ps and 49.5 ps skew at SS, register clock 466.3 ps; tree slew 58.4 ps at most; the same in shift | met | same check |
-| SLVT share, revision B | at most 32% of cells | 8.39% (top 17.53%, partition 5.27%) | met | same check |
+| SLVT share, revision B | at most 32% of cells | 8.38% (top 17.50%, partition 5.27%) | met | same check |
 | clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | core 490.0 ps and 49.5 ps skew at SS (395.7 and 61.8 ps at TT, 349.3 and 74.4 ps at FF), the same in shift; register clock 466.3 ps and 17.4 ps at SS | met | `scripts/flat_checks.py` on the sign-off run of `runs/ctx_cache_flat/record.rst` (a36d0ef; the same figures as on 4204d42) |
 | clock-tree slew, flat | the SDC's 60 ps at every tree pin | 58.4 ps at SS (core domain, `_36733_/B`), 41.7 ps (register domain); 0 pins over in either mode | met | `scripts/flat_checks.py` on the sign-off run of `runs/ctx_cache_flat/record.rst` (a36d0ef; the same figures as on 4204d42) |
 | SLVT share | at most 32% of cells | 8.27% (13,860 of 167,604 cells; top 17.11%, partition 5.27%) | met | `scripts/slvt_share.py` on the sign-off run of `runs/ctx_cache_flat/record.rst` |
 | `signoff run --release` on the closure builds | SIGNOFF PASS for `ctx_bank`, `ctx_cache` and `ctx_cache-b` | `ctx_bank` PASS (29 checks, at 2456b3d), `ctx_cache` PASS (30 checks, at 172fa71), `ctx_cache-b` PASS (31 checks, at 4ad1db2) | met on the closure builds | `build/signoff/*_release` |
 | release run: `make -j2 NUM_CORES=12 BANK_CORES=6 signoff` in a clean clone | SIGNOFF PASS at the release bars for `ctx_bank`, `ctx_cache` and `ctx_cache-b` | `ctx_bank` PASS (29 checks, `signoff run --release`), `ctx_cache` PASS (30 checks), `ctx_cache-b` PASS (31 checks), both at the release bars from `make`; own checks of both revisions pass | met | `runs/release/record.rst` (clone resumed at 262ec8d, brought forward to b340321) |
-| revision B sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks at the release bars (not applicable: antenna, rebuilt, faults); frozen logic, clock tree, outline and ports: 0 changes | met | release run, `runs/release/record.rst` (b340321); on 172fa71: SIGNOFF PASS, 30 checks, `runs/ctx_cache_b/record.rst` |
-| revision B setup and hold, routed | not negative | *(estimate)* setup +16.8 ps at SS, +95.4 ps at TT, +137.5 ps at FF; hold +20.2 ps at SS, +17.5 ps at TT, +9.5 ps at FF, shift hold +9.5 ps at FF | met | release run |
-| revision B slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | 303.4 ps; 48.4 ps; 20.1 ps at SS | met | release run |
-| revision B size of the change | at most 3% of the top's 42,464 placed cells added or moved (1,273) | 233 (222 added, 11 moved; 437 resized, not bounded, 162 of them by the flat stage); partitions unchanged | met | release run, goal `eco_cells_added_or_moved`; `runs/ctx_cache_b/changes.txt` |
-| revision B request port, at 520 ps | not negative | *(estimate)* setup +47.6 ps on the inputs, +59.0 ps on the outputs at SS (revision A at 400 ps: +167.6 and +179.0 ps); `rst_n` to the handshake outputs +16.8 ps (A: +93.4 ps) | met | flow's extraction in the release run, `build/ctx_cache_b/reports/timing_final_SS.txt` |
-| revision B clock arrivals against revision A | equal up to extraction noise | up to 5.9 ps at SS and 3.4 ps at FF, where the noise is 0.000 ps: no clock cell changed, but four leaf nets were rerouted and the new nets run beside clock wires | missed | `runs/ctx_cache_b/changes.txt`, regenerated by the release run |
+| revision B sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks at the release bars (not applicable: antenna, rebuilt, faults); frozen logic, clock tree, outline and ports: 0 changes | met | revision B with the clock hold, `runs/ctx_cache_b_hold/record.rst` (bea4f19, closure build); release 1.0: SIGNOFF PASS, 31 checks, `runs/release/record.rst` (b340321) |
+| revision B setup and hold, routed | not negative | *(estimate)* setup +16.9 ps at SS, +95.5 ps at TT, +137.6 ps at FF; hold +18.4 ps at SS, +17.6 ps at TT, +9.9 ps at FF, shift hold +9.9 ps at FF (release 1.0: +16.8 ps setup, +9.5 ps hold) | met | `runs/ctx_cache_b_hold/record.rst` (bea4f19) |
+| revision B slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | 303.4 ps; 48.4 ps; 19.6 ps at SS, 28.3 ps at FF | met | same run |
+| revision B size of the change | at most 3% of the top's 42,464 placed cells added or moved (1,273) | 233 (222 added, 11 moved; 422 resized, not bounded, 144 of them by the flat stage); partitions unchanged | met | same run, goal `eco_cells_added_or_moved`; `runs/ctx_cache_b/changes.txt` |
+| revision B request port, at 520 ps | not negative | *(estimate)* setup +47.6 ps on the inputs, +59.0 ps on the outputs at SS (revision A at 400 ps: +167.6 and +179.0 ps); `rst_n` to the handshake outputs +16.9 ps (A: +93.4 ps) | met | flow's extraction of the same run, `build/ctx_cache_b/reports/timing_final_SS.txt` |
+| revision B clock arrivals against revision A | equal up to extraction noise | up to 2.6 ps at SS and 1.6 ps at FF (772 pins over 1 ps at SS), where the noise is 0.000 ps: no clock cell changed and the detailed route keeps every clock wire, but the routing ECO reroutes one leaf net and new wires run beside the leaf nets' M2 and M3 stretches (release 1.0: 5.9 and 3.4 ps) | missed (pending) | `runs/ctx_cache_b/changes.txt` of `runs/ctx_cache_b_hold/record.rst` (bea4f19) |
 
 ## What is closed and what is open
 
@@ -102,8 +105,9 @@ the strip against the plan's 1,700). The RTL is frozen again at cc249b5. Commit 
 `ctx_cache.sv` to the order in which the flow stitches the top's scan chains, after the sign-off equivalence check
 of d9e82f9 failed on the partitions' scan inputs.
 
-Open: revision B's clock arrivals, up to 5.9 ps from revision A's (`signoff/pending`, with its cause), and a
-release run from one commit without a stop. Closed in the last runs: flat setup at SS on five paths into bank 3
+Open: revision B's clock arrivals, up to 2.6 ps from revision A's with the clock hold of bea4f19 (5.9 ps in release
+1.0; `signoff/pending`, with its cause), and a release run from one commit without a stop, which has not been made
+with the present flow either. Closed in the last runs: flat setup at SS on five paths into bank 3
 (-14.2 ps on revision A, -17.8 ps on revision B), whose cause was read on the flat netlist: the 5% derates on the
 partition's own clock and data paths, about 15 ps, are not in the partition's Liberty view, so the top's timing ECO
 saw more margin than the flat design has. A flat threshold-voltage stage ahead of the final stage of both revisions
@@ -153,7 +157,8 @@ the ASAP7 kit of the installation is used.
 | `bash .ci/run` | the test command: function checks with mutants and coverage, the partition flow through placement with its floorplan check, and early sign-off of both levels |
 | `make bank`, `make top` | each level from synthesis through the clock tree, routing, fill and GDS, with reports |
 | `make model` | the Murphi models and their variants (outside CI, about 12 minutes) |
-| `make rev_b` | revision B, the I/O ECO, on revision A's routed top, in `build/ctx_cache_b/`: pins and port buffers moved, port paths repaired, detailed route, timing ECO on the routed extraction, routing ECO, GDS, port timing reports and the pin-order check |
+| `make rev_b` | revision B, the I/O ECO, on revision A's routed top, in `build/ctx_cache_b/`: pins and port buffers moved, port paths repaired, detailed route with revision A's clock wires held and checked, timing ECO on the routed extraction, routing ECO, GDS, port timing reports and the pin-order check |
+| `make check-clock-hold-faults` | the clock hold's release check on injected faults (an obstruction lost, a clock sink moved, a clock wire given to another net); passes only if each is caught |
 | `make rev_b-changes` | revision B's change list with the clock arrivals of both revisions, `runs/ctx_cache_b/changes.txt` |
 | `make signoff-checks`, `make signoff-checks-b` | the project's own checks (flat timing, clock insertion and tree slew, SLVT share, four-state reset, scan shift) on revision A's or revision B's sign-off run |
 | `make release-record CLOSURE_BUILD=<folder>` | the release run's record of routed databases and GDS against the closure run's build folder, `runs/release/layouts.rst` |
