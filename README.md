@@ -94,7 +94,7 @@ checks on both revisions of that run: flat timing, clock insertion, skew and clo
 scan shift and the four-state reset; its floorplan check; the hand-off views of both revisions (`make handoff`,
 built in the release run from the signed-off databases); the release notes (`doc/release.rst`); CI, which passed all five steps in a
 fresh clone with an empty HOME at de7a974 (17 minutes), at 43a8c74 (20 minutes), at 5108839 (15 minutes), at
-4ad1db2 (811 s), at 32c2fb0 (791 s), at 7874c57 (623 s) and at db1b794 (488 s).
+4ad1db2 (811 s), at 32c2fb0 (791 s), at 7874c57 (623 s), at db1b794 (488 s) and at 4181b1c (605 s).
 
 RTL freeze: the RTL was frozen at commit f4fe789. Four changes followed, each with its reason in its commit message:
 403dad3 (a lookup counts every bad tag word, for the failing bench run `test=parity_ways`), acf0f73 (the RTL's
