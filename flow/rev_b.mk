@@ -43,6 +43,7 @@ rev_b_release = $(OPENROAD_PYTHON) flow/scripts/rev_b_clock_hold.py release --in
 # the detailed router joins only the nets that lost their wires
 $(TB)/route_held.odb: $(TB)/global_route.odb flow/scripts/rev_b_clock_hold.py
 	$(call rev_b_hold,$<,$@,$(TB)/route_held.json)
+$(TB)/route_held.json: $(TB)/route_held.odb
 $(TB)/route_routed.odb: $(TB)/route_held.odb $(top_route_settings) flow/scripts/rev_b_detail_route.tcl
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ REPORT_DIR=$(TB)/reports \
 	  $(OPENROAD) flow/scripts/rev_b_detail_route.tcl,$(TB)/logs/route.log)
