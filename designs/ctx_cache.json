@@ -99,7 +99,8 @@
       "+test=review_victim",
       "+test=review_order",
       "+test=parity_ways",
-      "+test=bank_rules"
+      "+test=bank_rules",
+      "+test=port_held_failure"
     ]
   },
   "spec": "doc/interface.rst",

@@ -204,6 +204,17 @@ Runs
        outstanding together, and 12 rounds of failed refills in all four banks at once, each with four reads
        waiting that must get one error response each
      - 31,154
+   * - ``test=port_held_failure``
+     - requests of a line held in the request port when the line's refill fails, in every bank, with the error on
+       beat 0, beat 1 or both: write, two reads of other lines and a second write, which take the bank's four
+       request credits, then a read of the line that waits at the port, and the same with a read of the line's set
+       first so that the second write waits at the port too, back to back with 40-cycle refills and 12 to 18
+       cycles apart with 300-cycle refills. The waiting read must get ``rsp_error`` with zero data, both writes
+       must be dropped, ``REFILLS``, ``READ_ERRORS``, the hit and miss counters and the capture are checked, and
+       the next read must fetch the line again without the writes. A further write of the line accepted 3 cycles
+       before to 12 cycles after the failing beat on R must be dropped up to 1 cycle after it, and either outcome
+       is then judged by whether the line is fetched again
+     - 42,510
 
 Every run starts with both resets asserted for 16 cycles and released at a random phase. In the reset runs the
 background traffic keeps a request offered through each reset, so that one is accepted in the first cycle in which
@@ -448,9 +459,9 @@ Known misses and weaknesses
   checks only that earlier arms have no effect and later ones arm a new flip. The RTL arms a new flip, at offset 3
   of the sweep. On build copies of the RTL, the run still passed when an arm in the cycle of the use was ignored
   (the last arming offset became 2), and its sweep check failed when an arm one cycle after the use was lost.
-- The interface manual gives no line address for a parity error found in an empty tag word, which a flip on an
-  invalidation makes. The RTL reports tag 0 with the word's set and bank, and ``test=parity_ways`` prints
-  ``ERROR_ADDR`` there without judging it.
+- ``test=parity_ways`` prints ``ERROR_ADDR`` for a parity error found in an empty tag word, which a flip on an
+  invalidation makes, without judging it against the address that the interface manual gives (tag 0 with the word's
+  set and bank).
 - The capture order between errors of different sources in one core cycle is tested only within one bank, by the
   lookup of ``test=parity_ways`` that finds a clean and a dirty bad word. Requests enter one per cycle, so two
   lookups that find bad parity in two banks report one cycle apart at the least.

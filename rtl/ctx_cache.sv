@@ -101,6 +101,11 @@ module ctx_cache
   logic [BANK_ADDR_WIDTH-1:0]            head_addr;
   logic [SECTORS-1:0]                    head_mask;
   logic [REQ_ID_WIDTH-1:0]               head_id;
+  logic                                  head_failed;
+  logic                                  error_ready;
+  logic                                  error_load;
+  logic                                  port_read_miss;
+  logic                                  port_write_miss;
   logic [LINE_WIDTH-1:0]                 head_wdata;
   logic [BANKS-1:0]                      bank_req_valid;
   logic [BANKS-1:0]                      bank_req_credit;
@@ -163,6 +168,8 @@ module ctx_cache
   logic [BANKS-1:0]                      bank_read_miss_q;
   logic [BANKS-1:0]                      bank_write_hit_q;
   logic [BANKS-1:0]                      bank_write_miss_q;
+  logic                                  port_read_miss_q;
+  logic                                  port_write_miss_q;
   logic [BANKS-1:0]                      bank_dirty_evict_q;
   logic [BANKS-1:0][WORD_COUNT_WIDTH-1:0] bank_parity_error_q;
   logic [BANKS-1:0][WORD_COUNT_WIDTH-1:0] bank_lost_data_q;
@@ -208,9 +215,12 @@ module ctx_cache
     .req_sector_mask(req_sector_mask),
     .req_id         (req_id),
     .req_wdata      (req_wdata),
+    .fail_valid     (read_error),
+    .fail_line      (error_addr),
     .accept_enable  (accept_enable),
     .pop            (pop),
     .head_target    (head_target),
+    .head_failed    (head_failed),
     .head_write     (head_write),
     .head_addr      (head_addr),
     .head_mask      (head_mask),
@@ -219,16 +229,21 @@ module ctx_cache
   );
 
   ctx_steering u_steering (
-    .clk            (clk),
-    .rst_n          (core_reset_n),
-    .head_target    (head_target),
-    .head_write     (head_write),
-    .pop            (pop),
-    .accept_enable  (accept_enable),
-    .bank_req_valid (bank_req_valid),
-    .bank_req_credit(bank_req_credit),
-    .bank_slot_req  (bank_slot_req),
-    .bank_slot_grant(bank_slot_grant)
+    .clk             (clk),
+    .rst_n           (core_reset_n),
+    .head_target     (head_target),
+    .head_failed     (head_failed),
+    .head_write      (head_write),
+    .pop             (pop),
+    .accept_enable   (accept_enable),
+    .error_ready     (error_ready),
+    .error_load      (error_load),
+    .event_read_miss (port_read_miss),
+    .event_write_miss(port_write_miss),
+    .bank_req_valid  (bank_req_valid),
+    .bank_req_credit (bank_req_credit),
+    .bank_slot_req   (bank_slot_req),
+    .bank_slot_grant (bank_slot_grant)
   );
 
   // banks, west to east
@@ -432,6 +447,9 @@ module ctx_cache
     .bank_rsp_id   (bank_rsp_id),
     .bank_rsp_data (bank_rsp_data),
     .bank_rsp_error(bank_rsp_error),
+    .error_load    (error_load),
+    .error_id      (head_id),
+    .error_ready   (error_ready),
     .rsp_valid     (rsp_valid),
     .rsp_id        (rsp_id),
     .rsp_rdata     (rsp_rdata),
@@ -540,6 +558,8 @@ module ctx_cache
     .bank_parity_error  (bank_parity_error),
     .bank_lost_data     (bank_lost_data),
     .bank_event_addr    (bank_event_addr),
+    .port_read_miss     (port_read_miss),
+    .port_write_miss    (port_write_miss),
     .victim_hit         (victim_hit),
     .refill             (refill),
     .writeback          (writeback),
@@ -555,6 +575,8 @@ module ctx_cache
     .bank_parity_error_q(bank_parity_error_q),
     .bank_lost_data_q   (bank_lost_data_q),
     .bank_event_addr_q  (bank_event_addr_q),
+    .port_read_miss_q   (port_read_miss_q),
+    .port_write_miss_q  (port_write_miss_q),
     .victim_hit_q       (victim_hit_q),
     .refill_q           (refill_q),
     .writeback_q        (writeback_q),
@@ -577,6 +599,8 @@ module ctx_cache
     .bank_dirty_evict (bank_dirty_evict_q),
     .bank_parity_error(bank_parity_error_q),
     .bank_lost_data   (bank_lost_data_q),
+    .port_read_miss   (port_read_miss_q),
+    .port_write_miss  (port_write_miss_q),
     .victim_hit       (victim_hit_q),
     .refill           (refill_q),
     .writeback        (writeback_q),

@@ -11,6 +11,8 @@ module ctx_cache_event_pipeline
   input  logic [BANKS-1:0][WORD_COUNT_WIDTH-1:0] bank_parity_error,
   input  logic [BANKS-1:0][WORD_COUNT_WIDTH-1:0] bank_lost_data,
   input  logic [BANKS-1:0][BANK_ADDR_WIDTH-1:0]  bank_event_addr,
+  input  logic                                   port_read_miss,
+  input  logic                                   port_write_miss,
   input  logic                                   victim_hit,
   input  logic                                   refill,
   input  logic                                   writeback,
@@ -27,6 +29,8 @@ module ctx_cache_event_pipeline
   output logic [BANKS-1:0][WORD_COUNT_WIDTH-1:0] bank_parity_error_q,
   output logic [BANKS-1:0][WORD_COUNT_WIDTH-1:0] bank_lost_data_q,
   output logic [BANKS-1:0][BANK_ADDR_WIDTH-1:0]  bank_event_addr_q,
+  output logic                                   port_read_miss_q,
+  output logic                                   port_write_miss_q,
   output logic                                   victim_hit_q,
   output logic                                   refill_q,
   output logic                                   writeback_q,
@@ -46,6 +50,8 @@ module ctx_cache_event_pipeline
     bank_parity_error_q <= bank_parity_error;
     bank_lost_data_q <= bank_lost_data;
     bank_event_addr_q <= bank_event_addr;
+    port_read_miss_q <= port_read_miss;
+    port_write_miss_q <= port_write_miss;
     victim_hit_q <= victim_hit;
     refill_q <= refill;
     writeback_q <= writeback;

@@ -14,6 +14,8 @@ module ctx_counters
   input  logic [BANKS-1:0]                      bank_dirty_evict,
   input  logic [BANKS-1:0][WORD_COUNT_WIDTH-1:0] bank_parity_error,
   input  logic [BANKS-1:0][WORD_COUNT_WIDTH-1:0] bank_lost_data,
+  input  logic                                  port_read_miss,
+  input  logic                                  port_write_miss,
   input  logic                                  victim_hit,
   input  logic                                  refill,
   input  logic                                  writeback,
@@ -32,6 +34,8 @@ module ctx_counters
   // events of this cycle, in register order
   always_comb begin
     step = '0;
+    step[1] = STEP_WIDTH'(port_read_miss);
+    step[3] = STEP_WIDTH'(port_write_miss);
     for (int b = 0; b < BANKS; b++) begin
       step[0] = step[0] + STEP_WIDTH'(bank_read_hit[b]);
       step[1] = step[1] + STEP_WIDTH'(bank_read_miss[b]);

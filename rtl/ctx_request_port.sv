@@ -14,9 +14,13 @@ module ctx_request_port
   input  logic [REQ_ID_WIDTH-1:0]    req_id,
   input  logic [LINE_WIDTH-1:0]      req_wdata,
 
+  input  logic                       fail_valid,
+  input  logic [LINE_ADDR_WIDTH-1:0] fail_line,
+
   input  logic                       accept_enable,
   input  logic                       pop,
   output logic [BANKS-1:0]           head_target,
+  output logic                       head_failed,
   output logic                       head_write,
   output logic [BANK_ADDR_WIDTH-1:0] head_addr,
   output logic [SECTORS-1:0]         head_mask,
@@ -42,6 +46,13 @@ module ctx_request_port
   logic                    skid_valid_next;
   logic [BANKS-1:0]        skid_target_q;
   logic [FIELDS_WIDTH-1:0] skid_fields_q;
+  logic                    fail_valid_q;
+  logic [LINE_ADDR_WIDTH-1:0] fail_line_q;
+  logic [BANKS-1:0]        fail_target;
+  logic                    head_match;
+  logic                    skid_match;
+  logic                    head_failed_q;
+  logic                    skid_failed_q;
 
   // bank decode ahead of the registers
   always_comb begin
@@ -85,6 +96,47 @@ module ctx_request_port
       end
     end
   end
+
+  // Requests held here when a refill of their line fails were accepted before the failure, so they are failed too.
+  // The event is registered once more, which keeps the compare local to the port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fail_valid_q <= 1'b0;
+    end else begin
+      fail_valid_q <= fail_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fail_line_q <= fail_line;
+  end
+
+  always_comb begin
+    fail_target = '0;
+    fail_target[fail_line_q[BANK_INDEX_WIDTH-1:0]] = 1'b1;
+  end
+
+  assign head_match = fail_valid_q & head_valid_q & (head_target_q == fail_target) &
+                      (head_addr == fail_line_q[LINE_ADDR_WIDTH-1:BANK_INDEX_WIDTH]);
+  assign skid_match = fail_valid_q & skid_valid_q & (skid_target_q == fail_target) &
+                      (skid_fields_q[FIELDS_WIDTH-2 -: BANK_ADDR_WIDTH] ==
+                       fail_line_q[LINE_ADDR_WIDTH-1:BANK_INDEX_WIDTH]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_failed_q <= 1'b0;
+      skid_failed_q <= 1'b0;
+    end else begin
+      skid_failed_q <= !skid_load & skid_valid_next & (skid_failed_q | skid_match);
+      if (head_load) begin
+        head_failed_q <= skid_valid_q & (skid_failed_q | skid_match);
+      end else begin
+        head_failed_q <= !pop & (head_failed_q | head_match);
+      end
+    end
+  end
+
+  assign head_failed = head_failed_q;
 
   // request fields
   ctx_clock_gate u_head_gate (

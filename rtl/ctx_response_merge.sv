@@ -10,6 +10,10 @@ module ctx_response_merge
   input  logic [BANKS-1:0][LINE_WIDTH-1:0]    bank_rsp_data,
   input  logic [BANKS-1:0]                    bank_rsp_error,
 
+  input  logic                                error_load,
+  input  logic [REQ_ID_WIDTH-1:0]             error_id,
+  output logic                                error_ready,
+
   output logic                                rsp_valid,
   output logic [REQ_ID_WIDTH-1:0]             rsp_id,
   output logic [LINE_WIDTH-1:0]               rsp_rdata,
@@ -24,6 +28,9 @@ module ctx_response_merge
   logic [REQ_ID_WIDTH-1:0] id_q;
   logic [LINE_WIDTH-1:0]   data_q;
   logic                    error_q;
+  logic                    port_error_valid_q;
+  logic [REQ_ID_WIDTH-1:0] port_error_id_q;
+  logic                    port_error_send;
 
   // Each bank drives zeros while its response is invalid, so the bus is ORed in as it runs west, one stage
   // beside each bank.
@@ -50,19 +57,38 @@ module ctx_response_merge
 
   assign {merged_valid, merged_id, merged_data, merged_error} = chain[0];
 
+  // The port's error response for a failed read takes the output register in a cycle without a bank response,
+  // because bank responses cannot wait. Bank data is zero in such a cycle.
+  assign port_error_send = port_error_valid_q & !merged_valid;
+  assign error_ready = !port_error_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_error_valid_q <= 1'b0;
+    end else begin
+      port_error_valid_q <= error_load | (port_error_valid_q & merged_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (error_load) begin
+      port_error_id_q <= error_id;
+    end
+  end
+
   // response output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
     end else begin
-      valid_q <= merged_valid;
+      valid_q <= merged_valid | port_error_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    id_q <= merged_id;
+    id_q <= merged_id | (port_error_id_q & {REQ_ID_WIDTH{port_error_send}});
     data_q <= merged_data;
-    error_q <= merged_error;
+    error_q <= merged_error | port_error_send;
   end
 
   // The whole response is gated, because the port promises zeros while rsp_valid is low and a response can sit

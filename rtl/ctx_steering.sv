@@ -5,9 +5,15 @@ module ctx_steering
   input  logic                  rst_n,
 
   input  logic [BANKS-1:0]      head_target,
+  input  logic                  head_failed,
   input  logic                  head_write,
   output logic                  pop,
   output logic                  accept_enable,
+
+  input  logic                  error_ready,
+  output logic                  error_load,
+  output logic                  event_read_miss,
+  output logic                  event_write_miss,
 
   output logic [BANKS-1:0]      bank_req_valid,
   input  logic [BANKS-1:0]      bank_req_credit,
@@ -31,6 +37,7 @@ module ctx_steering
   logic [BANK_INDEX_WIDTH-1:0]        candidate;
   logic [BANKS-1:0]                   winner;
   logic                               winner_found;
+  logic                               failed_pop;
 
   // slot requests, registered once
   always_comb begin
@@ -92,11 +99,25 @@ module ctx_steering
   // A read waits while any response slot is granted.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_req_valid[b] = head_target[b] & bank_open_q[b] & (head_write | !response_any_q);
+      bank_req_valid[b] = head_target[b] & !head_failed & bank_open_q[b] & (head_write | !response_any_q);
     end
   end
 
-  assign pop = |bank_req_valid;
+  // A failed request leaves without a credit. A failed write is dropped here, and a failed read waits for the
+  // one-entry error register of the response output.
+  assign failed_pop = head_failed & (head_write | error_ready);
+  assign error_load = head_failed & !head_write & error_ready;
+  assign pop = |bank_req_valid | failed_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_read_miss <= 1'b0;
+      event_write_miss <= 1'b0;
+    end else begin
+      event_read_miss <= error_load;
+      event_write_miss <= failed_pop & head_write;
+    end
+  end
 
   // request credits
   always_comb begin

@@ -718,6 +718,7 @@ module ctx_cache_tb;
       "review_order": test_review_order();
       "parity_ways": test_parity_ways();
       "bank_rules": test_bank_rules();
+      "port_held_failure": test_port_held_failure();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -1738,3 +1738,253 @@ task automatic test_bank_rules();
   test_failed_refill_crowd();
   check_counters("bank rules");
 endtask
+
+// requests of a line held at the request port when the line's refill fails
+localparam int HELD_SEQUENCE = 0;
+localparam int HELD_WRITE = 1;
+localparam int HELD_LATE_WRITE = 2;
+localparam int HELD_COUNTERS = 6;
+
+logic [11:0] held_counter_address [HELD_COUNTERS] = '{REG_READ_HITS, REG_READ_MISSES, REG_WRITE_HITS,
+                                                      REG_WRITE_MISSES, REG_REFILLS, REG_READ_ERRORS};
+string       held_counter_name [HELD_COUNTERS] = '{"READ_HITS", "READ_MISSES", "WRITE_HITS", "WRITE_MISSES",
+                                                   "REFILLS", "READ_ERRORS"};
+string       held_trace [$];
+string       held_messages [$];
+bit          held_trace_on = 1'b0;
+
+function automatic int error_total();
+  return errors + u_requester.errors + u_axi_checker.errors + u_axil_checker.errors + u_axil.errors;
+endfunction
+
+// acceptances, refill transfers and responses of one case, printed when the case fails
+task automatic held_trace_process();
+  forever begin
+    @(posedge clk);
+    if (held_trace_on) begin
+      if (req_valid && req_ready)
+        held_trace.push_back($sformatf("%0d accept %s line %h mask %b id %0d", cycle, req_write ? "write" : "read",
+                                       req_line_addr, req_sector_mask, req_id));
+      if (m_axi_arvalid && m_axi_arready)
+        held_trace.push_back($sformatf("%0d AR line %h arid %h", cycle, m_axi_araddr[35:6], m_axi_arid));
+      if (m_axi_rvalid && m_axi_rready)
+        held_trace.push_back($sformatf("%0d R rid %h rlast %0d rresp %0d", cycle, m_axi_rid, m_axi_rlast,
+                                       m_axi_rresp));
+      if (rsp_valid)
+        held_trace.push_back($sformatf("%0d response id %0d error %0d data %h", cycle, rsp_id, rsp_error,
+                                       rsp_rdata[511:448]));
+    end
+  end
+endtask
+
+task automatic read_held_counters(output logic [31:0] values [HELD_COUNTERS]);
+  for (int i = 0; i < HELD_COUNTERS; i++) reg_read(held_counter_address[i], values[i]);
+endtask
+
+task automatic held_fail(string message);
+  held_messages.push_back(message);
+  fail(message);
+endtask
+
+task automatic check_held_counters(logic [31:0] base [HELD_COUNTERS], int expected [HELD_COUNTERS], string name);
+  logic [31:0] values [HELD_COUNTERS];
+  read_held_counters(values);
+  for (int i = 0; i < HELD_COUNTERS; i++)
+    if (values[i] - base[i] != expected[i])
+      held_fail($sformatf("%s: %s stepped by %0d, expected %0d", name, held_counter_name[i],
+                          values[i] - base[i], expected[i]));
+endtask
+
+function automatic int refills_of(logic [29:0] line, int from);
+  int count;
+  count = 0;
+  for (int i = from; i < u_memory.ar_lines.size(); i++)
+    if (u_memory.ar_lines[i] == line) count++;
+  return count;
+endfunction
+
+// In shape HELD_SEQUENCE the requests are write A, read X, read Y, write A and read A. The first four take the
+// four request credits of the bank, so read A waits at the port. HELD_WRITE reads a line of A's set before X and Y,
+// so that the second write of A waits at the port too. HELD_LATE_WRITE adds a write of A whose acceptance falls
+// at the given offset from the handshake of the failing beat on R.
+task automatic held_failure_case(int shape, int bank, logic [1:0] beats, bit spread, int late = 0);
+  logic [29:0] line_a;
+  logic [29:0] lines [$];
+  bit write_of [$];
+  logic [3:0] masks [$];
+  int numbers [$];
+  int read_a;
+  int late_write;
+  int later_read;
+  int ar_index;
+  int start_errors;
+  int set_a;
+  int late_offset;
+  bit late_applied;
+  longint failure;
+  longint ar_cycle;
+  logic [31:0] base [HELD_COUNTERS];
+  int expected [HELD_COUNTERS];
+  logic [511:0] late_data;
+  logic [511:0] host_a;
+  string name;
+  string accepted;
+
+  name = $sformatf("held failure, shape %0d, bank %0d, error beats %b", shape, bank, beats);
+  if (spread) name = {name, ", spread"};
+  u_memory.read_latency_min = spread ? 300 : 40;
+  u_memory.read_latency_max = spread ? 300 : 40;
+  wait_quiet();
+  read_held_counters(base);
+  start_errors = error_total();
+  held_trace.delete();
+  held_messages.delete();
+  held_trace_on = 1'b1;
+
+  // lines and requests
+  set_a = fresh_set(bank);
+  line_a = fresh_line(bank, set_a);
+  lines.push_back(line_a);
+  write_of.push_back(1'b1);
+  masks.push_back(4'b0111);
+  if (shape == HELD_WRITE) begin
+    lines.push_back(fresh_line(bank, set_a));
+    write_of.push_back(1'b0);
+    masks.push_back(4'b0000);
+  end
+  for (int i = 0; i < 2; i++) begin
+    lines.push_back(fresh_line(bank, fresh_set(bank)));
+    write_of.push_back(1'b0);
+    masks.push_back(4'b0000);
+  end
+  lines.push_back(line_a);
+  write_of.push_back(1'b1);
+  masks.push_back(4'b1110);
+  lines.push_back(line_a);
+  write_of.push_back(1'b0);
+  masks.push_back(4'b0000);
+  host_a = u_requester.host_line(line_a);
+  u_memory.inject_r_error_beats(line_a, beats, random_range(0, 1) ? 2'b10 : 2'b11);
+
+  // offered back to back, or 12 to 18 cycles apart
+  ar_index = u_memory.ar_lines.size();
+  foreach (lines[i]) begin
+    if (write_of[i]) numbers.push_back(write_line(lines[i], masks[i]));
+    else numbers.push_back(read_line(lines[i], lines[i] == line_a ? EXPECT_ERROR : EXPECT_DATA));
+    if (spread) wait_cycles(random_range(12, 18));
+  end
+  read_a = numbers[numbers.size() - 1];
+
+  // The late write is offered so that its acceptance falls near the failing beat. The memory model sends beat 0
+  // one cycle after the refill's latency has passed, and beat 1 in the next cycle.
+  late_write = -1;
+  late_data = random_line();
+  if (shape == HELD_LATE_WRITE) begin
+    int waited;
+    waited = 0;
+    while (refills_of(line_a, ar_index) == 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    ar_cycle = cycle;
+    while (cycle < ar_cycle + u_memory.read_latency_max + (beats[0] ? 1 : 2) + late - 2) @(posedge clk);
+    late_write = u_requester.push_write(line_a, 4'b1000, late_data);
+  end
+  wait_quiet();
+
+  // every request of A accepted up to the failing beat is failed, the read with its error response
+  failure = u_memory.r_failure_cycle.exists(line_a) ? u_memory.r_failure_cycle[line_a] : -1;
+  if (failure < 0) held_fail($sformatf("%s: no beat with an error on R for line %h", name, line_a));
+  accepted = "";
+  foreach (numbers[i])
+    if (lines[i] == line_a) begin
+      accepted = {accepted, $sformatf(" %0d", u_requester.accept_cycle_of[numbers[i]] - failure)};
+      if (u_requester.accept_cycle_of[numbers[i]] > failure)
+        held_fail($sformatf("%s: request %0d of line %h accepted at %0d, after the failing beat at %0d", name,
+                            numbers[i], line_a, u_requester.accept_cycle_of[numbers[i]], failure));
+    end
+  if (!u_requester.response_seen.exists(read_a))
+    held_fail($sformatf("%s: no response to the read of line %h", name, line_a));
+  else if (!u_requester.response_error[read_a])
+    held_fail($sformatf("%s: read of line %h accepted at %0d, before the failing beat at %0d, answered at %0d %s",
+                        name, line_a, u_requester.accept_cycle_of[read_a], failure,
+                        u_requester.accept_cycle_of[read_a] + u_requester.response_latency[read_a],
+                        "without rsp_error"));
+
+  // A late write accepted within one cycle of the handshake is accepted before the beat leaves the read buffer,
+  // so it must be dropped. A later one may be dropped or applied, and applying it fetches the line again.
+  late_applied = 1'b0;
+  late_offset = 0;
+  if (late_write >= 0) begin
+    late_offset = int'(u_requester.accept_cycle_of[late_write] - failure);
+    accepted = {accepted, $sformatf(", late write %0d", late_offset)};
+    late_applied = refills_of(line_a, ar_index) > 1;
+    if (late_applied && late_offset <= 1)
+      held_fail($sformatf("%s: write of line %h accepted %0d cycles after the failing beat was applied", name,
+                          line_a, late_offset));
+  end
+  if (refills_of(line_a, ar_index) != (late_applied ? 2 : 1))
+    held_fail($sformatf("%s: %0d refills of line %h before its next read, expected %0d", name,
+                        refills_of(line_a, ar_index), line_a, late_applied ? 2 : 1));
+
+  // counters and capture
+  expected = '{0, lines.size() - 2, 0, 2, lines.size() - 2, 1};
+  if (late_write >= 0) begin
+    expected[3]++;
+    expected[4] += late_applied;
+  end
+  check_held_counters(base, expected, {name, ", before the next read"});
+  check_capture(KIND_READ, bank, line_a, 1'b0, name);
+  clear_capture();
+
+  // the next read fetches A again and returns host memory's data without the dropped writes
+  if (late_applied) host_a[384 +: 128] = late_data[384 +: 128];
+  u_requester.set_line(line_a, host_a);
+  later_read = read_line(line_a);
+  wait_quiet();
+  if (!u_requester.response_seen.exists(later_read)) begin
+    held_fail($sformatf("%s: no response to the next read of line %h", name, line_a));
+  end else if (u_requester.response_error[later_read]) begin
+    held_fail($sformatf("%s: next read of line %h answered with rsp_error", name, line_a));
+  end else begin
+    for (int s = 0; s < 4; s++)
+      if (u_requester.response_data[later_read][128*s +: 128] != host_a[128*s +: 128])
+        held_fail($sformatf("%s: next read of line %h returned sector %0d %h, expected %h", name, line_a, s,
+                            u_requester.response_data[later_read][128*s +: 128], host_a[128*s +: 128]));
+  end
+  if (refills_of(line_a, ar_index) != 2)
+    held_fail($sformatf("%s: %0d refills of line %h after its next read, expected 2", name,
+                        refills_of(line_a, ar_index), line_a));
+  expected[0] += late_applied;
+  expected[1] += !late_applied;
+  expected[4] += !late_applied;
+  check_held_counters(base, expected, {name, ", after the next read"});
+
+  held_trace_on = 1'b0;
+  if (error_total() != start_errors) begin
+    $display("%s: requests of line %h accepted at%s relative to the failing beat at %0d", name, line_a, accepted,
+             failure);
+    foreach (held_messages[i]) $display("  failed: %s", held_messages[i]);
+    foreach (held_trace[i]) $display("  %s", held_trace[i]);
+  end else if (shape == HELD_LATE_WRITE) begin
+    $display("%s: late write accepted at offset %0d from the failing beat, %s", name, late_offset,
+             late_applied ? "applied" : "dropped");
+  end
+endtask
+
+task automatic test_port_held_failure();
+  fork
+    held_trace_process();
+  join_none
+  $display("cover requests held at the request port when their refill fails");
+  for (int spread = 0; spread < 2; spread++)
+    for (int shape = HELD_SEQUENCE; shape <= HELD_WRITE; shape++)
+      for (int beats = 1; beats < 4; beats++)
+        for (int bank = 0; bank < 4; bank++)
+          held_failure_case(shape, bank, beats[1:0], spread[0]);
+  $display("cover a write of the line accepted around the failing beat");
+  for (int late = -3; late < 13; late++)
+    held_failure_case(HELD_LATE_WRITE, (late + 3) % 4, 2'((late + 3) % 3 + 1), 1'b0, late);
+  memory_defaults();
+  check_counters("port held failure");
+endtask

@@ -46,8 +46,9 @@ module ctx_tb_host_memory
     logic [511:0] data;
     longint       due;
     int           beat;
-    int           error_beat;
+    logic [1:0]   error_beats;
     logic [1:0]   error_resp;
+    bit           error_seen;
   } refill_t;
 
   // stall and latency settings, changed by the tests
@@ -68,7 +69,7 @@ module ctx_tb_host_memory
 
   // injected errors, one refill or one write each
   logic [1:0] r_error_resp [logic [29:0]];
-  int         r_error_beat [logic [29:0]];
+  logic [1:0] r_error_beats [logic [29:0]];
   logic [1:0] b_error_resp [logic [29:0]];
 
   // contents and logs
@@ -85,6 +86,7 @@ module ctx_tb_host_memory
   longint        cycle = 0;
   longint        write_done_cycle [logic [29:0]];
   longint        r_error_cycle = -1;
+  longint        r_failure_cycle [logic [29:0]];
 
   address_t      aw_queue [$];
   logic [255:0]  w_queue [$];
@@ -142,7 +144,12 @@ module ctx_tb_host_memory
 
   task automatic inject_r_error(logic [29:0] line, int beat, logic [1:0] resp);
     r_error_resp[line] = resp;
-    r_error_beat[line] = beat;
+    r_error_beats[line] = 2'b01 << beat;
+  endtask
+
+  task automatic inject_r_error_beats(logic [29:0] line, logic [1:0] beats, logic [1:0] resp);
+    r_error_resp[line] = resp;
+    r_error_beats[line] = beats;
   endtask
 
   task automatic inject_b_error(logic [29:0] line, logic [1:0] resp);
@@ -281,10 +288,11 @@ module ctx_tb_host_memory
         refill.data = read_line(araddr[35:6]);
         refill.due = cycle + random_range(read_latency_min, read_latency_max);
         refill.beat = 0;
-        refill.error_beat = -1;
+        refill.error_beats = 2'b00;
         refill.error_resp = 2'b00;
+        refill.error_seen = 1'b0;
         if (r_error_resp.exists(refill.line)) begin
-          refill.error_beat = r_error_beat[refill.line];
+          refill.error_beats = r_error_beats[refill.line];
           refill.error_resp = r_error_resp[refill.line];
           r_error_resp.delete(refill.line);
           r_error_count++;
@@ -295,6 +303,10 @@ module ctx_tb_host_memory
       end
       if (rvalid_q && rready) begin
         if (rresp_q[1]) r_error_cycle = cycle;
+        if (rresp_q[1] && !r_pending[r_current].error_seen) begin
+          r_pending[r_current].error_seen = 1'b1;
+          r_failure_cycle[r_pending[r_current].line] = cycle;
+        end
         r_pending[r_current].beat++;
         if (r_pending[r_current].beat == 2) begin
           r_pending.delete(r_current);
@@ -319,7 +331,7 @@ module ctx_tb_host_memory
           rid_q <= r_pending[pick].id;
           rdata_q <= r_pending[pick].data[256*r_pending[pick].beat +: 256];
           rlast_q <= (r_pending[pick].beat == 1);
-          rresp_q <= (r_pending[pick].error_beat == r_pending[pick].beat) ? r_pending[pick].error_resp :
+          rresp_q <= r_pending[pick].error_beats[r_pending[pick].beat] ? r_pending[pick].error_resp :
                      (chance(exokay_percent) ? 2'b01 : 2'b00);
         end else if (pick >= 0) begin
           r_current = pick;
