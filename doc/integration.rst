@@ -10,8 +10,10 @@ built by ``make`` from its routed database.
 Revision A and revision B sign off at both levels in release 1.0, the release run (run record *Release run: make
 signoff from a clean checkout*), and the project's own checks, flat timing among them, pass on both. Revision A's
 layout is the one of the run record *Top: the flat threshold-voltage stage ahead of the final stage*. Figures marked "present layout" come from the run named with them and were not all measured again on
-revision A's signed-off layout. Figures that rest on the partition's timing abstract, or on the typical-only
-Liberty of the victim-data macro ``fakeram7_64x256``, are marked as estimates.
+revision A's signed-off layout. Figures that rest on the partition's timing abstract, or on typical-only SRAM views,
+are marked as estimates. The kit's Liberty views of all three SRAMs (fakeram_256x128 and fakeram7_64x28 in the
+banks, fakeram7_64x256 in the victim buffer) hold one operating condition, tt_1.0_25.0, so the partition's setup and
+hold slacks, every flat timing figure and the top's timing figures are estimates.
 
 Outline and layers
 ------------------
@@ -137,8 +139,9 @@ for the AXI4 outputs and 1.1 ns for the AXI4-Lite outputs.
      - ``scan_in`` into the first flop of its chain, ``scan_en`` into every scan flop and clock gate
      - ``scan_out`` from the last flop of its chain, held low while ``scan_en`` is low
 
-Sign-off times the top with the partitions by their timing abstracts and the victim-data macros by their
-typical-only view, with 10% derates on that macro's own delays, so the top's slacks are estimates.
+Sign-off times the top with the partitions by their timing abstracts and every SRAM, in the banks and in the victim
+buffer, by its typical-only view. The 10% derates on the SRAMs' own delays do not act on their setup and hold checks,
+so the top's slacks are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -146,17 +149,17 @@ typical-only view, with 10% derates on that macro's own delays, so the top's sla
    * - figure (present layout)
      - value
      - source
-   * - top setup at SS, hold at FF, mode ``func`` (estimate)
-     - +2.6 ps and +5.5 ps (shift hold +5.2 ps at FF)
+   * - top setup at SS, hold at FF, mode ``func``
+     - *(estimate)* +2.6 ps and +5.5 ps (shift hold +5.2 ps at FF)
      - run record *Top: riser buffers, path upsizing and a second timing ECO round on the routed layout*
    * - request port setup slack at SS, revision A at 400 ps and revision B at 520 ps (flow's extraction)
-     - A: +167.6 ps on the inputs, +179.0 ps on the outputs; B: +47.6 ps and +59.0 ps
+     - *(estimate)* A: +167.6 ps on the inputs, +179.0 ps on the outputs; B: +47.6 ps and +59.0 ps
      - run record *Revision B: the I/O ECO on revision A's signed-off top*
    * - ``rst_n`` to the handshake outputs, setup slack at SS (flow's extraction)
-     - A: +93.4 ps; B: +16.8 ps
+     - *(estimate)* A: +93.4 ps; B: +16.8 ps
      - same record
    * - host port setup slack at SS, inputs and outputs (flow's extraction)
-     - A: +77.7 ps and +93.4 ps; B: +15.6 ps and +16.8 ps
+     - *(estimate)* A: +77.7 ps and +93.4 ps; B: +15.6 ps and +16.8 ps
      - same record
 
 Clocks
@@ -347,7 +350,7 @@ Revision A's views were built by these rules (``make handoff-a``) from the signe
 record *Top: riser buffers, path upsizing and a second timing ECO round on the routed layout*, at commit 5108839, in
 about eight minutes beside other runs; ``build/handoff/a/manifest.txt`` lists each view's size and checksum. Those
 views were not read back by a timer in this run. The figures of an earlier reading, on the views of the first timing
-ECO run (a worst setup slack at SS of -175.6 ps and hold of 12.7 ps, and 8.2 ps more clock insertion and
+ECO run (*(estimate)* a worst setup slack at SS of -175.6 ps and hold of 12.7 ps, and 8.2 ps more clock insertion and
 clock-to-output when written with a driving cell on ``clk``), belong to that older layout. Revision B's views were
 built by ``make handoff-b`` at commit 172fa71 from the routed database of the run record *Revision B: the I/O ECO on
 revision A's signed-off top*; ``build/handoff/b/manifest.txt`` lists them. They were not read back by a timer.

@@ -144,6 +144,11 @@ A response has ``rsp_id`` equal to the ``req_id`` of its read. Responses return 
 bank can overtake an earlier read that missed. Two reads with the same ``req_id`` that are outstanding together give
 two responses whose order is free, so a requester that needs to match them uses distinct ids.
 
+Each bank holds its lines in 64 sets of four ways, and a line is held only in its own set (specification, section
+Addressing). A miss replaces an invalid way of its set if there is one, else the tree pseudo-LRU way (specification,
+section Way choice), which is not always the least recently used line. A way that a waiting miss holds is never
+chosen.
+
 Order on one line
 ~~~~~~~~~~~~~~~~~
 
@@ -155,31 +160,42 @@ free.
 
 Two error cases change what a read of the line returns.
 
-- After an error response on R for a refill of a line, the reads waiting on it return ``rsp_error`` and the writes
-  waiting on it are dropped. The next read of the line fetches it again and returns host memory's data, with the
-  writes accepted after the failure applied.
-- After an error response on B for a write burst of a line, the value of each sector that has not been written since
-  is either the data of the failed burst or the data that host memory returns. Which of the two a read returns is
-  free, and it may change from one read to the next, because a bank can still hold the failed burst's data as a clean
-  copy until that copy is replaced. A write to the sector after the error response defines it again.
+- After an error response on R for a refill of a line, every read and write of the line that was accepted at or
+  before the edge at which the refill's first beat with an error leaves the master's read buffer is failed, wherever
+  it waits. That edge is at least one cycle after the beat's handshake on R. A failed read returns ``rsp_error`` with
+  zero data, and a failed write is dropped. A request of the line accepted in the few cycles after that edge, until
+  the refill's last beat enters its bank's pipeline, is either failed in the same way or sees the line fetched again,
+  and which of the two is free. Every later request sees the line fetched again. The next read of the line then
+  returns host memory's data with the writes applied that were accepted after the failure and not failed.
+- After an error response on B for a write burst of a line, each sector that has not been written since the eviction
+  whose data the burst carried holds either the data of the failed burst or the data that host memory returns. Which
+  of the two a read returns is free, and it may change from one read to the next, because a bank can still hold the
+  failed burst's data as a clean copy until that copy is replaced. A write to the sector after the error response
+  defines it again.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A read accepted at edge 0 that hits in its bank, with no other bank operation in its way, has ``rsp_valid`` high at
 edge 6. The limit is 9. The port accepts one request per cycle, 64 GB/s at 1.0 GHz, while requests hit and are spread
-over the banks. A bank with ``k`` misses outstanding accepts at most ``4 - k`` requests in any five cycles, so a burst
-of requests to one bank, or misses, lower the rate. After ``rst_n`` is released, ``req_ready`` stays low until every
-bank has cleared its tags, for about 75 cycles.
+over the banks. A bank with ``k`` misses outstanding takes at most ``4 - k`` requests in any five cycles. Requests wait
+for their bank in order in a two-entry buffer of the port, which accepts up to two requests beyond that. While the
+oldest request waits for its bank, requests to every bank wait behind it. A burst of requests to one bank, or misses,
+therefore lower the rate. After ``rst_n`` is released, ``req_ready`` stays low until every bank has cleared its tags,
+for about 75 cycles.
 
 Errors on the request port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rsp_error`` is set, with ``rsp_rdata`` zero, for a read whose line could not be fetched (an error response on R),
-and for a read whose set held a tag word with bad parity. A write waiting on a refill that fails is dropped. A way
-with bad parity is invalidated without a writeback, so a dirty line in it is lost. A write whose set held the bad word
-is not refused, and it takes effect as on any other line. The next read of a lost line returns host memory's data with
-the later writes applied. Every such event is counted and may be captured (section Registers).
+``rsp_error`` is set, with ``rsp_rdata`` zero, for a read that a failed refill fails (an error response on R) and for
+a read whose set held a tag word with bad parity. When a refill fails, every read and write of the line accepted
+at or before the edge at which the refill's first beat with an error leaves the master's read buffer is failed,
+whether it waits in its bank or in the request port, and a failed write is dropped. A request of the line accepted
+in the few cycles after that edge may be failed too or may see the line fetched again (section Order on one line). A
+way with bad parity is invalidated without a writeback, so a dirty line in it is lost. A write whose set held the bad
+word is not refused, and it takes effect as on any other line. The next read of a lost line returns the line as the
+victim buffer holds it, if it does, or else host memory's data, with the later writes applied. Every such event is
+counted and may be captured (section Registers).
 
 Host memory master
 ------------------
@@ -226,7 +242,7 @@ Registers
 The AXI4-Lite slave takes one read and one write at a time, with a 12-bit byte address of which bits [1:0] are
 ignored. Writes obey ``wstrb`` byte by byte. A read or write of an address not listed returns SLVERR, and a write
 there changes nothing. A write to a read-only register returns OKAY and changes nothing. ``awprot`` and ``arprot``
-are ignored.
+are ignored. Bits outside the listed fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +283,8 @@ are ignored.
      - ``ERROR_ADDR``
      - RO
      - 0
-     - [29:0] line address of the last captured error, kept after the capture is cleared
+     - [29:0] line address of the last captured error, kept after the capture is cleared. For a parity error the
+       address is the bad word's own tag with its set and bank, so a bad word of an invalid way gives tag 0.
    * - 0x018
      - ``PARITY_INJECT``
      - WO
@@ -287,7 +304,8 @@ are ignored.
      - ``READ_MISSES``
      - RO
      - 0
-     - reads that missed in a bank, secondary misses and reads that found bad parity included
+     - reads that missed in a bank, secondary misses, reads that found bad parity and reads that the request port
+       fails for a failed refill included
    * - 0x028
      - ``WRITE_HITS``
      - RO
@@ -297,7 +315,7 @@ are ignored.
      - ``WRITE_MISSES``
      - RO
      - 0
-     - writes that missed in a bank
+     - writes that missed in a bank, and writes that the request port drops for a failed refill
    * - 0x030
      - ``DIRTY_EVICTIONS``
      - RO
@@ -312,17 +330,18 @@ are ignored.
      - ``REFILLS``
      - RO
      - 0
-     - refills issued on AR
+     - refills issued, one per AR handshake, each counted at the second core clock edge after its handshake
    * - 0x03C
      - ``WRITEBACKS``
      - RO
      - 0
-     - write bursts issued on AW
+     - write bursts issued, one per AW handshake, each counted at the second core clock edge after its handshake
    * - 0x040
      - ``READ_ERRORS``
      - RO
      - 0
-     - refills that failed
+     - refills that failed, each counted at the second core clock edge after its first beat with an error leaves
+       the read buffer for its bank
    * - 0x044
      - ``WRITE_ERRORS``
      - RO
@@ -344,16 +363,17 @@ the counter held at some edge between the read's address handshake and its data 
 
 Error capture codes in ``ERROR_STATUS[3:1]`` are 1 read error, 2 write error, 3 parity error of a clean line and 4 lost
 data (parity error of a dirty line). The first error after the capture is cleared is captured with its kind, bank and
-line address. An error that comes while a capture is held sets the overflow bit and is only counted. When several
-errors come in one cycle, the first in this order is captured and the others set the overflow bit: read error, write
-error, then for each bank from 0 its lost data and its parity error. ``s_axil_irq`` is
-high while a capture is held whose kind is enabled in ``IRQ_ENABLE``.
+line address. An error that comes while a capture is held sets the overflow bit and is only counted. An error that
+comes while an earlier one is on its way to the register block is never captured. It sets the overflow bit if a
+capture is held when it arrives, and is otherwise only counted. When several errors come in one cycle, the first in
+this order is captured and the others set the overflow bit: read error, write error, then for each bank from 0 its lost
+data and its parity error. ``s_axil_irq`` is high while a capture is held whose kind is enabled in ``IRQ_ENABLE``.
 
 An armed parity flip makes the next tag write of that bank store its words with inverted parity. That happens when a
 line is installed, a clean sector is first written, or a line is invalidated. A tag write carries one word, or several
-when changes to more than one way of a set were waiting together. The next lookup of that set then finds
-the bad word, as described in section Errors on the request port. A second arm before the flip has been used has no
-further effect.
+when changes to more than one way of a set were waiting together. The next lookup of that set then finds the bad word,
+as described in section Errors on the request port, unless a tag write of that way replaces it first, as an install
+into the way does. A second arm before the flip has been used has no further effect.
 
 Resets
 ------
@@ -373,7 +393,8 @@ Resets
        is lost.
    * - ``reg_rst_n``
      - 8 cycles of ``reg_clk_out`` (16 of ``clk``)
-     - the register block: configuration to its reset values, the capture and ``s_axil_irq`` cleared
+     - the register block: configuration and ``ERROR_ADDR`` to their reset values, the capture and ``s_axil_irq``
+       cleared
      - The core keeps running with the reset values of the configuration. Errors meanwhile are counted but not
        captured.
    * - both

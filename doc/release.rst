@@ -74,9 +74,9 @@ The project's own checks on the same runs:
      - revision A
      - revision B
    * - flat timing (``scripts/flat_checks.py``)
-     - fails on 4204d42: setup -14.2 ps at SS on five paths into bank 3's input registers; passes on a36d0ef:
-       +11.8 ps at SS, hold +5.3 ps at FF
-     - fails: -17.8 ps at SS on the same paths (flow of 172fa71, before the flat stage)
+     - fails on 4204d42: *(estimate)* setup -14.2 ps at SS on five paths into bank 3's input registers; passes on
+       a36d0ef: *(estimate)* +11.8 ps at SS, hold +5.3 ps at FF
+     - fails: *(estimate)* -17.8 ps at SS on the same paths (flow of 172fa71, before the flat stage)
    * - clock insertion and skew, per domain and mode
      - passes: core 490.0 ps, 49.5 ps of skew at SS
      - passes: the same figures
@@ -107,14 +107,15 @@ closure build's (``runs/release/layouts.rst``; the GDS compared without the writ
    * - configuration
      - verdict in the release run
    * - ``ctx_bank``
-     - ``signoff run signoff/ctx_bank.toml --release``: SIGNOFF PASS, 29 checks (setup +11.7 ps at SS, hold +4.2 ps
-       at FF); ``make``'s own run, made before the sign-off targets took ``--release``: SIGNOFF PASS, 28 checks
+     - ``signoff run signoff/ctx_bank.toml --release``: SIGNOFF PASS, 29 checks (*(estimate)* setup +11.7 ps at SS,
+       hold +4.2 ps at FF); ``make``'s own run, made before the sign-off targets took ``--release``: SIGNOFF PASS,
+       28 checks
    * - ``ctx_cache`` (revision A)
-     - ``make``'s sign-off at the release bars: SIGNOFF PASS, 30 checks (setup +23.4 ps at SS, hold +5.5 ps at FF,
-       shift +5.2 ps)
+     - ``make``'s sign-off at the release bars: SIGNOFF PASS, 30 checks (*(estimate)* setup +23.4 ps at SS, hold
+       +5.5 ps at FF, shift +5.2 ps)
    * - ``ctx_cache-b`` (revision B)
-     - ``make``'s sign-off at the release bars: SIGNOFF PASS, 31 checks (setup +16.8 ps at SS, hold +9.5 ps at FF,
-       233 cells added or moved against 1,273, frozen logic, clock tree, outline and ports unchanged)
+     - ``make``'s sign-off at the release bars: SIGNOFF PASS, 31 checks (*(estimate)* setup +16.8 ps at SS, hold
+       +9.5 ps at FF, 233 cells added or moved against 1,273, frozen logic, clock tree, outline and ports unchanged)
 
 The project's own checks on the release run:
 
@@ -125,8 +126,8 @@ The project's own checks on the release run:
      - revision A
      - revision B
    * - flat timing (``scripts/flat_checks.py``)
-     - passes: setup +11.8 ps at SS, hold +5.3 ps at FF
-     - passes: setup +11.8 ps at SS, hold +5.3 ps at FF
+     - passes: *(estimate)* setup +11.8 ps at SS, hold +5.3 ps at FF
+     - passes: *(estimate)* setup +11.8 ps at SS, hold +5.3 ps at FF
    * - clock insertion and skew, per domain and mode
      - passes: core 490.0 ps, 49.5 ps of skew at SS
      - passes: the same figures
@@ -143,9 +144,13 @@ The project's own checks on the release run:
 Estimates
 ---------
 
-The top's timing, power and IR figures are estimates: sign-off times the top through the partition's Liberty
-abstract, and the victim-data macro ``fakeram7_64x256`` has a typical-only view (10% derates on its own delays, and
-only the power that its Liberty states).
+Figures marked *(estimate)* rest on the partition's Liberty abstract, through which sign-off times the top, or on
+typical-only SRAM views. The kit's Liberty views of all three SRAMs (``fakeram_256x128`` and ``fakeram7_64x28`` in
+the banks, ``fakeram7_64x256`` in the victim buffer) hold one operating condition, tt_1.0_25.0, so the SRAMs'
+clock-to-output delay and their setup and hold at SS and FF are typical figures. The constraints give their delays
+10% derates, which do not act on their setup and hold checks, and ``fakeram7_64x256`` has only the power that its
+Liberty states. The partition's setup and hold slacks, every flat timing figure and the top's timing, power and IR
+figures are therefore estimates.
 
 Open items
 ----------

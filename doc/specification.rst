@@ -379,6 +379,17 @@ unless the read misses, in which case the bank drives nothing at ``t+3`` and res
 The top ORs the four response buses and registers the result at edge ``t+4``, at the west edge. ``rsp_valid`` on the
 port is that register ANDed with the raw ``rst_n``.
 
+The request port fails the requests that it still holds for a line whose refill fails. At the edge after the
+refill's first beat with an error leaves the host master's read buffer, the port registers the master's read error
+event (the event that steps ``READ_ERRORS``), and at the next edge it marks every request of that line (the same bank
+and bank line address) in its head and skid registers. A marked request is sent to no bank and uses no request
+credit. A marked write is dropped at the port and counted as a write miss. A marked read is answered through a
+one-entry error register at the response output register, with ``rsp_error`` 1, zero data and its own ``req_id``, in
+a cycle in which no bank response reaches that register, and is counted as a read miss. A request of the line that
+has already left the port needs no mark. The request path into the bank's pipeline takes 2 cycles and the fill path
+from the read buffer at least 7, so such a request reaches the miss queue ahead of the failed refill's last beat,
+waits on the refill and fails there (section Errors in the bank).
+
 Miss messages and evictions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -601,9 +612,9 @@ ARSIZE 32 bytes, INCR bursts and ARID ``{bank, miss_slot}``. R beats enter a two
 register and is high while that buffer, counting a beat that may arrive at the next edge, has room, whatever the fill
 credits. The head beat goes to the fill bus of its bank when the victim buffer holds a fill credit for that bank and no
 hit read beat takes the fill bus in that cycle. ``fill_beat`` of a refill beat is ``RLAST``. A failed refill is
-reported once, at its first beat with an error. Its beat waits one cycle if a write error report takes the error
-address in that cycle, so the two reports never meet. ``rst_n`` is the ARESETn of the interface, so no transaction
-survives it.
+reported once, when its first beat with an error leaves the read buffer for the fill bus. Its beat waits one cycle if
+a write error report takes the error address in that cycle, so the two reports never meet. ``rst_n`` is the ARESETn
+of the interface, so no transaction survives it.
 
 Register block and counters
 ---------------------------
@@ -640,8 +651,11 @@ Known limits
      - one line each two cycles over all banks
      - two beats per line on the fill bus
    * - requests to one bank
-     - ``4 - k`` in any five cycles with ``k`` miss-queue entries in use
-     - five-cycle credit loop
+     - ``4 - k`` taken by the bank in any five cycles with ``k`` miss-queue entries in use, and two more held in the
+       request port. From idle, six requests of one bank are accepted at six consecutive edges. Ten reads of
+       distinct lines of one bank with a 200-cycle refill are accepted at edges 0 to 5, then one every 8 to 10
+       cycles after the refills return.
+     - five-cycle credit loop, and one two-entry buffer in the request port that requests to every bank pass in order
 
 A workload whose dirty evictions exceed 12.8 GB/s fills the victim buffer. Evictions then wait for drains, miss
 messages wait behind them, and the banks' credits run out, so ``req_ready`` falls. The throughput target of the port is

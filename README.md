@@ -12,12 +12,12 @@ the top `ctx_cache` and the bank partition `ctx_bank`, hardened once and placed 
 The design is **signed off** at both levels in both revisions, on release 1.0: `make -j2 NUM_CORES=12
 BANK_CORES=6 signoff` in a clean clone built every level of both revisions and signed each off at the release bars
 (`runs/release/record.rst`). The partition `ctx_bank` reads SIGNOFF PASS with 29 checks
-(`signoff run --release`), the top `ctx_cache` of revision A SIGNOFF PASS with 30 checks (setup +23.4 ps at SS,
-hold +5.5 ps at FF, shift +5.2 ps), and revision B, the I/O ECO that moves the AXI4 master pins to the south edge,
-SIGNOFF PASS with 31 checks (setup +16.8 ps at SS, hold +9.5 ps at FF, clock tree, logic, outline and ports frozen,
-233 cells added or moved against the bound of 1,273). The project's own checks pass on both revisions: flat timing
-(+11.8 ps at SS, +5.3 ps of hold at FF), clock insertion, skew and tree slew per domain and mode, the SLVT share,
-the four-state reset and the scan shift of every chain. The partition and revision A of the release run are
+(`signoff run --release`), the top `ctx_cache` of revision A SIGNOFF PASS with 30 checks (*(estimate)* setup
++23.4 ps at SS, hold +5.5 ps at FF, shift +5.2 ps), and revision B, the I/O ECO that moves the AXI4 master pins to
+the south edge, SIGNOFF PASS with 31 checks (*(estimate)* setup +16.8 ps at SS, hold +9.5 ps at FF, clock tree,
+logic, outline and ports frozen, 233 cells added or moved against the bound of 1,273). The project's own checks pass
+on both revisions: flat timing (*(estimate)* +11.8 ps at SS, +5.3 ps of hold at FF), clock insertion, skew and tree
+slew per domain and mode, the SLVT share, the four-state reset and the scan shift of every chain. The partition and revision A of the release run are
 byte-identical to the closure build's. That run was stopped once and resumed, and its clone brought forward between
 phases; a run from one commit without a stop has not been made. Since release 1.0, revision B's flow holds revision
 A's clock wires through its detailed route (bea4f19). Revision B built with it in the closure build, on the same
@@ -31,9 +31,12 @@ leaf nets' M2 and M3 stretches. No release run has been made with this flow.
 Figures come from the runs named in the last column; `runs/runs.rst` has the table of runs and each run's record.
 Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% derates, 10% on the SRAMs and 30 ps of
 setup uncertainty. "Not run" means that no run has measured the figure yet. Figures marked *(estimate)* rest on
-the partition's Liberty abstract (sign-off times the top through it, not flat) or on the typical-only view of the
-victim-data macro `fakeram7_64x256` (whose own delays take 10% derates, and whose power is only what its Liberty
-states).
+the partition's Liberty abstract (sign-off times the top through it, not flat) or on typical-only SRAM views. The
+kit's Liberty views of all three SRAMs (`fakeram_256x128` and `fakeram7_64x28` in the banks, `fakeram7_64x256` in
+the victim buffer) hold one operating condition, tt_1.0_25.0, so the SRAMs' clock-to-output delay and their setup
+and hold at SS and FF are typical figures. The constraints give their delays 10% derates, which do not act on their
+setup and hold checks, and the power of `fakeram7_64x256` is only what its Liberty states. The partition's setup and hold slacks,
+every flat timing figure and the top's timing figures are therefore estimates.
 
 | target | specification | measured | status | run (commit) |
 |---|---|---|---|---|
@@ -50,8 +53,8 @@ states).
 | partition utilization | 52% | 53% placed, 57% after the clock tree and hold repair | met at placement | `make bank` (471547e) |
 | top channels | at most 12 um | 8 um | met | top floorplan |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met | partition sign-off run on the layout of 53cea3f rebuilt in the main build, `runs/ctx_bank_slew/record.rst` |
-| partition setup slack, routed | not negative | +11.7 ps at SS | met | same run |
-| partition hold slack, routed | not negative | +4.2 ps at FF | met | same run |
+| partition setup slack, routed | not negative | *(estimate)* +11.7 ps at SS | met | same run |
+| partition hold slack, routed | not negative | *(estimate)* +4.2 ps at FF | met | same run |
 | partition clock | latency, skew and clock-pin slew in sign-off | 173.6 ps, 37.9 ps, port skew 16.7 ps (all met) | met | same run |
 | partition clock budget | latest register 220 ps after the pin, spread 45 ps, 60 ps clock-tree slew | tree of 53cea3f: 187.8 ps, 41.9 ps, worst 53.2 ps (mean 164.1 ps) | met | `runs/ctx_bank_slew/record.rst` (second working tree; the main build's rebuild reads the same mean of 164.1 ps) |
 | partition DRC, LVS, antennas | clean | 0 routing violations; the kit deck passes on the windows drawn; LVS passes (metal and vias traced to pins, no device extraction in ASAP7); no antenna rules in ASAP7 | met | partition sign-off run on the layout of 53cea3f |
@@ -62,12 +65,12 @@ states).
 | four-state reset | no control output unknown | passes on the RTL and on the routed netlists of both levels | met | `scripts/four_state_reset.py` on the sign-off runs of the clean run of 6c530e6 |
 | top setup and hold, routed | not negative | *(estimate)* setup +23.4 ps at SS, +171.7 ps at TT, +213.7 ps at FF; func hold +18.3 ps at SS, +17.1 ps at TT, +5.5 ps at FF; shift hold +5.2 ps at FF | met | whole sign-off run on the top of the flow of a36d0ef (the layout of 4204d42 with the flat stage's swaps), renewed by `--only slack --record`, `runs/ctx_cache_flat/record.rst` |
 | top slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | slew 301.0 ps at SS; clock-pin slew 48.4 ps; port skew 19.3 ps at SS, 28.2 ps at FF | met | same run |
-| top sign-off, revision A | SIGNOFF PASS | on the flow of a36d0ef: 29 checks passed; `record` failed only on the setup figure that the run moved (+2.6 to +23.4 ps), renewed by `--only slack --record`; on the flow of 4204d42: SIGNOFF PASS, 29 checks (`runs/ctx_cache_eco2/record.rst`) | met on 4204d42; on a36d0ef every check but the renewed record | same run |
+| top sign-off, revision A | SIGNOFF PASS | on the flow of a36d0ef: 29 checks passed; `record` failed only on the setup figure that the run moved (*(estimate)* +2.6 to +23.4 ps), renewed by `--only slack --record`; on the flow of 4204d42: SIGNOFF PASS, 29 checks (`runs/ctx_cache_eco2/record.rst`) | met on 4204d42; on a36d0ef every check but the renewed record | same run |
 | top die area | at most 155,000 um2 | 148,513 um2 | met | `make signoff` from a clean checkout of 6c530e6 (same floorplan) |
 | top DRC, LVS, routing | clean | 0 router violations after the three routing ECOs; LVS passes; DRC passes on the 308 windows drawn | met | same run |
 | top static IR drop | 1.0% | *(estimate)* 0.48% VDD, 0.46% VSS | met | same run |
-| flat timing | not negative | func setup +11.8 ps at SS (a path inside the partitions), +171.7 ps at TT, +211.8 ps at FF; hold +22.4 ps at SS, +11.9 ps at TT, +5.3 ps at FF, shift +5.3 ps at FF (before the flat stage: -14.2 ps at SS) | met | `scripts/flat_checks.py` on the sign-off run of `runs/ctx_cache_flat/record.rst` (a36d0ef) |
-| flat timing, revision B | not negative | func setup +11.8 ps at SS, +95.5 ps at TT, +137.6 ps at FF; hold +22.4 ps at SS, +11.9 ps at TT, +5.3 ps at FF, shift +5.3 ps at FF (before the flat stage, on 172fa71: -17.8 ps at SS) | met | `make signoff-checks-b` on revision B with the clock hold, `runs/ctx_cache_b_hold/record.rst` (bea4f19); the same setup and hold at SS and FF in release 1.0 |
+| flat timing | not negative | *(estimate)* func setup +11.8 ps at SS (a path inside the partitions), +171.7 ps at TT, +211.8 ps at FF; hold +22.4 ps at SS, +11.9 ps at TT, +5.3 ps at FF, shift +5.3 ps at FF (before the flat stage: -14.2 ps at SS) | met | `scripts/flat_checks.py` on the sign-off run of `runs/ctx_cache_flat/record.rst` (a36d0ef) |
+| flat timing, revision B | not negative | *(estimate)* func setup +11.8 ps at SS, +95.5 ps at TT, +137.6 ps at FF; hold +22.4 ps at SS, +11.9 ps at TT, +5.3 ps at FF, shift +5.3 ps at FF (before the flat stage, on 172fa71: -17.8 ps at SS) | met | `make signoff-checks-b` on revision B with the clock hold, `runs/ctx_cache_b_hold/record.rst` (bea4f19); the same setup and hold at SS and FF in release 1.0 |
 | clock insertion, skew and tree slew, flat, revision B | as for revision A | core 490.0 ps and 49.5 ps skew at SS, register clock 466.3 ps; tree slew 58.4 ps at most; the same in shift | met | same check |
 | SLVT share, revision B | at most 32% of cells | 8.38% (top 17.50%, partition 5.27%) | met | same check |
 | clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | core 490.0 ps and 49.5 ps skew at SS (395.7 and 61.8 ps at TT, 349.3 and 74.4 ps at FF), the same in shift; register clock 466.3 ps and 17.4 ps at SS | met | `scripts/flat_checks.py` on the sign-off run of `runs/ctx_cache_flat/record.rst` (a36d0ef; the same figures as on 4204d42) |
@@ -107,8 +110,8 @@ of d9e82f9 failed on the partitions' scan inputs.
 
 Open: revision B's clock arrivals, up to 2.6 ps from revision A's with the clock hold of bea4f19 (5.9 ps in release
 1.0; `signoff/pending`, with its cause), and a release run from one commit without a stop, which has not been made
-with the present flow either. Closed in the last runs: flat setup at SS on five paths into bank 3
-(-14.2 ps on revision A, -17.8 ps on revision B), whose cause was read on the flat netlist: the 5% derates on the
+with the present flow either. Closed in the last runs: flat setup at SS on five paths into bank 3 (*(estimate)*
+-14.2 ps on revision A, -17.8 ps on revision B), whose cause was read on the flat netlist: the 5% derates on the
 partition's own clock and data paths, about 15 ps, are not in the partition's Liberty view, so the top's timing ECO
 saw more margin than the flat design has. A flat threshold-voltage stage ahead of the final stage of both revisions
 now gives the top's cells on such paths the SLVT cell of their size (`runs/ctx_cache_flat/record.rst`). The release
@@ -147,8 +150,9 @@ and the shift SDC states it. Two `make signoff` runs were made from clean checko
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off tool, version 1.6d), OpenROAD and
-OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and rumur. Only
-the ASAP7 kit of the installation is used.
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, rumur and
+`xvfb-run` (Debian's package xvfb, for the flow's pictures and placement reports). Only the ASAP7 kit of the
+installation is used.
 
 ## Commands
 
