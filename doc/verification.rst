@@ -189,9 +189,10 @@ Runs
        with all four banks evicting near a full victim buffer
      - 18,386
    * - ``test=parity_ways``
-     - a flip on the invalidation of a clean victim, found by a read of the set 0 to 7 cycles behind the miss, a
-       second arm offered at 24 offsets around the use of the first flip, and a flip on a tag write of two ways
-       that holds an empty word below a dirty line, with the counters and the capture checked after each
+     - a flip on the invalidation of a clean victim, found by a read of the set 0 to 7 cycles behind the miss and
+       captured with tag 0 and the empty word's set and bank, a second arm offered at 24 offsets around the use of
+       the first flip, and a flip on a tag write of two ways that holds an empty word below a dirty line, with the
+       counters and the capture checked after each
      - 21,494
    * - ``test=bank_rules``
      - the way choice in all 64 sets of every bank over 20 steps of one read a set, judged by a model of the
@@ -459,9 +460,6 @@ Known misses and weaknesses
   checks only that earlier arms have no effect and later ones arm a new flip. The RTL arms a new flip, at offset 3
   of the sweep. On build copies of the RTL, the run still passed when an arm in the cycle of the use was ignored
   (the last arming offset became 2), and its sweep check failed when an arm one cycle after the use was lost.
-- ``test=parity_ways`` prints ``ERROR_ADDR`` for a parity error found in an empty tag word, which a flip on an
-  invalidation makes, without judging it against the address that the interface manual gives (tag 0 with the word's
-  set and bank).
 - The capture order between errors of different sources in one core cycle is tested only within one bank, by the
   lookup of ``test=parity_ways`` that finds a clean and a dirty bad word. Requests enter one per cycle, so two
   lookups that find bad parity in two banks report one cycle apart at the least.

@@ -1317,7 +1317,6 @@ endtask
 task automatic test_flip_on_invalidation();
   logic [29:0] lines [4];
   logic [29:0] newcomer;
-  logic [31:0] data;
   int set;
   int number;
   for (int gap = 0; gap < 8; gap++) begin
@@ -1341,9 +1340,9 @@ task automatic test_flip_on_invalidation();
     check_reg(REG_ERROR_STATUS, 32'h1ff, capture_value(KIND_PARITY, 0, 1'b0),
               $sformatf("flip on an invalidation, read %0d cycles behind: ERROR_STATUS", gap));
 
-    // the manual gives no line address for an empty word
-    reg_read(REG_ERROR_ADDR, data);
-    $display("flip on an invalidation, read %0d cycles behind: captured address %h, not judged", gap, data);
+    // an empty word is captured with tag 0
+    check_reg(REG_ERROR_ADDR, 32'h3fff_ffff, {2'b0, make_line(0, set, 0)},
+              $sformatf("flip on an invalidation, read %0d cycles behind: ERROR_ADDR", gap));
     clear_capture();
     memory_defaults();
     foreach (lines[i]) read_spaced(lines[i]);
