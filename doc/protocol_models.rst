@@ -2,19 +2,19 @@ Protocol models
 ===============
 
 The ordering and free rules of the miss path are model-checked in two Murphi models under ``murphi/``. The message
-model (``ctx_messages.m``) follows one bank, the victim buffer, the write combiner and host memory as atomic
-messages. The pipeline model (``ctx_pipeline.m``) follows the same units one core clock cycle at a time, with the
-bank's input, compare and data stages and the victim buffer's one-cycle lookup. Both are checked with Rumur, an
-explicit-state checker, at the smallest size at which requests collide on one line, one set, one way and one victim
-entry.
+model (``ctx_messages.m``) follows the request port's buffer, one bank, the victim buffer, the write combiner and host
+memory as atomic messages. The pipeline model (``ctx_pipeline.m``) follows the same units one core clock cycle at a
+time, with the bank's input, compare and data stages and the victim buffer's one-cycle lookup. Both are checked with
+Rumur, an explicit-state checker, at the smallest size at which requests collide on one line, one set, one way and one
+victim entry.
 
 ``make -C murphi model`` generates each verifier with ``rumur --pack-state off``, compiles it with ``-O2 -mcx16`` and
 runs it with a limit of 300 s. The two models run on four threads. The variants run on one thread, so that each
-reports the same first counterexample in every run, except ``allocation_bypass``, whose counterexample lies 24
-cycles deep and which runs on four threads to stay well inside the limit. It has reported the same failure in
-every run made, though not always along the same path. Build products go to ``build/murphi/``. The target passes only if
-both models report no error and every variant listed below fails with its own message. A verifier that runs out of
-time, crashes or cannot be built fails the target.
+reports the same first counterexample in every run, except ``allocation_bypass``, whose counterexample lies 24 cycles
+deep and which runs on four threads to stay well inside the limit. It has reported the same failure in every run made,
+though not always along the same path. Build products go to ``build/murphi/``, or to the folder given in ``BUILD``.
+The target passes only if both models report no error and every variant listed below fails with its own message. A
+verifier that runs out of time, crashes or cannot be built fails the target.
 
 Each ordering, allocation and free rule that the design review added to the plan, and each bypass and stall that
 the plan states, is a constant in its model (``FIX_...``). A variant is the model with one of these constants set to false, and shows the counterexample that the
@@ -47,6 +47,12 @@ Sizes
    * - miss-queue entries
      - 2
      - 4
+   * - request credits
+     - 2, one per miss-queue entry
+     - 4, one per miss-queue entry
+   * - request port buffer
+     - 2 requests
+     - 2 requests (head and skid registers), shared by the four banks
    * - eviction buffer
      - 1 line
      - 1 line
@@ -54,24 +60,40 @@ Sizes
      - 2 (1 in variant ``drain_when_full``)
      - 32
    * - requests, writes, error responses
-     - 5, 2, 1
+     - 5, 2, 1 (no writes in variant ``port_held_fails``)
      - unbounded
 
 Three lines in one set of two ways are the fewest with which a miss can evict a dirty line while another miss of the
 set is outstanding. Two miss-queue entries are the fewest with which a miss can meet an earlier miss of its bank.
-Five requests reach every counterexample below.
+Two held requests behind two credits let a failed refill meet a read and a write of its line in the port, or a failed
+request ahead of or behind one that is kept. Five requests reach every counterexample below.
 
 Contents
 ~~~~~~~~
 
-Requests enter the bank only while it holds a miss-queue credit. A hit completes at once. A request to a line with a
-miss-queue entry becomes a secondary miss, and the waiting requests of a line take effect in acceptance order when its
-primary completes. A primary miss takes an invalid way first, else any way that the allocation rule allows, so every
-order of the pseudo-LRU bits is covered. A dirty victim is read into the eviction buffer in a separate step, oldest
-miss first, which covers a read deferred by any number of cycles. A write-miss data write, the eviction, the miss
-message, the victim-buffer lookup, a hit read, the drain, the write response and the refill response are each one
-step, taken in any order that the rules allow. Write and refill responses may be OKAY or an error. The drain threshold
-register starts at any value from 1 to ``VB_DEPTH + 1``.
+Requests are accepted at the port in order. A request goes straight on into the bank while no request is held and the
+bank holds a request credit. Otherwise it waits in the port's buffer, and the oldest held request enters the bank in
+any later step in which a credit is free. The bank has one credit per miss-queue entry, and a hit, which completes at
+once, gives its credit back in the same step. The value that a write stores and the value that a read must return are
+fixed when the request is accepted. A request to a line with a miss-queue entry becomes a secondary miss, and the
+waiting requests of a line take effect in acceptance order when its primary completes. A primary miss takes an invalid
+way first, else any way that the allocation rule allows, so every order of the pseudo-LRU bits is covered. A dirty
+victim is read into the eviction buffer in a separate step, oldest miss first, which covers a read deferred by any
+number of cycles. A write-miss data write, the eviction, the miss message, the victim-buffer lookup, a hit read, the
+drain, the write response and the refill response are each one step, taken in any order that the rules allow. Write
+and refill responses may be OKAY or an error. The drain threshold register starts at any value from 1 to
+``VB_DEPTH + 1``.
+
+A refill error is one step. It leaves the way invalid and fails the miss-queue entries of the line, so that reads get
+``rsp_error`` and writes are dropped. In the same step the port fails the requests of the line that it holds
+(``FIX_PORT_HELD_FAILS``). It answers a held read with ``rsp_error`` itself and drops a held write, and held requests
+of other lines keep their order.
+
+A request is held only while a refill of its own line is on its way from host memory and an error response can still
+come. Any other request that the port would hold is accepted by the model only when it can enter the bank, and the
+requests behind it wait unaccepted with it. Without a failure of its line, a held request takes effect exactly as one
+accepted at the moment it enters the bank, because the port keeps order, so this moves only its acceptance. The restriction
+takes the model from 9,801,432 states and 226 s, too close to the limit, to 4,510,830 states and 93 s.
 
 Checks
 ~~~~~~
@@ -82,8 +104,12 @@ Checks
    * - kind
      - check
    * - data
-     - a read returns the value of the latest write to the line in acceptance order; once the bank is idle, each line
-       shows its latest value in the bank, else in the victim buffer, else in host memory
+     - a read returns the value of the latest write to the line in the order of acceptance at the port, not of entry
+       into the bank; once the bank is idle and the port empty, each line shows its latest value in the bank, else in
+       the victim buffer, else in host memory
+   * - data
+     - a read accepted before a failed refill of its line, and waiting on it in the miss queue or in the port's
+       buffer, returns ``rsp_error``, and a write accepted so is never applied
    * - data
      - host memory is never written with an older value or with another line's data
    * - ownership
@@ -101,12 +127,12 @@ Checks
    * - order
      - a miss message of a line is never sent while an eviction of that line is still in the bank
    * - deadlock
-     - no state without an enabled rule other than the idle bank, and the idle bank is reachable from every state
-       (Rumur liveness)
+     - no state without an enabled rule other than the idle bank, and the idle bank with an empty port is reachable
+       from every state (Rumur liveness)
 
 After a write error frees an entry, the data of the failed burst may still sit in a clean bank copy, so the model
-stops checking the value of that line. After a refill error, the waiting writes are dropped and the expected value of
-the line is host memory's.
+stops checking the value of that line. After a refill error, the expected value of the line is host memory's, with the
+writes applied that are accepted after the failure.
 
 Pipeline model
 --------------
@@ -165,7 +191,7 @@ bank.
 Results
 -------
 
-Figures are from ``make -C murphi model`` on the models as committed, from an empty ``build/murphi/``.
+Figures are from ``make -C murphi model`` on the models as committed, from an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -177,18 +203,18 @@ Figures are from ``make -C murphi model`` on the models as committed, from an em
      - time
    * - message model
      - no error
-     - 3,435,408
-     - 9,656,880
-     - 111 s
+     - 4,510,830
+     - 13,382,364
+     - 93 s
    * - pipeline model
      - no error
      - 5,044,045
      - 22,982,619
-     - 138 s
+     - 97 s
 
-Each variant removes one rule and fails as follows. The longest variant run took 56 s (``b_error_keeps_merge``, one
-thread), and ``allocation_bypass`` took between 10 s and 29 s on four threads. The whole target, with its fifteen
-verifiers to generate and compile, took 12 minutes 15 seconds.
+Each variant removes one rule and fails as follows. The longest variant run took 63 s (``b_error_keeps_merge``, one
+thread, 2,361,997 states), and ``allocation_bypass`` took between 8 s and 29 s on four threads. The whole target,
+with its seventeen verifiers to generate and compile, took 9 minutes 11 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +255,16 @@ verifiers to generate and compile, took 12 minutes 15 seconds.
      - deadlock
      - one victim entry and a threshold of 2: the entry never drains, the next eviction waits, and the misses of the
        bank wait behind it
+   * - ``port_held_fails``
+     - the port fails the requests of a line that it holds when the line's refill fails (run without writes)
+     - held read returns data
+     - two reads of A take both credits and A's refill is issued; a third read of A waits in the port; the refill
+       fails, and the held read enters the bank, misses, fetches A again and returns it without error
+   * - ``port_held_drops``
+     - the same rule, with writes
+     - held write applied
+     - as above, with a write of A sector 0 waiting in the port; after the failure it enters the bank, misses and
+       writes its sector
    * - ``tag_forwarding``
      - pending tag words are forwarded to the compare stage
      - one line in two ways
@@ -257,6 +293,23 @@ verifiers to generate and compile, took 12 minutes 15 seconds.
      - fill from a freed entry
      - entry A is draining; A's lookup hits in the cycle of its write response, which frees the entry
 
+The counterexample of ``port_held_fails`` takes eight steps.
+
+#. Read A is accepted and enters the bank as a primary miss. It holds the first credit.
+#. A second read A is accepted and enters as a secondary miss. It holds the second credit.
+#. A's miss message is sent. The victim buffer does not hold A, so the refill is issued to host memory.
+#. A third read A is accepted. The bank has no credit, so it waits in the port's buffer.
+#. Host memory answers the refill with an error. The way stays invalid, the two reads in the miss queue get
+   ``rsp_error``, and both credits return. Without the rule the held read is not failed.
+#. The held read enters the bank. No miss-queue entry of A is left, so it is a new primary miss.
+#. Its miss message is sent and a second refill of A is issued.
+#. The refill returns host memory's line, and the read returns it without ``rsp_error``, although it was accepted before
+   the failed refill.
+
+The counterexample of ``port_held_drops`` takes the same first three steps, then holds a write of A sector 0 in the port
+in step 4. After the failure in step 5 the write enters the bank as a primary miss, and its data write in step 7 puts
+its sector into the way, although the write was accepted before the failure.
+
 Decisions
 ---------
 
@@ -282,6 +335,16 @@ test of the testbench.
   it dirty again. A merged entry is drained again in its original age order.
 - After a write error frees an entry, a read of its line may return the data of the failed burst (from a clean bank
   copy) or host memory's older data. The order is free.
+- A request is judged against the requests accepted before it at the port, not against those that entered the bank
+  before it. A read or write of a line that was accepted before a failed refill of that line and waits on it, in the
+  miss queue or in the port's buffer, is failed.
+- The port marks its held requests of the line in the step in which the refill fails. In the design it marks them two
+  edges after the refill's first beat with an error leaves the read buffer, and a request that has already left the
+  port reaches the miss queue within 2 cycles, ahead of the failed refill's last beat, which takes at least 7. Such a
+  request fails in the bank, so a request accepted before the mark fails wherever it waits, as the single step of the
+  model assumes.
+- ``port_held_fails`` runs without writes, so that its first counterexample is the held read. With writes the shortest
+  counterexample is the held write, which ``port_held_drops`` reports.
 
 Not covered
 -----------
@@ -292,3 +355,11 @@ one message. The pipeline model has no error responses, one victim entry and one
 in the cycle of a write response, which needs five requests; the message model covers the merge rule only as an
 ordering of steps. Slot grants in the pipeline model arrive any number of cycles after the bank wants them, which
 covers the two-edge grant latency and refusals. Fill beats are placed in the fill buffer as a pair.
+
+The message model has one bank behind the port's buffer, so it leaves out requests that wait for another bank's
+credit. It holds a request only while a refill of its line can still fail, so a request is never held behind a request
+of another line that no failure can reach. Because the refill error is one step, the few cycles between the port's
+mark and the failed refill's last beat entering the bank's pipeline, in which a newly accepted request of the line is
+either failed or sees the line fetched again, are not modelled. The
+port's error response is not placed among the bank's responses, since the model checks values and not the order of
+responses.

@@ -21,7 +21,7 @@ pipeline_DEADLOCK := stuttering
 
 # each variant switches off one rule of the plan and must fail with its message
 VARIANTS := eviction_order way_barring write_after_victim hit_blocks_free \
-	b_error_keeps_hit b_error_keeps_merge drain_when_full \
+	b_error_keeps_hit b_error_keeps_merge drain_when_full port_held_fails port_held_drops \
 	tag_forwarding lru_forwarding miss_check fill_other_sectors allocation_bypass writeback_match
 
 eviction_order_MODEL := messages
@@ -51,6 +51,15 @@ b_error_keeps_merge_EXPECT := victim entry freed with data that was never writte
 drain_when_full_MODEL := messages
 drain_when_full_EDIT := FIX_DRAIN_WHEN_FULL=false ERRORS=0 VB_DEPTH=1
 drain_when_full_EXPECT := deadlock
+
+# without writes the first counterexample is a held read, with writes a held write
+port_held_fails_MODEL := messages
+port_held_fails_EDIT := FIX_PORT_HELD_FAILS=false WRITES=0
+port_held_fails_EXPECT := read accepted before a failed refill of its line returns data
+
+port_held_drops_MODEL := messages
+port_held_drops_EDIT := FIX_PORT_HELD_FAILS=false
+port_held_drops_EXPECT := write accepted before a failed refill of its line is applied
 
 tag_forwarding_MODEL := pipeline
 tag_forwarding_EDIT := FIX_TAG_FORWARDING=false CHECK_POLICY=false

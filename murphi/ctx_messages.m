@@ -1,4 +1,4 @@
--- messages between one bank, the victim buffer, the write combiner and host memory
+-- messages between the request port, one bank, the victim buffer, the write combiner and host memory
 -- sizes: one set of two ways, three lines, two sectors of one beat each
 
 const
@@ -6,6 +6,7 @@ const
   WAYS : 2;
   SECTORS : 2;
   MQ_DEPTH : 2;
+  PORT_DEPTH : 2;
   VB_DEPTH : 2;
   VERSIONS : 3;
   REQUESTS : 5;
@@ -20,6 +21,7 @@ const
   FIX_B_ERROR_KEEPS_HIT : true;
   FIX_B_ERROR_KEEPS_MERGE : true;
   FIX_DRAIN_WHEN_FULL : true;
+  FIX_PORT_HELD_FAILS : true;
   CHECK_LINE_ORDER : true;
 
 type
@@ -27,6 +29,7 @@ type
   way_t : 0..WAYS-1;
   sector_t : 0..SECTORS-1;
   slot_t : 0..MQ_DEPTH-1;
+  held_t : 0..PORT_DEPTH-1;
   entry_t : 0..VB_DEPTH-1;
   version_t : 0..VERSIONS-1;
   value_t : 0..LINES*VERSIONS;
@@ -46,6 +49,16 @@ type
     data : data_t;
   end;
 
+  -- failed: accepted before a failed refill of its line that it waits on
+  held_r : record
+    line : line_t;
+    op : op_t;
+    mask : mask_t;
+    wdata : data_t;
+    expect : data_t;
+    failed : boolean;
+  end;
+
   miss_r : record
     valid : boolean;
     age : slot_t;
@@ -54,6 +67,7 @@ type
     mask : mask_t;
     wdata : data_t;
     expect : data_t;
+    failed : boolean;
     primary : boolean;
     way : way_t;
     victim_unread : boolean;
@@ -89,6 +103,8 @@ type
   end;
 
 var
+  held : array [held_t] of held_r;
+  held_count : 0..PORT_DEPTH;
   ways : array [way_t] of way_r;
   queue : array [slot_t] of miss_r;
   evict_valid : boolean;
@@ -236,13 +252,19 @@ begin
   queue[slot].valid := false;
 end;
 
-procedure check_read(line : line_t; got : data_t; expect : data_t);
+procedure check_read(line : line_t; got : data_t; expect : data_t; failed : boolean);
 begin
+  assert !failed "read accepted before a failed refill of its line returns data";
   if !lost[line] then
     for s : sector_t do
       assert got[s] = expect[s] "read returns data other than the latest write";
     end;
   end;
+end;
+
+procedure check_write(failed : boolean);
+begin
+  assert !failed "write accepted before a failed refill of its line is applied";
 end;
 
 -- apply the waiting requests of a line in acceptance order, then retire them
@@ -253,8 +275,9 @@ begin
     for i : slot_t do
       if queue[i].valid & !queue[i].primary & queue[i].line = line & queue[i].age = age then
         if queue[i].op = OP_READ then
-          check_read(line, ways[way].data, queue[i].expect);
+          check_read(line, ways[way].data, queue[i].expect, queue[i].failed);
         else
+          check_write(queue[i].failed);
           for s : sector_t do
             if queue[i].mask[s] then
               ways[way].data[s] := queue[i].wdata[s];
@@ -286,7 +309,7 @@ begin
       way := m.way;
       line := m.line;
       if m.op = OP_READ then
-        check_read(line, ways[way].data, m.expect);
+        check_read(line, ways[way].data, m.expect, m.failed);
       end;
       if ways[way].state = W_PENDING & ways[way].tag = line then
         ways[way].state := W_VALID;
@@ -358,6 +381,40 @@ begin
     & !exists f : entry_t do drain_candidate(f) & entries[f].age < entries[e].age end;
 end;
 
+-- request port
+
+procedure pop_held();
+begin
+  for i : held_t do
+    if i + 1 < held_count then
+      held[i] := held[i + 1];
+    end;
+  end;
+  held_count := held_count - 1;
+  undefine held[held_count];
+end;
+
+-- the port answers a failed read with rsp_error and drops a failed write
+procedure answer_failed_held();
+var kept : 0..PORT_DEPTH;
+begin
+  kept := 0;
+  for i : held_t do
+    if i < held_count & !held[i].failed then
+      if kept != i then
+        held[kept] := held[i];
+      end;
+      kept := kept + 1;
+    end;
+  end;
+  for i : held_t do
+    if i >= kept then
+      undefine held[i];
+    end;
+  end;
+  held_count := kept;
+end;
+
 -- fill arrives at the bank from the victim buffer or from host memory
 procedure deliver_fill(slot : slot_t; data : data_t; failed : boolean);
 var line : line_t;
@@ -397,6 +454,18 @@ begin
           end;
         end;
       end;
+
+      -- requests of the line held at the port were accepted before the failure and wait on it too
+      for i : held_t do
+        if i < held_count then
+          if held[i].line = line then
+            held[i].failed := true;
+          end;
+        end;
+      end;
+      if FIX_PORT_HELD_FAILS then
+        answer_failed_held();
+      end;
     end;
   end;
 end;
@@ -405,6 +474,10 @@ end;
 ruleset t : threshold_t do
 startstate "reset"
 begin
+  for i : held_t do
+    undefine held[i];
+  end;
+  held_count := 0;
   for w : way_t do
     ways[w].state := W_INVALID;
     undefine ways[w].tag;
@@ -445,95 +518,152 @@ begin
 end;
 end;
 
--- requests enter the bank while it holds a miss-queue credit
+-- requests are accepted in order, and the expected data of a read is fixed at acceptance
+procedure accept(var request : held_r; line : line_t; write : boolean; code : mask_code_t);
+begin
+  requests_left := requests_left - 1;
+  request.line := line;
+  request.op := write ? OP_WRITE : OP_READ;
+  request.failed := false;
+  for s : sector_t do
+    request.mask[s] := write & mask_of(code, s);
+  end;
+  if write then
+    writes_left := writes_left - 1;
+    for s : sector_t do
+      if request.mask[s] then
+        latest[line][s] := latest[line][s] + 1;
+        request.wdata[s] := encode(line, latest[line][s]);
+      end;
+    end;
+  else
+    request.expect := current(line);
+  end;
+end;
+
+function way_for_entry(line : line_t; way : way_t) : boolean;
+begin
+  if line_waiting(line) | hit_way(line) then
+    return way = 0;
+  end;
+  return way_choice(way);
+end;
+
+-- one miss-queue credit per entry, since a hit returns its credit at once
+function bank_credit() : boolean;
+begin
+  return queue_count() < MQ_DEPTH;
+end;
+
+-- a request is held only while a refill of its line is on its way from host memory and an error can still come,
+-- because a held request that no failure reaches behaves as one accepted when it enters the bank
+function may_hold(line : line_t) : boolean;
+begin
+  return errors_left > 0 & exists i : slot_t do fills[i].kind = F_HOST & fills[i].line = line end;
+end;
+
+procedure enter_bank(request : held_r; way : way_t);
+var slot : slot_t;
+var line : line_t;
+var write : boolean;
+begin
+  line := request.line;
+  write := request.op = OP_WRITE;
+
+  if line_waiting(line) then
+    slot := free_slot();
+    queue[slot].valid := true;
+    queue[slot].age := queue_count() - 1;
+    queue[slot].line := line;
+    queue[slot].op := request.op;
+    queue[slot].mask := request.mask;
+    queue[slot].failed := request.failed;
+    queue[slot].primary := false;
+    if write then
+      queue[slot].wdata := request.wdata;
+    else
+      queue[slot].expect := request.expect;
+    end;
+
+  elsif hit_way(line) then
+    for w : way_t do
+      if ways[w].state = W_VALID & ways[w].tag = line then
+        if write then
+          check_write(request.failed);
+          for s : sector_t do
+            if request.mask[s] then
+              ways[w].data[s] := request.wdata[s];
+              ways[w].dirty[s] := true;
+            end;
+          end;
+        else
+          check_read(line, ways[w].data, request.expect, request.failed);
+        end;
+      end;
+    end;
+
+  else
+    slot := free_slot();
+    alias m : queue[slot] do
+      m.valid := true;
+      m.age := queue_count() - 1;
+      m.line := line;
+      m.op := request.op;
+      m.mask := request.mask;
+      m.failed := request.failed;
+      m.primary := true;
+      m.way := way;
+      if write then
+        m.wdata := request.wdata;
+      else
+        m.expect := request.expect;
+      end;
+      m.victim_unread := ways[way].state != W_INVALID & any_dirty(ways[way].dirty);
+      if m.victim_unread then
+        m.victim_line := ways[way].tag;
+        m.victim_mask := ways[way].dirty;
+      end;
+      m.data_unwritten := write;
+      m.miss_unsent := !(write & full_mask(request.mask));
+      m.fill_pending := false;
+    end;
+    ways[way].state := W_PENDING;
+    ways[way].tag := line;
+    ways[way].dirty := request.mask;
+  end;
+end;
+
+-- a request goes straight on into the bank while no request is held and the bank holds a credit
 ruleset line : line_t; write : boolean; code : mask_code_t; way : way_t do
   rule "request"
     requests_left > 0
-    & queue_count() < MQ_DEPTH
+    & held_count < PORT_DEPTH
     & (write -> writes_left > 0)
     & (!write -> code = 3)
-    & (line_waiting(line) | hit_way(line) -> way = 0)
-    & (!line_waiting(line) & !hit_way(line) -> way_choice(way))
+    & ((held_count = 0 & bank_credit()) ? way_for_entry(line, way) : (way = 0 & may_hold(line)))
   ==>
-  var slot : slot_t;
-  var mask : mask_t;
-  var wdata : data_t;
-  var expect : data_t;
+  var request : held_r;
   begin
-    requests_left := requests_left - 1;
-    for s : sector_t do
-      mask[s] := write & mask_of(code, s);
-    end;
-    if write then
-      writes_left := writes_left - 1;
-      for s : sector_t do
-        if mask[s] then
-          latest[line][s] := latest[line][s] + 1;
-          wdata[s] := encode(line, latest[line][s]);
-        end;
-      end;
+    accept(request, line, write, code);
+    if held_count = 0 & bank_credit() then
+      enter_bank(request, way);
     else
-      expect := current(line);
+      held[held_count] := request;
+      held_count := held_count + 1;
     end;
+  end;
+end;
 
-    if line_waiting(line) then
-      slot := free_slot();
-      queue[slot].valid := true;
-      queue[slot].age := queue_count() - 1;
-      queue[slot].line := line;
-      queue[slot].op := write ? OP_WRITE : OP_READ;
-      queue[slot].mask := mask;
-      queue[slot].primary := false;
-      if write then
-        queue[slot].wdata := wdata;
-      else
-        queue[slot].expect := expect;
-      end;
-
-    elsif hit_way(line) then
-      for w : way_t do
-        if ways[w].state = W_VALID & ways[w].tag = line then
-          if write then
-            for s : sector_t do
-              if mask[s] then
-                ways[w].data[s] := wdata[s];
-                ways[w].dirty[s] := true;
-              end;
-            end;
-          else
-            check_read(line, ways[w].data, expect);
-          end;
-        end;
-      end;
-
-    else
-      slot := free_slot();
-      alias m : queue[slot] do
-        m.valid := true;
-        m.age := queue_count() - 1;
-        m.line := line;
-        m.op := write ? OP_WRITE : OP_READ;
-        m.mask := mask;
-        m.primary := true;
-        m.way := way;
-        if write then
-          m.wdata := wdata;
-        else
-          m.expect := expect;
-        end;
-        m.victim_unread := ways[way].state != W_INVALID & any_dirty(ways[way].dirty);
-        if m.victim_unread then
-          m.victim_line := ways[way].tag;
-          m.victim_mask := ways[way].dirty;
-        end;
-        m.data_unwritten := write;
-        m.miss_unsent := !(write & full_mask(mask));
-        m.fill_pending := false;
-      end;
-      ways[way].state := W_PENDING;
-      ways[way].tag := line;
-      ways[way].dirty := mask;
-    end;
+-- the oldest held request enters the bank in any step once a credit has returned
+ruleset way : way_t do
+  rule "port to bank"
+    held_count > 0 & bank_credit() & way_for_entry(held[0].line, way)
+  ==>
+  var request : held_r;
+  begin
+    request := held[0];
+    pop_held();
+    enter_bank(request, way);
   end;
 end;
 
@@ -566,6 +696,7 @@ ruleset slot : slot_t do
     & (FIX_WRITE_AFTER_VICTIM -> !queue[slot].victim_unread)
   ==>
   begin
+    check_write(queue[slot].failed);
     for s : sector_t do
       if queue[slot].mask[s] then
         ways[queue[slot].way].data[s] := queue[slot].wdata[s];
@@ -755,7 +886,7 @@ end;
 
 function quiet() : boolean;
 begin
-  return queue_count() = 0 & !evict_valid
+  return held_count = 0 & queue_count() = 0 & !evict_valid
     & (forall e : entry_t do !writes[e].valid end)
     & (forall i : slot_t do fills[i].kind = F_NONE end);
 end;
