@@ -184,10 +184,12 @@ Runs
        and 16 delays, with and without a B error
      - 26,034
    * - ``test=review_order``
-     - the pseudo-LRU way choice in four sets of every bank, the protocol models' counterexamples, ordering with the
-       victim buffer full and write responses held, a way whose miss-queue entry still waits, and 1,200 requests
-       with all four banks evicting near a full victim buffer
-     - 18,386
+     - the pseudo-LRU way choice in four sets of every bank, the protocol models' counterexamples, among them a read
+       and a write held at the request port behind four reads of their line when the line's refill fails, in every
+       bank with the error on beat 0, beat 1 or both, ordering with the victim buffer full and write responses held,
+       a way whose miss-queue entry still waits, and 1,200 requests with all four banks evicting near a full victim
+       buffer
+     - 29,666
    * - ``test=parity_ways``
      - a flip on the invalidation of a clean victim, found by a read of the set 0 to 7 cycles behind the miss and
        captured with tag 0 and the empty word's set and bank, a second arm offered at 24 offsets around the use of
@@ -307,6 +309,18 @@ Protocol models manual, and this manual adds no run of them.
      - ``test=review_order``, the protocol models' cases
    * - ``lru_forwarding``
      - ``test=review_order``, the pseudo-LRU way choice
+   * - ``port_held_fails``, ``port_held_drops``
+     - ``test=review_order``, a read or a write held at the request port when its line's refill fails
+
+In the cases of ``port_held_fails`` and ``port_held_drops``, four reads of an idle line take the four request credits
+of its bank and its refill is issued with a latency of 40 cycles. A fifth read, or a write of sector 0, then waits at
+the request port, and the refill is answered with SLVERR on beat 0, beat 1 or both. Each case runs in every bank. Every
+read of the line must get ``rsp_error`` with zero data and the write must be dropped, with one AR of the line and
+``READ_MISSES``, ``WRITE_MISSES``, ``REFILLS``, ``READ_ERRORS`` and the capture checked. A read of the line accepted
+after the responses must then issue a new AR and return host memory's data, without the held write. The order of the
+port's own error response among the bank's responses is not checked. On the RTL before commit b97c97a all 24 cases
+fail, because the held read is answered without ``rsp_error`` after a second AR and the held write is applied.
+``test=port_held_failure`` covers the same rule with requests of other lines holding the credits.
 
 Mutants and coverage
 --------------------

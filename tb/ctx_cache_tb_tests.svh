@@ -873,6 +873,17 @@ task automatic test_model_cases();
     foreach (lines[i]) void'(read_line(lines[i]));
     wait_quiet();
   end
+
+  // a read or a write of a line held at the port when the line's refill fails
+  $display("cover port_held_fails port_held_drops");
+  fork
+    held_trace_process();
+  join_none
+  for (int beats = 1; beats < 4; beats++)
+    for (int bank = 0; bank < 4; bank++) begin
+      model_held_case(1'b0, bank, beats[1:0]);
+      model_held_case(1'b1, bank, beats[1:0]);
+    end
   memory_defaults();
 endtask
 
@@ -1986,4 +1997,94 @@ task automatic test_port_held_failure();
     held_failure_case(HELD_LATE_WRITE, (late + 3) % 4, 2'((late + 3) % 3 + 1), 1'b0, late);
   memory_defaults();
   check_counters("port held failure");
+endtask
+
+// Four reads of A take the four request credits of its bank, and a fifth read of A, or a write of A's sector 0,
+// waits at the port while A's refill fails. Every read of A gets rsp_error, the write is dropped, and the next
+// read fetches A again.
+task automatic model_held_case(bit held_write, int bank, logic [1:0] beats);
+  logic [29:0] line_a;
+  logic [511:0] host_a;
+  logic [511:0] held_data;
+  logic [31:0] base [HELD_COUNTERS];
+  int expected [HELD_COUNTERS];
+  int numbers [$];
+  int later_read;
+  int ar_index;
+  int start_errors;
+  longint failure;
+  string name;
+
+  name = $sformatf("%s, bank %0d, error beats %b", held_write ? "port_held_drops" : "port_held_fails", bank, beats);
+  u_memory.read_latency_min = 40;
+  u_memory.read_latency_max = 40;
+  wait_quiet();
+  read_held_counters(base);
+  start_errors = error_total();
+  held_trace.delete();
+  held_messages.delete();
+  held_trace_on = 1'b1;
+
+  // four reads, then the held request, back to back
+  line_a = fresh_line(bank, fresh_set(bank));
+  host_a = u_requester.host_line(line_a);
+  u_memory.inject_r_error_beats(line_a, beats, 2'b10);
+  ar_index = u_memory.ar_lines.size();
+  for (int i = 0; i < 4; i++) numbers.push_back(read_line(line_a, EXPECT_ERROR));
+  held_data = random_line();
+  if (held_write) numbers.push_back(u_requester.push_write(line_a, 4'b0001, held_data));
+  else numbers.push_back(read_line(line_a, EXPECT_ERROR));
+  wait_quiet();
+
+  // every read fails and only one refill is issued
+  failure = u_memory.r_failure_cycle.exists(line_a) ? u_memory.r_failure_cycle[line_a] : -1;
+  if (failure < 0) held_fail($sformatf("%s: no beat with an error on R for line %h", name, line_a));
+  foreach (numbers[i]) begin
+    if (u_requester.accept_cycle_of[numbers[i]] > failure)
+      held_fail($sformatf("%s: request %0d accepted at %0d, after the failing beat at %0d", name, numbers[i],
+                          u_requester.accept_cycle_of[numbers[i]], failure));
+    if (held_write && i == 4) continue;
+    if (!u_requester.response_seen.exists(numbers[i]))
+      held_fail($sformatf("%s: no response to read %0d", name, i));
+    else if (!u_requester.response_error[numbers[i]])
+      held_fail($sformatf("%s: read %0d accepted at %0d answered without rsp_error", name, i,
+                          u_requester.accept_cycle_of[numbers[i]]));
+  end
+  if (refills_of(line_a, ar_index) != 1)
+    held_fail($sformatf("%s: %0d refills of line %h before its next read, expected 1", name,
+                        refills_of(line_a, ar_index), line_a));
+  expected = held_write ? '{0, 4, 0, 1, 1, 1} : '{0, 5, 0, 0, 1, 1};
+  check_held_counters(base, expected, {name, ", before the next read"});
+  check_capture(KIND_READ, bank, line_a, 1'b0, name);
+  clear_capture();
+
+  // the next read fetches A again, without the dropped write
+  u_requester.set_line(line_a, host_a);
+  later_read = read_line(line_a);
+  wait_quiet();
+  if (!u_requester.response_seen.exists(later_read)) begin
+    held_fail($sformatf("%s: no response to the next read of line %h", name, line_a));
+  end else if (u_requester.response_error[later_read]) begin
+    held_fail($sformatf("%s: next read of line %h answered with rsp_error", name, line_a));
+  end else begin
+    for (int s = 0; s < 4; s++)
+      if (u_requester.response_data[later_read][128*s +: 128] != host_a[128*s +: 128])
+        held_fail($sformatf("%s: next read of line %h returned sector %0d %h, expected %h%s", name, line_a, s,
+                            u_requester.response_data[later_read][128*s +: 128], host_a[128*s +: 128],
+                            s == 0 && held_write && u_requester.response_data[later_read][127:0] == held_data[127:0]
+                            ? ", the held write's data" : ""));
+  end
+  if (refills_of(line_a, ar_index) != 2)
+    held_fail($sformatf("%s: %0d refills of line %h after its next read, expected 2", name,
+                        refills_of(line_a, ar_index), line_a));
+  expected[1]++;
+  expected[4]++;
+  check_held_counters(base, expected, {name, ", after the next read"});
+
+  held_trace_on = 1'b0;
+  if (error_total() != start_errors) begin
+    $display("%s: requests of line %h, failing beat at %0d", name, line_a, failure);
+    foreach (held_messages[i]) $display("  failed: %s", held_messages[i]);
+    foreach (held_trace[i]) $display("  %s", held_trace[i]);
+  end
 endtask
