@@ -164,6 +164,17 @@ Later cases
      - serious
      - ``req_ready`` and ``rsp_valid`` are forced low by the raw ``rst_n``, and the gate is inside the port budgets.
      - run ``test=reset_core`` (a request offered at the moment of assertion)
+   * - A refill failed while a read or write of its line waited in the request port's head or skid register for a
+       credit of its bank (the bank's four credits held by a write of the line and two other misses). Only the
+       miss-queue entries were failed, so the read entered the bank after the failure, fetched the line again and
+       returned host memory's data without rsp_error, and a waiting write was applied.
+     - serious
+     - The port registers the master's read-error event with its line and marks the requests of that line that it
+       holds. A marked write is dropped, a marked read is answered with ``rsp_error`` through a one-entry error
+       register at the response output, and neither uses a credit (b97c97a). The message model holds requests in
+       the port's buffer and states the rule (``FIX_PORT_HELD_FAILS``).
+     - run ``test=port_held_failure``; the message model's variants ``port_held_fails`` and ``port_held_drops``
+       and their cases in run ``test=review_order``
 
 Cases found by the protocol models
 ----------------------------------
