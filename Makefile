@@ -360,7 +360,7 @@ $(T)/clock_eco_cells.odb: $(T)/route.odb $(T)/reports/route.spef flow/scripts/cl
 $(T)/clock_eco.odb: $(T)/clock_eco_cells.odb flow/scripts/eco_repair_route.tcl flow/scripts/rename_nets.tcl \
   $(top_route_settings)
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ CHANGED=$(T)/clock_eco_changed.txt REPORT_DIR=$(T)/reports \
-	  $(OPENROAD) flow/scripts/eco_repair_route.tcl,$(T)/logs/clock_eco_route.log)
+	  TOUCH_TYPES=CLOCK $(OPENROAD) flow/scripts/eco_repair_route.tcl,$(T)/logs/clock_eco_route.log)
 $(T)/reports/clock_eco.spef: $(T)/clock_eco.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(T)/logs/extract_clock_eco.log)
 $(T)/reports/clock_groups.txt: $(T)/clock_eco.odb $(T)/reports/clock_eco.spef flow/scripts/clock_eco.tcl

@@ -47,6 +47,13 @@ if {[dict size $eco_cells] > 0} {
       if {$net == "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
         continue
       }
+      # The clock ECO changes only clock nets, so a routed net of another kind on a changed cell keeps its wire.
+      # Routed again, the scan enable of a clock gate on the layout of b97c97a stopped the router on a flop's pin
+      # that it found no access point for (DRT-1231), although the pin access alone found one for every pin.
+      if {[info exists ::env(TOUCH_TYPES)] && [$net getWire] != "NULL"
+          && [lsearch -exact $::env(TOUCH_TYPES) [$net getSigType]] < 0} {
+        continue
+      }
       # The incremental router knows only the nets that existed when it started, so a net that an earlier
       # session created is made again here.
       if {[$net getWire] == "NULL" && [llength [$net getGuides]] == 0} {
