@@ -265,16 +265,17 @@ proc eco_repair {kind} {
   puts "eco: [llength $end_names] endpoints under the $kind margin of $margin ps"
   set unrepaired 0
   foreach end_name $end_names {
-    # an endpoint is a register's or a macro's pin, or an output port, and a bus pin's index needs escaping
-    set end_pin [get_pins -quiet $end_name]
+    # An endpoint is a register's or a macro's pin, or an output port. The bus index is escaped first, because
+    # unescaped it is a pattern that can match other pins or several.
+    set end_pin [get_pins -quiet [string map {[ \\[ ] \\]} $end_name]]
     if {$end_pin == ""} {
-      set end_pin [get_pins -quiet [string map {[ \\[ ] \\]} $end_name]]
+      set end_pin [get_pins -quiet $end_name]
     }
     if {$end_pin == ""} {
       set end_pin [get_ports -quiet $end_name]
     }
-    if {$end_pin == ""} {
-      error "eco: endpoint $end_name not found"
+    if {[llength $end_pin] != 1} {
+      error "eco: endpoint $end_name matches [llength $end_pin] pins or ports"
     }
     set slack_kind [expr {$kind == "min" ? "slack_min" : "slack_max"}]
     set start [get_property $end_pin $slack_kind]
