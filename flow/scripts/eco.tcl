@@ -97,6 +97,10 @@ proc eco_pins_slack {pins kind} {
 proc eco_path_cells {path_end} {
   set block [ord::get_db_block]
   set cells {}
+  # no path to the endpoint, as for the setup check of a clock gate's enable: nothing to swap
+  if {[llength $path_end] != 1} {
+    return $cells
+  }
   foreach point [lreverse [get_property $path_end points]] {
     set pin [get_property $point pin]
     set name [get_full_name $pin]
