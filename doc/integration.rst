@@ -8,7 +8,10 @@ port. Its logic, clock tree and partitions are those of revision A. Each revisio
 built by ``make`` from its routed database.
 
 Revision A and revision B sign off at both levels in release 1.0, the release run (run record *Release run: make
-signoff from a clean checkout*), and the project's own checks, flat timing among them, pass on both. Revision A's
+signoff from a clean checkout*), and the project's own checks, flat timing among them, pass on both. Release 1.0 was
+made on the RTL before the request port failed the requests that it holds for a failed refill. The ports, pins and
+budgets below are unchanged by that RTL change, and the top's figures will be measured again on its new layout (run
+record *Revision A on the RTL that fails requests held at the request port*). Revision A's
 layout is the one of the run record *Top: the flat threshold-voltage stage ahead of the final stage*. Figures marked "present layout" come from the run named with them and were not all measured again on
 revision A's signed-off layout. Figures that rest on the partition's timing abstract, or on typical-only SRAM views,
 are marked as estimates. The kit's Liberty views of all three SRAMs (fakeram_256x128 and fakeram7_64x28 in the

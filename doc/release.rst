@@ -13,11 +13,15 @@ revisions. That run was stopped once and resumed, and the clone was brought forw
 (``signoff/pending``): revision B's clock arrivals differ from revision A's by up to 5.9 ps, since its detailed
 route reroutes four clock leaf nets.
 
-**After release 1.0.** Revision B's flow now holds revision A's clock wires through its detailed route (bea4f19;
-the specification's section Revision B's stages). Revision B built with it in the closure build, on the same
-revision A, reads SIGNOFF PASS with 31 checks at the release bars, and its clock arrivals come within 2.6 ps of
-revision A's at SS and 1.6 ps at FF (``runs/ctx_cache_b_hold/record.rst``). That build is not part of release 1.0,
-and no release run has been made with this flow.
+**After release 1.0.** The RTL has changed: the request port fails the requests that it holds when their line's
+refill fails (b97c97a; interface manual, section Order on one line), and ``READ_MISSES`` and ``WRITE_MISSES`` count
+the requests that it fails. The partition is unchanged and reads SIGNOFF PASS with 29 checks at the release bars on
+its rebuild. Revision A's top and revision B are being laid out again on the new RTL
+(``runs/ctx_cache_held/record.rst``), so release 1.0's layouts and hand-off views are those of the RTL before
+b97c97a, and the next release needs that run signed off. Revision B's flow now holds revision A's clock wires through
+its detailed route (bea4f19; specification, section Revision B's stages). Built with it on release 1.0's revision A,
+revision B read SIGNOFF PASS with 31 checks at the release bars and clock arrivals within 2.6 ps of revision A's at
+SS (``runs/ctx_cache_b_hold/record.rst``).
 
 Contents
 --------

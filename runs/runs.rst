@@ -285,3 +285,14 @@ The DRC column of the routed run is the router's own count and sign-off's drc ch
      - 0 router violations after the route and the routing ECO; drc passes
      - 6,740 cell area
      - ``ctx_cache_b_hold/record.rst``
+   * - revision A on the RTL of b97c97a, from an empty build folder (in progress)
+     - ``ctx_bank`` and ``ctx_cache``
+     - partition: signed off (SIGNOFF PASS, 29 checks at the release bars); top: second timing ECO round and its
+       routing ECO, flow's view
+     - +11.7 (partition, sign-off); -60.9 (top, flow's view)
+     - not read
+     - +4.2 at FF (partition, sign-off); +10.0 at FF (top, flow's view)
+     - 0
+     - 0 router violations after each route and routing ECO
+     - not read
+     - ``ctx_cache_held/record.rst``

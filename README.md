@@ -9,22 +9,12 @@ the top `ctx_cache` and the bank partition `ctx_bank`, hardened once and placed 
 
 ![routed top: four partitions along the north edge, the strip below them with the straight clock trunk at y 55 um, its risers to the partitions, and the victim-buffer macros](runs/ctx_cache_eco2/routed.png)
 
-The design is **signed off** at both levels in both revisions, on release 1.0: `make -j2 NUM_CORES=12
-BANK_CORES=6 signoff` in a clean clone built every level of both revisions and signed each off at the release bars
-(`runs/release/record.rst`). The partition `ctx_bank` reads SIGNOFF PASS with 29 checks
-(`signoff run --release`), the top `ctx_cache` of revision A SIGNOFF PASS with 30 checks (*(estimate)* setup
-+23.4 ps at SS, hold +5.5 ps at FF, shift +5.2 ps), and revision B, the I/O ECO that moves the AXI4 master pins to
-the south edge, SIGNOFF PASS with 31 checks (*(estimate)* setup +16.8 ps at SS, hold +9.5 ps at FF, clock tree,
-logic, outline and ports frozen, 233 cells added or moved against the bound of 1,273). The project's own checks pass
-on both revisions: flat timing (*(estimate)* +11.8 ps at SS, +5.3 ps of hold at FF), clock insertion, skew and tree
-slew per domain and mode, the SLVT share, the four-state reset and the scan shift of every chain. The partition and revision A of the release run are
-byte-identical to the closure build's. That run was stopped once and resumed, and its clone brought forward between
-phases; a run from one commit without a stop has not been made. Since release 1.0, revision B's flow holds revision
-A's clock wires through its detailed route (bea4f19). Revision B built with it in the closure build, on the same
-revision A, reads SIGNOFF PASS with 31 checks at the release bars (`runs/ctx_cache_b_hold/record.rst`); its clock
-arrivals come within 2.6 ps of revision A's at SS (5.9 ps in release 1.0). That difference stays open in
-`signoff/pending`: the routing ECO after the timing ECO reroutes one clock leaf net, and new wires run beside the
-leaf nets' M2 and M3 stretches. No release run has been made with this flow.
+The RTL changed after release 1.0: the request port now fails the requests that it holds when their line's refill
+fails (b97c97a; interface manual, section Order on one line). The partition `ctx_bank` is unchanged. Rebuilt from an
+empty build folder, it reads SIGNOFF PASS with 29 checks at the release bars, with release 1.0's figures. Revision A's
+top is being laid out again on the new RTL (`runs/ctx_cache_held/record.rst`), and revision B will then be built on
+it. Until those runs sign off, **the design as it stands is signed off at the partition only**, and the top's
+layout figures in the table below are release 1.0's, made on the RTL before b97c97a (`runs/release/record.rst`).
 
 ## Targets and measured results
 
@@ -43,18 +33,18 @@ every flat timing figure and the top's timing figures are therefore estimates.
 | throughput, hits spread over the banks | at least 64 GB/s | 64.00 GB/s | met | partition sign-off run (471547e) |
 | read hit latency | at most 9 cycles | 6 cycles | met | same run |
 | throughput with misses outstanding | reported | 34.52 GB/s | reported | same run |
-| bench runs | all pass | 11 of 11 pass (14 of 14 bench items) | met | CI in a fresh clone (de7a974) |
-| mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | met | `--only lock,design,bench,mutants,coverage` (cc249b5) |
+| bench runs | all pass | 12 of 12 pass (15 of 15 bench items) | met | `signoff run signoff/ctx_cache.toml --only lock,design,bench,mutants,coverage -j 4` (b97c97a); CI in a fresh clone (a550b9c) |
+| mutants, top | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | met | `--only lock,design,bench,mutants,coverage` (b97c97a) |
 | mutants, partition | 85% of 30, 70% of 20 | 29 of 30 (96.7%), 17 of 20 (85%) | met | partition sign-off run on the layout of 14a8e25, configuration of 2118607 |
-| coverage, top | 90% of lines and branches | 100% lines, 99.24% branches | met | `--only lock,design,bench,mutants,coverage` (cc249b5) |
+| coverage, top | 90% of lines and branches | 100% lines, 99.25% branches | met | `--only lock,design,bench,mutants,coverage` (b97c97a) |
 | coverage, partition | 90% of lines and branches | 100% lines, 100% branches | met | partition sign-off run (14a8e25) |
 | gate-level simulation, partition | every run, synthesized and routed, from three random starts and all ones | 22 of 22 | met | partition sign-off run (14a8e25) |
-| synthesized cells, four partitions and the top's own logic | about 104,000 | 118,056 (4 x 23,098 + 25,664) at `VB_DEPTH` 16 | plans corrected to 23,000 (partition) and 26,000 (top) | flow synthesis of both levels (RTL of the bus stages) |
+| synthesized cells, four partitions and the top's own logic | about 104,000 | 118,265 (4 x 23,098 + 25,873) at `VB_DEPTH` 16 | plans corrected to 23,000 (partition) and 26,000 (top) | flow synthesis of both levels (b97c97a) |
 | partition utilization | 52% | 53% placed, 57% after the clock tree and hold repair | met at placement | `make bank` (471547e) |
 | top channels | at most 12 um | 8 um | met | top floorplan |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | met | partition sign-off run on the layout of 53cea3f rebuilt in the main build, `runs/ctx_bank_slew/record.rst` |
-| partition setup slack, routed | not negative | *(estimate)* +11.7 ps at SS | met | same run |
-| partition hold slack, routed | not negative | *(estimate)* +4.2 ps at FF | met | same run |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks at the release bars (`signoff run --release`) | met | partition built from an empty build folder on b97c97a, `build/signoff/ctx_bank` (figures in `runs/ctx_cache_held/record.rst`) |
+| partition setup slack, routed | not negative | *(estimate)* +11.7 ps at SS | met | same run (the same figures as in release 1.0) |
+| partition hold slack, routed | not negative | *(estimate)* +4.2 ps at FF | met | same run (the same figures as in release 1.0) |
 | partition clock | latency, skew and clock-pin slew in sign-off | 173.6 ps, 37.9 ps, port skew 16.7 ps (all met) | met | same run |
 | partition clock budget | latest register 220 ps after the pin, spread 45 ps, 60 ps clock-tree slew | tree of 53cea3f: 187.8 ps, 41.9 ps, worst 53.2 ps (mean 164.1 ps) | met | `runs/ctx_bank_slew/record.rst` (second working tree; the main build's rebuild reads the same mean of 164.1 ps) |
 | partition DRC, LVS, antennas | clean | 0 routing violations; the kit deck passes on the windows drawn; LVS passes (metal and vias traced to pins, no device extraction in ASAP7); no antenna rules in ASAP7 | met | partition sign-off run on the layout of 53cea3f |
@@ -65,7 +55,8 @@ every flat timing figure and the top's timing figures are therefore estimates.
 | four-state reset | no control output unknown | passes on the RTL and on the routed netlists of both levels | met | `scripts/four_state_reset.py` on the sign-off runs of the clean run of 6c530e6 |
 | top setup and hold, routed | not negative | *(estimate)* setup +23.4 ps at SS, +171.7 ps at TT, +213.7 ps at FF; func hold +18.3 ps at SS, +17.1 ps at TT, +5.5 ps at FF; shift hold +5.2 ps at FF | met | whole sign-off run on the top of the flow of a36d0ef (the layout of 4204d42 with the flat stage's swaps), renewed by `--only slack --record`, `runs/ctx_cache_flat/record.rst` |
 | top slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | slew 301.0 ps at SS; clock-pin slew 48.4 ps; port skew 19.3 ps at SS, 28.2 ps at FF | met | same run |
-| top sign-off, revision A | SIGNOFF PASS | on the flow of a36d0ef: 29 checks passed; `record` failed only on the setup figure that the run moved (*(estimate)* +2.6 to +23.4 ps), renewed by `--only slack --record`; on the flow of 4204d42: SIGNOFF PASS, 29 checks (`runs/ctx_cache_eco2/record.rst`) | met on 4204d42; on a36d0ef every check but the renewed record | same run |
+| top sign-off, revision A, on the RTL of b97c97a | SIGNOFF PASS | not yet run: the layout is in progress | open | `runs/ctx_cache_held/record.rst` |
+| top sign-off, revision A, RTL before b97c97a | SIGNOFF PASS | on the flow of a36d0ef: 29 checks passed; `record` failed only on the setup figure that the run moved (*(estimate)* +2.6 to +23.4 ps), renewed by `--only slack --record`; on the flow of 4204d42: SIGNOFF PASS, 29 checks (`runs/ctx_cache_eco2/record.rst`) | met on 4204d42; on a36d0ef every check but the renewed record | same run |
 | top die area | at most 155,000 um2 | 148,513 um2 | met | `make signoff` from a clean checkout of 6c530e6 (same floorplan) |
 | top DRC, LVS, routing | clean | 0 router violations after the three routing ECOs; LVS passes; DRC passes on the 308 windows drawn | met | same run |
 | top static IR drop | 1.0% | *(estimate)* 0.48% VDD, 0.46% VSS | met | same run |
@@ -88,45 +79,36 @@ every flat timing figure and the top's timing figures are therefore estimates.
 ## What is closed and what is open
 
 Closed: the specification, the interface manual, the verification manual and the review table; the two Murphi
-models (`make model`: both pass, and each of 13 versions with one rule removed fails); the whole RTL at full size;
-the testbench, with mutants and coverage in CI; constraints of both levels and modes; the flow of both levels from
-synthesis through the clock tree, routing, fill and GDS; release 1.0, the release run, in which the partition
-`ctx_bank`, the top `ctx_cache` of revision A and revision B each read SIGNOFF PASS at the release bars
-(`runs/release/record.rst`), with revision B's change list (`runs/ctx_cache_b/changes.txt`); the project's own
-checks on both revisions of that run: flat timing, clock insertion, skew and clock-tree slew, the SLVT share, the
-scan shift and the four-state reset; its floorplan check; the hand-off views of both revisions (`make handoff`,
-built in the release run from the signed-off databases); the release notes (`doc/release.rst`); CI, which passed all five steps in a
-fresh clone with an empty HOME at de7a974 (17 minutes), at 43a8c74 (20 minutes), at 5108839 (15 minutes), at
-4ad1db2 (811 s), at 32c2fb0 (791 s), at 7874c57 (623 s), at db1b794 (488 s) and at 4181b1c (605 s).
+models (`make model`: both pass, and each of 15 versions with one rule removed fails); the whole RTL at full size,
+with the mend of b97c97a; the testbench, with mutants and coverage in CI; constraints of both levels and modes; the
+flow of both levels from synthesis through the clock tree, routing, fill and GDS; the partition's sign-off on the
+present RTL; CI, which passed all five steps in a fresh clone with an empty HOME at a550b9c (681 s).
 
-RTL freeze: the RTL was frozen at commit f4fe789. Four changes followed, each with its reason in its commit message:
-403dad3 (a lookup counts every bad tag word, for the failing bench run `test=parity_ways`), acf0f73 (the RTL's
-assertions start only after a reset has acted, for the gate-level runs that failed at the first edge), 8530671 and
-cc249b5 (the response, eviction and miss buses are ORed in one stage per bank, built of kit gates in cc249b5 since
-kept wires did not hold the stages, because the top's global route of acf0f73 had 2,709 nets across the middle of
-the strip against the plan's 1,700). The RTL is frozen again at cc249b5. Commit c7ad74f changes one comment of
-`ctx_cache.sv` to the order in which the flow stitches the top's scan chains, after the sign-off equivalence check
-of d9e82f9 failed on the partitions' scan inputs.
+Open:
 
-Open: revision B's clock arrivals, up to 2.6 ps from revision A's with the clock hold of bea4f19 (5.9 ps in release
-1.0; `signoff/pending`, with its cause), and a release run from one commit without a stop, which has not been made
-with the present flow either. Closed in the last runs: flat setup at SS on five paths into bank 3 (*(estimate)*
--14.2 ps on revision A, -17.8 ps on revision B), whose cause was read on the flat netlist: the 5% derates on the
-partition's own clock and data paths, about 15 ps, are not in the partition's Liberty view, so the top's timing ECO
-saw more margin than the flat design has. A flat threshold-voltage stage ahead of the final stage of both revisions
-now gives the top's cells on such paths the SLVT cell of their size (`runs/ctx_cache_flat/record.rst`). The release
-run (`runs/release/record.rst`) is a clean clone of 5f7a32b: its first hour and a half (both levels through the top's
-global route) ran before it was stopped, and the clone was then brought forward to 262ec8d and the same command run
-again, which redid no stage whose inputs were unchanged; it was brought forward again to b340321 before the stages
-that those commits touched. The top's tree is built by script, its trunk
-runs straight at y 55 um, and a clock ECO after the detailed route brings every group of the tree to one target on
-the routed layout's extraction and puts a buffer at each partition riser's pin end. Two timing ECO rounds run in
-`make` on the routed top: they upsize the data paths under 15 ps, repeat long nets, put hold delay cells only at
-failing endpoints or output port buffers and keep a cell only while setup at SS through it holds. Revision B moves
-the host input port buffers to their pins, sizes the port paths on its routed extraction and repairs the slew of
-its longer port nets. Scan mode is settled in the interface manual: both resets are held high in shift and capture,
-and the shift SDC states it. Two `make signoff` runs were made from clean checkouts, of 47af87c and 6c530e6
-(`runs/make_signoff_6c530e6/record.rst`).
+- revision A's top and revision B on the RTL of b97c97a: their layout, sign-off at the release bars, own checks and
+  hand-off views (`runs/ctx_cache_held/record.rst` says how far the run has come);
+- revision B's clock arrivals, up to 2.6 ps from revision A's with the clock hold of bea4f19 on the RTL before
+  b97c97a (`signoff/pending`, with its cause);
+- a release run from one commit without a stop, which has not been made with the present flow.
+
+RTL changes after the freeze of f4fe789 each give their reason in their commit message: 403dad3, acf0f73, 8530671,
+cc249b5, c7ad74f (a comment only) and b97c97a (the report of a request held at the request port that escaped its
+line's failed refill).
+
+Release 1.0 (`runs/release/record.rst`, `doc/release.rst`) was made on the RTL before b97c97a: there the partition,
+revision A and revision B each read SIGNOFF PASS at the release bars, with the project's own checks of both revisions
+passed and the hand-off views built. Its clone was stopped once and brought forward between phases. Two `make
+signoff` runs were made from clean checkouts, of 47af87c and 6c530e6 (`runs/make_signoff_6c530e6/record.rst`).
+
+The flow in brief: the top's clock tree is built by script, its trunk runs straight at y 55 um, and a clock ECO after
+the detailed route brings every group of the tree to one target on the routed extraction and puts a buffer at each
+partition riser's pin end. Two timing ECO rounds run on the routed top: they upsize the data paths under 15 ps,
+repeat long nets, put hold delay cells only at failing endpoints or output port buffers, and keep a cell only while
+setup at SS through it holds. A flat threshold-voltage stage ahead of the final stage gives the top's cells on paths
+under 20 ps of flat setup the SLVT cell of their size, since the 5% derates on the partition's own paths are not in
+its Liberty view. Revision B moves the host input port buffers to their pins, sizes the port paths on its routed
+extraction, repairs the slew of its longer port nets and holds revision A's clock wires through its detailed route.
 
 ## Layout of the repository
 
