@@ -289,9 +289,9 @@ The DRC column of the routed run is the router's own count and sign-off's drc ch
      - ``ctx_bank`` and ``ctx_cache``
      - partition: signed off (SIGNOFF PASS, 29 checks at the release bars); top: second timing ECO round and its
        routing ECO, flow's view
-     - +11.7 (partition, sign-off); -60.9 (top, flow's view)
+     - *(estimate)* +11.7 (partition, sign-off); -60.9 (top, flow's view)
      - not read
-     - +4.2 at FF (partition, sign-off); +10.0 at FF (top, flow's view)
+     - *(estimate)* +4.2 at FF (partition, sign-off); +10.0 at FF (top, flow's view)
      - 0
      - 0 router violations after each route and routing ECO
      - not read
