@@ -83,7 +83,8 @@ The swap stage then stopped twice before its first trial: first with STA-2201 on
 which e9d9074 now skips. Its change to the shared ``eco.tcl`` made ``make`` redo the partition's last stages, whose
 routed database came out byte-identical to the signed-off one (``cmp`` against ``build/signoff/ctx_bank/layout``),
 and the top's hash-stamped stages did not rerun. The top's date-stamped stages after the detailed route were then
-given new dates in their order, so that they were not redone, and the run was resumed at the swap stage.
+given new dates in their order, but the partition's clock insertion report, which the clock ECO reads, was written
+again after that, so the resumed run redoes the top from its clock ECO onwards.
 
 Not run or not met
 ------------------
