@@ -82,7 +82,7 @@ Closed: the specification, the interface manual, the verification manual and the
 models (`make model`: both pass, and each of 15 versions with one rule removed fails); the whole RTL at full size,
 with the mend of b97c97a; the testbench, with mutants and coverage in CI; constraints of both levels and modes; the
 flow of both levels from synthesis through the clock tree, routing, fill and GDS; the partition's sign-off on the
-present RTL; CI, which passed all five steps in a fresh clone with an empty HOME at a550b9c (681 s).
+present RTL; CI, which passed all five steps in a fresh clone with an empty HOME at a550b9c (681 s) and at 32a6d54 (716 s).
 
 Open:
 
