@@ -286,7 +286,17 @@ proc eco_repair {kind} {
     set count 0
     # the path is found again after each swap, since the worst path may change
     while {[get_property $end_pin $slack_kind] < $margin && $count < $max_swaps_per_end} {
-      set cells [eco_path_cells [find_timing_paths -path_delay $kind -to $end_pin -group_path_count 1]]
+      # An output port can end paths of several groups, such as a register's path and the max delay of a reset
+      # gate, and find_timing_paths gives the worst of each group; the worst of them is repaired. At the top of
+      # b97c97a the stage left m_axi_bready and four other host outputs unrepaired because it took only a single
+      # path, so that sign-off read m_axi_bready at -5.8 ps on a register of the L flavour.
+      set worst_end {}
+      foreach path_end [find_timing_paths -path_delay $kind -to $end_pin -group_path_count 1] {
+        if {$worst_end == {} || [get_property $path_end slack] < [get_property $worst_end slack]} {
+          set worst_end $path_end
+        }
+      }
+      set cells [eco_path_cells $worst_end]
       if {$kind == "min" && [get_ports -quiet $end_name] == ""} {
         lappend cells {*}[eco_own_clock_buffer $end_pin]
       }
