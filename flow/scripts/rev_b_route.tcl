@@ -90,8 +90,8 @@ foreach net $host_nets {
 # build of revision B, m_axi_arready's wire read 34 fF and 226 ps of slew at its BUFx12f, and its paths missed setup
 # by 61.5 ps, against +1.3 ps on the global route's estimate. The buffer drives the long wire instead. A hold delay
 # cell (HB*, which revision A's hold repair put on 268 of the 274 host input nets) stays beside its endpoints: moved
-# to the pin on a trial of this stage it drove the long wire at -383.4 ps. Output port buffers stay, since they
-# drive their wire already.
+# to the pin on a trial of this stage it drove the long wire at -383.4 ps. An output port buffer that a register
+# drives stays, since it drives its wire already; outputs driven through logic follow below.
 set core [$block getCoreArea]
 set moved_ports [dict create]
 foreach net $host_nets {
@@ -109,10 +109,204 @@ foreach net $host_nets {
   $inst setLocation [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}] [$core yMin]
   dict set moved_ports [$inst getName] [list $inst $bterm]
 }
+
+# A host output that is driven through logic rather than by a register alone keeps that logic beside revision A's
+# pin on the east edge. On the routed layout of revision B built on the top of b97c97a, the reset gates of
+# m_axi_rready, m_axi_wvalid, m_axi_arvalid and m_axi_bready ran from the reset tree at about y = 70 um east to
+# their AND and NOR gates and port buffers at x = 542 um, and back west and south to their new pins at x = 430 to
+# 476 um (up to 228 um from m_axi_rready's gate to its pin): setup missed by up to 58.8 ps after the timing ECO.
+# Such an output's tail is re-placed for its new pin: the port buffer and the cells before it that drive one load
+# each, back to a register, a macro, a clock cell, a fixed cell or a net with several loads, and then every cell
+# whose loads are all tail cells or such pins. Each tail cell is placed at the mean of the cells that drive its
+# inputs and of its loads, the pin standing for the port, which
+# is the placement of least squared wire length for the tail with all else held; the legalization below then finds
+# each a site. An output whose tail holds buffers alone keeps them where they are, as above: on a trial that moved
+# those too, 671 tail cells moved and the stage changed 1,158 cells, near the bound of 1,273.
+proc rev_b_tail_movable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [$inst isFixed] || [$master isFiller]
+      || [regexp {DFF|SDF|ICG|DLL|DHL|TIE} [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] == "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+proc rev_b_signal_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+# the tail of an output port's net, from the port back; at most 12 cells
+proc rev_b_output_tail {net} {
+  set tail {}
+  set nets [list $net]
+  while {[llength $nets] > 0 && [llength $tail] < 12} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || [rev_b_signal_loads $net] != 1} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![rev_b_tail_movable $inst] || [lsearch -exact $tail $inst] >= 0} {
+      continue
+    }
+    lappend tail $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $tail
+}
+proc rev_b_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+# the tails of the outputs driven through logic, and their pins
+set tail_cells [dict create]
+set tail_pins [dict create]
+foreach net $host_nets {
+  set bterm [lindex [$net getBTerms] 0]
+  if {[$bterm getIoType] != "OUTPUT"} {
+    continue
+  }
+  set tail [rev_b_output_tail $net]
+  set logic 0
+  foreach inst $tail {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set pin [pin_box $bterm]
+  dict set tail_pins [$bterm getName] \
+    [list [expr {([$pin xMin] + [$pin xMax]) / 2.0}] [expr {([$pin yMin] + [$pin yMax]) / 2.0}]]
+  foreach inst $tail {
+    dict set tail_cells [$inst getName] $inst
+  }
+}
+# A cell all of whose loads are tail cells or those pins joins the tails, such as the reset tree's buffers that feed
+# only the reset gates of the host outputs; at most 60 cells in all.
+set grown 1
+while {$grown && [dict size $tail_cells] < 60} {
+  set grown 0
+  dict for {name inst} $tail_cells {
+    foreach iterm [$inst getITerms] {
+      set inet [$iterm getNet]
+      if {![$iterm isInputSignal] || $inet == "NULL" || [$inet isSpecial]} {
+        continue
+      }
+      set driver [$inet getFirstOutput]
+      if {$driver == "NULL"} {
+        continue
+      }
+      set candidate [$driver getInst]
+      if {[dict exists $tail_cells [$candidate getName]] || ![rev_b_tail_movable $candidate]} {
+        continue
+      }
+      set inside 1
+      foreach oterm [$candidate getITerms] {
+        set onet [$oterm getNet]
+        if {![$oterm isOutputSignal] || $onet == "NULL"} {
+          continue
+        }
+        foreach load [$onet getITerms] {
+          if {[$load isInputSignal] && ![dict exists $tail_cells [[$load getInst] getName]]} {
+            set inside 0
+          }
+        }
+        foreach load_port [$onet getBTerms] {
+          if {![dict exists $tail_pins [$load_port getName]]} {
+            set inside 0
+          }
+        }
+      }
+      if {$inside && [dict size $tail_cells] < 60} {
+        dict set tail_cells [$candidate getName] $candidate
+        set grown 1
+      }
+    }
+  }
+}
+# each tail cell at the mean of its inputs' drivers and its loads, all else held, until the places settle
+set position [dict create]
+dict for {name inst} $tail_cells {
+  dict set position $name [rev_b_center $inst]
+}
+for {set iteration 0} {$iteration < 200} {incr iteration} {
+  dict for {name inst} $tail_cells {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set inet [$iterm getNet]
+      if {$inet == "NULL" || [$inet isSpecial]} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set driver [$inet getFirstOutput]
+        if {$driver != "NULL"} {
+          set other [$driver getInst]
+          if {[dict exists $position [$other getName]]} {
+            lappend points [dict get $position [$other getName]]
+          } else {
+            lappend points [rev_b_center $other]
+          }
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load_port [$inet getBTerms] {
+          lappend points [dict get $tail_pins [$load_port getName]]
+        }
+        foreach load [$inet getITerms] {
+          if {[$load isInputSignal]} {
+            lappend points [dict get $position [[$load getInst] getName]]
+          }
+        }
+      }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    dict set position $name [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  }
+}
+set moved_tails [dict create]
+dict for {name inst} $tail_cells {
+  lassign [dict get $position $name] center_x center_y
+  set master [$inst getMaster]
+  set x [expr {round($center_x - [$master getWidth] / 2.0)}]
+  set y [expr {round($center_y - [$master getHeight] / 2.0)}]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation $x $y
+  dict set moved_tails $name [list $inst $old_x $old_y]
+  puts [format "rev_b route: tail cell %s from (%.2f, %.2f) to (%.2f, %.2f) um" $name \
+    [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}]]
+}
+puts "rev_b route: [dict size $tail_pins] host outputs driven through logic, [dict size $moved_tails] tail cells\
+  placed for the new pins"
+
 # legalized with every other cell held where it is
 set held {}
 foreach inst [$block getInsts] {
-  if {![dict exists $moved_ports [$inst getName]] && [$inst getPlacementStatus] in {PLACED SUGGESTED}} {
+  if {![dict exists $moved_ports [$inst getName]] && ![dict exists $moved_tails [$inst getName]]
+      && [$inst getPlacementStatus] in {PLACED SUGGESTED}} {
     lappend held $inst
     $inst setPlacementStatus LOCKED
   }
@@ -145,6 +339,23 @@ dict for {name entry} $moved_ports {
 }
 puts [format "rev_b route: %d host input port buffers moved to their pins, the farthest %.1f um from its pin" \
   [dict size $moved_ports] $farthest_port]
+# the tail cells' nets are routed again
+dict for {name entry} $moved_tails {
+  set inst [lindex $entry 0]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach other [$net getITerms] {
+      $other disconnect
+      $other connect $net
+    }
+  }
+}
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion_rev_b.rpt -verbose
 set moved_length [host_wire_length $host_names -global_route $report_dir/rev_b_host_wire_moved.txt]
