@@ -487,3 +487,61 @@ specification's section Revision B's stages).
        release run it swapped 162 cells of revision B, whose flat setup at SS reads +11.8 ps.
      - the project's flat timing check on ``runs/ctx_cache_flat/record.rst`` and on the release run
        (``runs/release/record.rst``)
+
+Layout on the RTL that fails requests held at the request port
+---------------------------------------------------------------
+
+Cases found while laying out revision A and revision B again on the RTL of b97c97a (run record *Revision A on the
+RTL that fails requests held at the request port*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The swap stage took no cell at an endpoint with paths in more than one group: an output port ends a
+       register's path and the max delay of its reset gate. It left ``m_axi_bready`` and four other host outputs
+       as they were, and sign-off read ``m_axi_bready`` at -5.8 ps from a scan flop of the L flavour.
+     - serious
+     - The stage repairs the worst of the endpoint's paths (7c549a0); ``bank_rst_n_q`` took the SLVT flavour and
+       sign-off reads setup +9.7 ps.
+     - revision A's sign-off slack check
+   * - At revision B the reset gates and port buffers of four host outputs stayed beside revision A's pins on the
+       east edge, and their paths ran there and back to the new pins on the south edge (-49.3 ps on ``rst_n`` to
+       ``m_axi_rready`` after the timing ECO).
+     - serious
+     - The global route stage re-places the tails of the host outputs driven through logic at the mean of each
+       cell's drivers and loads (4d57c4f): the reset gates read +103.7 ps on the routed extraction.
+     - revision B's port timing reports
+   * - Revision B's routing ECO, run whole on revision B's database, stopped twice with DRT-1231 on a flop's scan
+       enable pin.
+     - serious
+     - Its detailed route runs with revision A's clock wires held, as revision B's own does (4d57c4f): 10 nets
+       routed, 0 violations.
+     - ``make rev_b``
+   * - The held clock wires are special wiring through revision B's detailed route, with the free tracks beside
+       them obstructed but not the end-of-line and corner keep-outs around their ends. The router reported 0
+       violations, and sign-off found 20 routing and 4 DRC spacing markers between clock wires and new signal
+       wires on M4 and M5 at five places.
+     - serious
+     - Open: keep-outs around the ends and corners of the held clock wires, or a repair of the signal nets with
+       the clock wires released.
+     - revision B's sign-off routing and drc checks
+   * - Revision B's timing ECO sizes a port buffer on the extraction before its routing ECO, which then reroutes
+       the port net: ``m_axi_araddr[34]``, whose buffer stands 152 um from its new pin and 93 um east of its
+       driver, read 325.7 ps of slew at sign-off. ``m_axi_bready`` misses by 2.3 ps, and a trial that grew the
+       reset tree's repeaters every round took it to -33.7 ps.
+     - serious
+     - Open: move such a port buffer between its driver and its pin, and keep a sizing only where the path gains.
+     - revision B's sign-off electrical and slack checks
+   * - The request port's gated head and skid trees each drive their leaf buffers from one BUFx16f, two leaves
+       about 45 um east of the rest, and one top tap drives seven mid buffers up to 55 um north of it: 11 tree
+       pins over the SDC's 60 ps at SS, 85.3 ps at worst. The clock ECO only grows drivers, and these are the
+       kit's largest.
+     - medium
+     - Open: a buffer for each far group in the top's tree script (``signoff/pending``, row
+       ``clock_tree_slew_flat``).
+     - the project's flat clock-tree slew check

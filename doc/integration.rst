@@ -10,10 +10,10 @@ built by ``make`` from its routed database.
 Revision A and revision B sign off at both levels in release 1.0, the release run (run record *Release run: make
 signoff from a clean checkout*), and the project's own checks, flat timing among them, pass on both. Release 1.0 was
 made on the RTL before the request port failed the requests that it holds for a failed refill. The ports, pins and
-budgets below are unchanged by that RTL change, and the top's figures will be measured again on its new layout (run
-record *Revision A on the RTL that fails requests held at the request port*). Revision A's
-layout is the one of the run record *Top: the flat threshold-voltage stage ahead of the final stage*. Figures marked "present layout" come from the run named with them and were not all measured again on
-revision A's signed-off layout. Figures that rest on the partition's timing abstract, or on typical-only SRAM views,
+budgets below are unchanged by that RTL change. On the new RTL the partition and revision A's top sign off at the
+release bars, but revision A's flat clock-tree slew check fails and revision B does not sign off yet (run record
+*Revision A on the RTL that fails requests held at the request port*). Figures marked "present layout" come from
+that record unless another run is named with them. Figures that rest on the partition's timing abstract, or on typical-only SRAM views,
 are marked as estimates. The kit's Liberty views of all three SRAMs (fakeram_256x128 and fakeram7_64x28 in the
 banks, fakeram7_64x256 in the victim buffer) hold one operating condition, tt_1.0_25.0, so the partition's setup and
 hold slacks, every flat timing figure and the top's timing figures are estimates.
@@ -153,16 +153,18 @@ so the top's slacks are estimates.
      - value
      - source
    * - top setup at SS, hold at FF, mode ``func``
-     - *(estimate)* +2.6 ps and +5.5 ps (shift hold +5.2 ps at FF)
-     - run record *Top: riser buffers, path upsizing and a second timing ECO round on the routed layout*
+     - *(estimate)* +9.7 ps and +10.0 ps (shift hold +8.7 ps at FF)
+     - revision A's sign-off run in the run record *Revision A on the RTL that fails requests held at the request
+       port*
    * - request port setup slack at SS, revision A at 400 ps and revision B at 520 ps (flow's extraction)
-     - *(estimate)* A: +167.6 ps on the inputs, +179.0 ps on the outputs; B: +47.6 ps and +59.0 ps
-     - run record *Revision B: the I/O ECO on revision A's signed-off top*
+     - *(estimate)* A: +145.3 ps on the inputs, +202.1 ps on the outputs; B (not signed off): +25.3 ps and +79.0 ps
+     - same record
    * - ``rst_n`` to the handshake outputs, setup slack at SS (flow's extraction)
-     - *(estimate)* A: +93.4 ps; B: +16.8 ps
+     - *(estimate)* A: +23.3 ps; B (not signed off): +103.7 ps
      - same record
    * - host port setup slack at SS, inputs and outputs (flow's extraction)
-     - *(estimate)* A: +77.7 ps and +93.4 ps; B: +15.6 ps and +16.8 ps
+     - *(estimate)* A: +76.1 ps and +13.7 ps; B (not signed off): +25.4 ps and +1.4 ps, where sign-off reads
+       ``m_axi_bready`` at -2.3 ps
      - same record
 
 Clocks
@@ -193,17 +195,21 @@ of ``runs/ctx_cache_b_hold/record.rst``; 5.9 and 3.4 ps in release 1.0, built be
      - value
      - source
    * - mean arrival at the port registers at SS
-     - core clock 459.8 ps, register clock 456.8 ps
-     - sign-off run of run record *Top: riser buffers, path upsizing and a second timing ECO round on the routed
-       layout*
+     - core clock 462.9 ps, register clock 468.6 ps
+     - revision A's sign-off run in the run record *Revision A on the RTL that fails requests held at the request
+       port*
    * - core clock, latest sink and skew, flat at SS
-     - 490.0 ps and 49.5 ps (349.3 and 74.4 ps at FF)
+     - 497.5 ps and 55.6 ps (353.9 and 76.9 ps at FF)
      - same record, the project's own checks
    * - register clock, insertion and skew, flat at SS
-     - 466.3 ps and 17.4 ps
+     - 475.8 ps and 13.5 ps
+     - same record
+   * - clock-tree slew, flat at SS
+     - 85.3 ps at the worst of 11 pins over the SDC's 60 ps (the request port's gated trees and the mid buffers
+       below one top tap); open
      - same record
    * - port register skew
-     - core clock 19.3 ps at SS, 28.2 ps at FF; register clock 7.7 ps at SS
+     - core clock 20.1 ps at SS, 28.3 ps at FF; register clock 7.1 ps at SS
      - same sign-off run
 
 Resets
@@ -246,8 +252,9 @@ Scan test
 ---------
 
 The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain ``k`` runs through chain ``k mod 4`` of
-bank ``k div 4`` and then through a segment of the top's flops. In the present layout the top's chains hold 1,948 to
-1,949 flops each, and each bank's four chains 1,565 (run record *make signoff from a clean checkout of 6c530e6*). Every
+bank ``k div 4`` and then through a segment of the top's flops. In the present layout the top's chains hold 1,949 to
+1,950 flops each, and each bank's four chains 1,565 (run record *Revision A on the RTL that fails requests held at
+the request port*). Every
 flop is a scan flop except the reset synchronizers, their retiming flops and the clock divider.
 
 ``test_mode`` and ``scan_en`` are high in shift and ``test_mode`` alone in capture. ``clk`` runs at up to 100 MHz in
@@ -273,11 +280,12 @@ each fakeram7_64x256.
      - value
      - source
    * - partition drop, power at TT
-     - 1.52%, 50.26 mW each
-     - run record *Partition: rebuild with the ECO stage*
-   * - top drop on VDD and VSS
-     - 0.73% and 0.55%
-     - run record *make signoff from a clean checkout of 6c530e6*
+     - 1.52%, 52.30 mW each
+     - the partition's sign-off run in the run record *Revision A on the RTL that fails requests held at the
+       request port*
+   * - top drop, the worse rail
+     - *(estimate)* 0.48%
+     - revision A's sign-off run in the same record
 
 Hand-off views
 --------------

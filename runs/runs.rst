@@ -285,14 +285,17 @@ The DRC column of the routed run is the router's own count and sign-off's drc ch
      - 0 router violations after the route and the routing ECO; drc passes
      - 6,740 cell area
      - ``ctx_cache_b_hold/record.rst``
-   * - revision A on the RTL of b97c97a, from an empty build folder (in progress)
-     - ``ctx_bank`` and ``ctx_cache``
-     - partition: signed off (SIGNOFF PASS, 29 checks at the release bars); top: second timing ECO round and its
-       routing ECO, flow's view
-     - *(estimate)* +11.7 (partition, sign-off); -60.9 (top, flow's view)
-     - not read
-     - *(estimate)* +4.2 at FF (partition, sign-off); +10.0 at FF (top, flow's view)
+   * - revision A on the RTL of b97c97a, from an empty build folder (flow of 7c549a0), and revision B on it (flow
+       of 4d57c4f)
+     - ``ctx_bank``, ``ctx_cache``, ``ctx_cache`` revision B
+     - every level of both revisions to GDS; sign-off at the release bars: partition SIGNOFF PASS (29 checks),
+       revision A SIGNOFF PASS (30 checks), revision B SIGNOFF FAIL (slack, electrical, routing, drc, record);
+       revision A's own checks pass but the flat clock-tree slew (85.3 ps); hand-off views of both revisions
+     - *(estimate)* +11.7, +9.7, -2.3 (sign-off)
+     - 0, 0, -2.3
+     - *(estimate)* +4.2, +10.0, shift +8.7 at FF (sign-off)
      - 0
-     - 0 router violations after each route and routing ECO
-     - not read
+     - 0 router violations after each route and routing ECO; revision B: 20 routing and 4 DRC spacing markers
+       at sign-off between held clock wires and new signal wires
+     - 4,536, 6,731, 6,785 cell area
      - ``ctx_cache_held/record.rst``

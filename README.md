@@ -7,14 +7,16 @@ buffer, which serves them back on a later miss and writes them to host memory ov
 error capture and configuration are on an AXI4-Lite port at half the core clock. It is built in ASAP7 in two levels:
 the top `ctx_cache` and the bank partition `ctx_bank`, hardened once and placed four times.
 
-![routed top: four partitions along the north edge, the strip below them with the straight clock trunk at y 55 um, its risers to the partitions, and the victim-buffer macros](runs/ctx_cache_eco2/routed.png)
+![routed top of revision A on the present RTL: four partitions along the north edge, the strip below them with its routing, and the victim-buffer macros at the south-east](runs/ctx_cache_held/a/routed.png)
 
 The RTL changed after release 1.0: the request port now fails the requests that it holds when their line's refill
-fails (b97c97a; interface manual, section Order on one line). The partition `ctx_bank` is unchanged. Rebuilt from an
-empty build folder, it reads SIGNOFF PASS with 29 checks at the release bars, with release 1.0's figures. Revision A's
-top is being laid out again on the new RTL (`runs/ctx_cache_held/record.rst`), and revision B will then be built on
-it. Until those runs sign off, **the design as it stands is signed off at the partition only**, and the top's
-layout figures in the table below are release 1.0's, made on the RTL before b97c97a (`runs/release/record.rst`).
+fails (b97c97a; interface manual, section Order on one line). The partition `ctx_bank` is unchanged. On the present
+RTL the partition and revision A's top each read SIGNOFF PASS at the release bars (29 and 30 checks; flow of 7c549a0,
+`runs/ctx_cache_held/record.rst`), and revision A's hand-off views are built. **Revision B does not sign off on the
+present RTL**: built on that revision A with the flow of 4d57c4f, it fails setup by 2.3 ps on `m_axi_bready`, slew
+on `m_axi_araddr[34]` (325.7 ps) and 24 spacing markers between its held clock wires and new signal wires. Revision
+A's own clock-tree slew check fails too (85.3 ps against 60 ps at 11 pins of the request port's gated trees and one
+top tap). Figures below from before b97c97a are release 1.0's (`runs/release/record.rst`) and say so.
 
 ## Targets and measured results
 
@@ -42,7 +44,7 @@ every flat timing figure and the top's timing figures are therefore estimates.
 | synthesized cells, four partitions and the top's own logic | about 104,000 | 118,265 (4 x 23,098 + 25,873) at `VB_DEPTH` 16 | plans corrected to 23,000 (partition) and 26,000 (top) | flow synthesis of both levels (b97c97a) |
 | partition utilization | 52% | 53% placed, 57% after the clock tree and hold repair | met at placement | `make bank` (471547e) |
 | top channels | at most 12 um | 8 um | met | top floorplan |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks at the release bars (`signoff run --release`) | met | partition built from an empty build folder on b97c97a, `build/signoff/ctx_bank` (figures in `runs/ctx_cache_held/record.rst`) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks at the release bars (`signoff run --release`) | met | partition built from an empty build folder on b97c97a; run again on the GDS that `make bank` wrote at 7c549a0, with the same figures (`runs/ctx_cache_held/signoff_ctx_bank.log`, `runs/ctx_cache_held/record.rst`) |
 | partition setup slack, routed | not negative | *(estimate)* +11.7 ps at SS | met | same run (the same figures as in release 1.0) |
 | partition hold slack, routed | not negative | *(estimate)* +4.2 ps at FF | met | same run (the same figures as in release 1.0) |
 | partition clock | latency, skew and clock-pin slew in sign-off | 173.6 ps, 37.9 ps, port skew 16.7 ps (all met) | met | same run |
@@ -51,45 +53,48 @@ every flat timing figure and the top's timing figures are therefore estimates.
 | partition static IR drop | 2.0% | 1.52% | met | same run |
 | partition power at TT | reported | 52.30 mW | reported | same run |
 | partition die area | at most 19,450 um2 | 19,045 um2 | met | same run |
-| scan shift | every chain shifts | partition: 4 chains of 1,565 flops; top: 16 chains of 1,948 to 1,949 flops, each from its port through its bank chain and then the top's segment; 256 bits each, on the routed netlists | met | `scripts/scan_shift.py` on the sign-off runs of the clean run of 6c530e6 |
-| four-state reset | no control output unknown | passes on the RTL and on the routed netlists of both levels | met | `scripts/four_state_reset.py` on the sign-off runs of the clean run of 6c530e6 |
-| top setup and hold, routed | not negative | *(estimate)* setup +23.4 ps at SS, +171.7 ps at TT, +213.7 ps at FF; func hold +18.3 ps at SS, +17.1 ps at TT, +5.5 ps at FF; shift hold +5.2 ps at FF | met | whole sign-off run on the top of the flow of a36d0ef (the layout of 4204d42 with the flat stage's swaps), renewed by `--only slack --record`, `runs/ctx_cache_flat/record.rst` |
-| top slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | slew 301.0 ps at SS; clock-pin slew 48.4 ps; port skew 19.3 ps at SS, 28.2 ps at FF | met | same run |
-| top sign-off, revision A, on the RTL of b97c97a | SIGNOFF PASS | not yet run: the layout is in progress | open | `runs/ctx_cache_held/record.rst` |
-| top sign-off, revision A, RTL before b97c97a | SIGNOFF PASS | on the flow of a36d0ef: 29 checks passed; `record` failed only on the setup figure that the run moved (*(estimate)* +2.6 to +23.4 ps), renewed by `--only slack --record`; on the flow of 4204d42: SIGNOFF PASS, 29 checks (`runs/ctx_cache_eco2/record.rst`) | met on 4204d42; on a36d0ef every check but the renewed record | same run |
-| top die area | at most 155,000 um2 | 148,513 um2 | met | `make signoff` from a clean checkout of 6c530e6 (same floorplan) |
-| top DRC, LVS, routing | clean | 0 router violations after the three routing ECOs; LVS passes; DRC passes on the 308 windows drawn | met | same run |
-| top static IR drop | 1.0% | *(estimate)* 0.48% VDD, 0.46% VSS | met | same run |
-| flat timing | not negative | *(estimate)* func setup +11.8 ps at SS (a path inside the partitions), +171.7 ps at TT, +211.8 ps at FF; hold +22.4 ps at SS, +11.9 ps at TT, +5.3 ps at FF, shift +5.3 ps at FF (before the flat stage: -14.2 ps at SS) | met | `scripts/flat_checks.py` on the sign-off run of `runs/ctx_cache_flat/record.rst` (a36d0ef) |
-| flat timing, revision B | not negative | *(estimate)* func setup +11.8 ps at SS, +95.5 ps at TT, +137.6 ps at FF; hold +22.4 ps at SS, +11.9 ps at TT, +5.3 ps at FF, shift +5.3 ps at FF (before the flat stage, on 172fa71: -17.8 ps at SS) | met | `make signoff-checks-b` on revision B with the clock hold, `runs/ctx_cache_b_hold/record.rst` (bea4f19); the same setup and hold at SS and FF in release 1.0 |
-| clock insertion, skew and tree slew, flat, revision B | as for revision A | core 490.0 ps and 49.5 ps skew at SS, register clock 466.3 ps; tree slew 58.4 ps at most; the same in shift | met | same check |
-| SLVT share, revision B | at most 32% of cells | 8.38% (top 17.50%, partition 5.27%) | met | same check |
-| clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | core 490.0 ps and 49.5 ps skew at SS (395.7 and 61.8 ps at TT, 349.3 and 74.4 ps at FF), the same in shift; register clock 466.3 ps and 17.4 ps at SS | met | `scripts/flat_checks.py` on the sign-off run of `runs/ctx_cache_flat/record.rst` (a36d0ef; the same figures as on 4204d42) |
-| clock-tree slew, flat | the SDC's 60 ps at every tree pin | 58.4 ps at SS (core domain, `_36733_/B`), 41.7 ps (register domain); 0 pins over in either mode | met | `scripts/flat_checks.py` on the sign-off run of `runs/ctx_cache_flat/record.rst` (a36d0ef; the same figures as on 4204d42) |
-| SLVT share | at most 32% of cells | 8.27% (13,860 of 167,604 cells; top 17.11%, partition 5.27%) | met | `scripts/slvt_share.py` on the sign-off run of `runs/ctx_cache_flat/record.rst` |
-| `signoff run --release` on the closure builds | SIGNOFF PASS for `ctx_bank`, `ctx_cache` and `ctx_cache-b` | `ctx_bank` PASS (29 checks, at 2456b3d), `ctx_cache` PASS (30 checks, at 172fa71), `ctx_cache-b` PASS (31 checks, at 4ad1db2) | met on the closure builds | `build/signoff/*_release` |
-| release run: `make -j2 NUM_CORES=12 BANK_CORES=6 signoff` in a clean clone | SIGNOFF PASS at the release bars for `ctx_bank`, `ctx_cache` and `ctx_cache-b` | `ctx_bank` PASS (29 checks, `signoff run --release`), `ctx_cache` PASS (30 checks), `ctx_cache-b` PASS (31 checks), both at the release bars from `make`; own checks of both revisions pass | met | `runs/release/record.rst` (clone resumed at 262ec8d, brought forward to b340321) |
-| revision B sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks at the release bars (not applicable: antenna, rebuilt, faults); frozen logic, clock tree, outline and ports: 0 changes | met | revision B with the clock hold, `runs/ctx_cache_b_hold/record.rst` (bea4f19, closure build); release 1.0: SIGNOFF PASS, 31 checks, `runs/release/record.rst` (b340321) |
-| revision B setup and hold, routed | not negative | *(estimate)* setup +16.9 ps at SS, +95.5 ps at TT, +137.6 ps at FF; hold +18.4 ps at SS, +17.6 ps at TT, +9.9 ps at FF, shift hold +9.9 ps at FF (release 1.0: +16.8 ps setup, +9.5 ps hold) | met | `runs/ctx_cache_b_hold/record.rst` (bea4f19) |
-| revision B slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | 303.4 ps; 48.4 ps; 19.6 ps at SS, 28.3 ps at FF | met | same run |
-| revision B size of the change | at most 3% of the top's 42,464 placed cells added or moved (1,273) | 233 (222 added, 11 moved; 422 resized, not bounded, 144 of them by the flat stage); partitions unchanged | met | same run, goal `eco_cells_added_or_moved`; `runs/ctx_cache_b/changes.txt` |
-| revision B request port, at 520 ps | not negative | *(estimate)* setup +47.6 ps on the inputs, +59.0 ps on the outputs at SS (revision A at 400 ps: +167.6 and +179.0 ps); `rst_n` to the handshake outputs +16.9 ps (A: +93.4 ps) | met | flow's extraction of the same run, `build/ctx_cache_b/reports/timing_final_SS.txt` |
-| revision B clock arrivals against revision A | equal up to extraction noise | up to 2.6 ps at SS and 1.6 ps at FF (772 pins over 1 ps at SS), where the noise is 0.000 ps: no clock cell changed and the detailed route keeps every clock wire, but the routing ECO reroutes one leaf net and new wires run beside the leaf nets' M2 and M3 stretches (release 1.0: 5.9 and 3.4 ps) | missed (pending) | `runs/ctx_cache_b/changes.txt` of `runs/ctx_cache_b_hold/record.rst` (bea4f19) |
+| scan shift | every chain shifts | partition: 4 chains of 1,565 flops; top: 16 chains of 1,949 to 1,950 flops, each from its port through its bank chain and then the top's segment; 256 bits each, on the routed netlists | met | `scripts/scan_shift.py` on revision A's sign-off runs of `runs/ctx_cache_held/record.rst` (7c549a0) |
+| four-state reset | no control output unknown | passes on the RTL and on the routed netlists of both levels | met | `scripts/four_state_reset.py`, same runs |
+| top sign-off, revision A | SIGNOFF PASS | SIGNOFF PASS, 30 checks at the release bars (not applicable: frozen, antenna, rebuilt, faults); `record` passes | met | `make signoff-ctx_cache` on the layout of the flow of 7c549a0, `runs/ctx_cache_held/record.rst` |
+| top setup and hold, routed | not negative | *(estimate)* setup +9.7 ps at SS, +75.9 ps at TT, +117.0 ps at FF; func hold +24.9 ps at SS, +17.9 ps at TT, +10.0 ps at FF; shift hold +8.7 ps at FF | met | same run |
+| top slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | slew 295.7 ps at SS; clock-pin slew 46.9 ps; port skew 20.1 ps at SS, 28.3 ps at FF | met | same run |
+| top power at TT | reported | *(estimate)* 247.04 mW (top cells 22.2 mW; partition copies and victim-buffer SRAMs 224.8 mW) | reported | same run |
+| top die area | at most 155,000 um2 | 148,513 um2 | met | same run |
+| top DRC, LVS, routing | clean | 0 router violations after each route and routing ECO; LVS passes; DRC passes on the 308 windows drawn | met | same run |
+| top static IR drop | 1.0% | *(estimate)* 0.48% | met | same run |
+| flat timing | not negative | *(estimate)* func setup +11.8 ps at SS, +87.6 ps at TT, +129.6 ps at FF; hold +22.4 ps at SS, +11.9 ps at TT, +5.3 ps at FF; shift hold +1.7 ps at FF | met | `make signoff-checks` on the same run (`runs/ctx_cache_held/a/own_checks.txt`) |
+| clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | core 497.5 ps and 55.6 ps skew at SS (400.4 and 64.7 ps at TT, 353.9 and 76.9 ps at FF); register clock 475.8 ps and 13.5 ps at SS | met | same check |
+| clock-tree slew, flat | the SDC's 60 ps at every tree pin | 85.3 ps at SS at `clkbuf_leaf_29_u_request_port.head_clk/A`, 11 pins over (the request port's gated trees and the mid buffers below `clktap_top_1`); release 1.0: 58.4 ps | missed (pending) | same check; `signoff/pending` row `clock_tree_slew_flat` |
+| SLVT share | at most 32% of cells | 9.64% (16,174 of 167,859 cells; top 22.42%, partition 5.27%) | met | same check |
+| revision B sign-off on the present RTL | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed: setup -2.3 ps at SS on `m_axi_bready`; slew 325.7 ps on `m_axi_araddr[34]`; 20 routing and 4 DRC spacing markers between held clock wires and new signal wires on M4 and M5; `record` (265 cells added or moved, recorded 233) | missed (open) | `make signoff-ctx_cache-b` on revision B of the flow of 4d57c4f, `runs/ctx_cache_held/record.rst` |
+| revision B on the present RTL, flow's view and change | setup and hold not negative; at most 1,273 cells added or moved | *(estimate)* setup +1.4 ps, hold +19.9 ps at SS on the flow's extraction; 265 added or moved; every clock wire kept; clock arrivals within 3.4 ps at SS and 1.7 ps at FF | flow's view met; see the row above | `runs/ctx_cache_held/b/changes.txt` (4d57c4f) |
+| revision B own checks on the present RTL | as for revision A | not run, since its sign-off fails | open | |
+| `signoff run --release` on the closure builds, release 1.0 | SIGNOFF PASS for `ctx_bank`, `ctx_cache` and `ctx_cache-b` | `ctx_bank` PASS (29 checks, at 2456b3d), `ctx_cache` PASS (30 checks, at 172fa71), `ctx_cache-b` PASS (31 checks, at 4ad1db2); RTL before b97c97a | met in release 1.0 | `build/signoff/*_release` of those builds |
+| release run, release 1.0: `make -j2 NUM_CORES=12 BANK_CORES=6 signoff` in a clean clone | SIGNOFF PASS at the release bars for `ctx_bank`, `ctx_cache` and `ctx_cache-b` | `ctx_bank` PASS (29 checks), `ctx_cache` PASS (30 checks), `ctx_cache-b` PASS (31 checks); own checks of both revisions pass; RTL before b97c97a | met in release 1.0 | `runs/release/record.rst` (clone resumed at 262ec8d, brought forward to b340321) |
+| revision B sign-off, release 1.0 | SIGNOFF PASS | SIGNOFF PASS, 31 checks at the release bars; frozen logic, clock tree, outline and ports: 0 changes; RTL before b97c97a | met in release 1.0 | `runs/ctx_cache_b_hold/record.rst` (bea4f19); `runs/release/record.rst` (b340321) |
+| revision B setup and hold, routed, release 1.0 | not negative | *(estimate)* setup +16.9 ps at SS; hold +9.9 ps at FF, shift hold +9.9 ps at FF | met in release 1.0 | `runs/ctx_cache_b_hold/record.rst` (bea4f19) |
+| revision B request port, at 520 ps, release 1.0 | not negative | *(estimate)* setup +47.6 ps on the inputs, +59.0 ps on the outputs at SS; `rst_n` to the handshake outputs +16.9 ps | met in release 1.0 | same run |
+| revision B clock arrivals against revision A | equal up to extraction noise | release 1.0 with the clock hold: up to 2.6 ps at SS and 1.6 ps at FF, where the noise is 0.000 ps; on the present RTL (4d57c4f): up to 3.4 ps at SS and 1.7 ps at FF, with every clock wire kept | missed (pending) | `runs/ctx_cache_b/changes.txt` of `runs/ctx_cache_b_hold/record.rst` (bea4f19); `runs/ctx_cache_held/b/changes.txt` |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface manual, the verification manual and the review table; the two Murphi
 models (`make model`: both pass, and each of 15 versions with one rule removed fails); the whole RTL at full size,
 with the mend of b97c97a; the testbench, with mutants and coverage in CI; constraints of both levels and modes; the
-flow of both levels from synthesis through the clock tree, routing, fill and GDS; the partition's sign-off on the
-present RTL; CI, which passed all five steps in a fresh clone with an empty HOME at a550b9c (681 s) and at 32a6d54 (716 s).
+flow of both levels from synthesis through the clock tree, routing, fill and GDS; on the present RTL, the
+partition's sign-off and revision A's top sign-off at the release bars, revision A's own checks but one, and
+revision A's hand-off views; CI, which passed all five steps in a fresh clone with an empty HOME at a550b9c (681 s)
+and at 32a6d54 (716 s).
 
 Open:
 
-- revision A's top and revision B on the RTL of b97c97a: their layout, sign-off at the release bars, own checks and
-  hand-off views (`runs/ctx_cache_held/record.rst` says how far the run has come);
+- revision B on the RTL of b97c97a: its sign-off fails (setup -2.3 ps on `m_axi_bready`, slew 325.7 ps on
+  `m_axi_araddr[34]`, 24 spacing markers between held clock wires and new signal wires), and its own checks were
+  not run. The causes and the fixes not yet made are in `runs/ctx_cache_held/record.rst`;
+- revision A's flat clock-tree slew, 85.3 ps against 60 ps at 11 pins on the present RTL (`signoff/pending`, row
+  `clock_tree_slew_flat`, with its cause);
 - revision B's clock arrivals, up to 2.6 ps from revision A's with the clock hold of bea4f19 on the RTL before
-  b97c97a (`signoff/pending`, with its cause);
+  b97c97a and up to 3.4 ps on the present RTL (`signoff/pending`, with its cause);
 - a release run from one commit without a stop, which has not been made with the present flow.
 
 RTL changes after the freeze of f4fe789 each give their reason in their commit message: 403dad3, acf0f73, 8530671,
@@ -107,8 +112,9 @@ partition riser's pin end. Two timing ECO rounds run on the routed top: they ups
 repeat long nets, put hold delay cells only at failing endpoints or output port buffers, and keep a cell only while
 setup at SS through it holds. A flat threshold-voltage stage ahead of the final stage gives the top's cells on paths
 under 20 ps of flat setup the SLVT cell of their size, since the 5% derates on the partition's own paths are not in
-its Liberty view. Revision B moves the host input port buffers to their pins, sizes the port paths on its routed
-extraction, repairs the slew of its longer port nets and holds revision A's clock wires through its detailed route.
+its Liberty view. Revision B moves the host input port buffers to their pins, re-places the logic that drives the
+host outputs through reset gates for the new pins, sizes the port paths on its routed extraction, repairs the slew
+of its longer port nets and holds revision A's clock wires through its detailed route and its routing ECO's.
 
 ## Layout of the repository
 
