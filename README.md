@@ -83,8 +83,8 @@ models (`make model`: both pass, and each of 15 versions with one rule removed f
 with the mend of b97c97a; the testbench, with mutants and coverage in CI; constraints of both levels and modes; the
 flow of both levels from synthesis through the clock tree, routing, fill and GDS; on the present RTL, the
 partition's sign-off and revision A's top sign-off at the release bars, revision A's own checks but one, and
-revision A's hand-off views; CI, which passed all five steps in a fresh clone with an empty HOME at a550b9c (681 s)
-and at 32a6d54 (716 s).
+revision A's hand-off views; CI, which passed all five steps in a fresh clone with an empty HOME at a550b9c (681 s),
+at 32a6d54 (716 s) and at cc9de00 (617 s).
 
 Open:
 
