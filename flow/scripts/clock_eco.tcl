@@ -119,6 +119,30 @@ proc ctx_note_driver {net pin_name slew} {
     dict set slew_drivers [$inst getName] [list $inst "[dict get $upsize_map $size]_ASAP7_75t_SL" $pin_name $slew]
   }
 }
+# A pin over the guard far from its driver is behind the net's wire more than behind its driver: on the top of
+# b97c97a the head gate's tree read 87.1 ps at clkbuf_leaf_28 of its clock, 47.7 um from its driver, after that
+# driver grew to BUFx16f (80.5 ps before), and the flat check read 85.3 ps there, 60 to 68.5 ps at five middle
+# buffers 47 to 70 um from clktap_top_1 and 74 ps at two leaves of the skid gate's tree 69 to 75 um from theirs.
+# Such a net is split: its loads beyond the split distance from the driver, in clusters no wider than the split
+# diameter, each take a new buffer of the tap's flavour, placed on the line from the driver to the cluster's
+# centroid, so that neither the driver's wire nor the new buffer's runs the whole way. Below a top tap, whose net
+# keeps at most a few middle buffers, the buffer stands at the tap fraction of the way (six of its loads read 42
+# to 48 ps there, on the top of b97c97a). Below any other driver, which keeps leaf buffers on every side, it stands
+# at the leaf fraction, near the driver: at 0.6 of the way from the head gate's tree driver, 25 um, the routed
+# wire to the new buffer ran 1975 ohm, 564 ohm of it shared with the branch to a leaf on the opposite side, and
+# the buffer's input read 99.2 ps.
+set clock_split_distance 40.0
+set clock_split_diameter 50.0
+set clock_split_tap_fraction 0.6
+set clock_split_leaf_fraction 0.25
+set split_nets [dict create]
+set over_guard {}
+proc ctx_distance {a b} {
+  global dbu
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}]
+}
 foreach net [$block getNets] {
   if {[$net getSigType] != "CLOCK"} {
     continue
@@ -129,6 +153,12 @@ foreach net [$block getNets] {
     }
     set slew [expr {[get_property [ctx_pin $iterm] slew_max] * 1.0}]
     if {$slew > $clock_slew_guard} {
+      lappend over_guard [format "over the guard: %s/%s at %.1f ps" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $slew]
+      set driver [$net getFirstOutput]
+      if {$driver != "NULL" && [ctx_distance $driver $iterm] > $clock_split_distance} {
+        dict lappend split_nets [$net getName] [list $iterm $slew]
+      }
       ctx_note_driver $net [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $slew
     }
   }
@@ -341,9 +371,70 @@ dict for {name entry} $slew_drivers {
     puts $out "slew: $pin_name at [format %.1f $slew] ps, over the guard of $clock_slew_guard ps"
   }
 }
+# the split nets: the loads beyond the split distance, the farthest first, in clusters around it
+set splits 0
+dict for {net_name far} $split_nets {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] found dx dy
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      set distance [ctx_distance $driver $iterm]
+      if {$distance > $clock_split_distance} {
+        lappend loads [list $iterm $distance]
+      }
+    }
+  }
+  set loads [lsort -real -decreasing -index 1 $loads]
+  while {[llength $loads] > 0} {
+    set seed [lindex $loads 0 0]
+    set cluster {}
+    set rest {}
+    foreach load $loads {
+      if {[ctx_distance $seed [lindex $load 0]] <= $clock_split_diameter} {
+        lappend cluster [lindex $load 0]
+      } else {
+        lappend rest $load
+      }
+    }
+    set loads $rest
+    set cx 0.0
+    set cy 0.0
+    set pin_names {}
+    foreach iterm $cluster {
+      lassign [$iterm getAvgXY] found x y
+      set cx [expr {$cx + $x / double([llength $cluster])}]
+      set cy [expr {$cy + $y / double([llength $cluster])}]
+      lappend pin_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set fraction $clock_split_leaf_fraction
+    if {[string match clktap_top_* [[$driver getInst] getName]]} {
+      set fraction $clock_split_tap_fraction
+    }
+    set bx [expr {($dx + $fraction * ($cx - $dx)) / double($dbu)}]
+    set by [expr {($dy + $fraction * ($cy - $dy)) / double($dbu)}]
+    if {$step == "pad"} {
+      set name clksplit_$splits
+      set buffer [insert_buffer -buffer_cell $tap_buffer -net $net_name -load_pins $pin_names \
+        -location [list $bx $by] -buffer_name $name -net_name ${name}_net]
+      [[lindex $cluster 0] getNet] setSigType CLOCK
+      lappend changed [[sta::sta_to_db_inst $buffer] getName] [[$driver getInst] getName]
+    }
+    incr splits
+    set worst [lindex [lsort -real -decreasing -index 1 $far] 0]
+    puts $out [format "%s: %s behind %s (worst %s at %.1f ps), %d loads beyond %.0f um to a %s at (%.1f, %.1f): %s" \
+      [expr {$step == "pad" ? "split" : "far and over the guard, not split"}] $net_name [[$driver getInst] getName] \
+      [[[lindex $worst 0] getInst] getName] [lindex $worst 1] \
+      [llength $cluster] $clock_split_distance $tap_buffer $bx $by [join $pin_names " "]]
+  }
+}
+foreach line $over_guard {
+  puts $out $line
+}
 set changed [lsort -unique $changed]
 puts $out "$added delay buffers added and $removed taken out in [llength $plan] groups; $risers riser buffers;\
-  $upsized drivers upsized for slew"
+  $upsized drivers upsized for slew; $splits split buffers"
 close $out
 puts "clock eco: $added delay buffers added and $removed taken out in [llength $plan] groups, target\
   [format %.1f $target] ps"
