@@ -161,7 +161,7 @@ $(B)/final.odb: $(B)/eco_route.odb $(B)/eco_swaps.txt flow/scripts/final.tcl flo
   $(bank_route_settings) $(bank_flow_sdc)
 	$(call run,LEVEL=ctx_bank IN_DB=$< OUT_DB=$@ SDC=constraints/ctx_bank_flow.sdc REPORT_DIR=$(B)/reports \
 	  ECO_SWAPS=$(B)/eco_swaps.txt $(OPENROAD) flow/scripts/final.tcl,$(B)/logs/final.log)
-$(B)/final.def $(B)/final.v: $(B)/final.odb
+$(B)/final.def $(B)/final.v $(B)/final.spef: $(B)/final.odb
 
 # on the database too: make does not look again at the DEF, which has no recipe of its own, after the final stage
 $(B)/final.gds: $(B)/final.odb $(B)/final.def flow/scripts/gds.sh
@@ -448,7 +448,7 @@ $(T)/final.odb: $(T)/eco_route2.odb $(T)/final_swaps.txt flow/scripts/final.tcl 
   $(top_route_settings) $(top_all_views) $(top_flow_sdc)
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ SDC=constraints/ctx_cache_flow.sdc REPORT_DIR=$(T)/reports \
 	  ECO_SWAPS=$(T)/final_swaps.txt $(OPENROAD) flow/scripts/final.tcl,$(T)/logs/final.log)
-$(T)/final.def $(T)/final.v: $(T)/final.odb
+$(T)/final.def $(T)/final.v $(T)/final.spef: $(T)/final.odb
 
 $(T)/final.gds: $(T)/final.odb $(T)/final.def $(B)/final.gds flow/scripts/gds.sh
 	$(call run,flow/scripts/gds.sh ctx_cache $(T)/final.def $@ \
