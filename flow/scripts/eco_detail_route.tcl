@@ -45,6 +45,32 @@ if {$wide > 0} {
   error "eco detail route: $wide routed nets have a wide rule, which this session does not hold"
 }
 
+# The pin access that the earlier routes stored in the database (each instance's access index, each master's access
+# points and each pin's preferred one) is dropped, so that the router computes the access of every pin afresh, as
+# in the top's first detailed route. With it kept, the first routing ECO on the top built at 7c6e897 stopped with
+# DRT-1231 on the scan input pin of u_victim_buffer.u_tags.gen_tag[14].tag_q[29], in this session too.
+set max_index -1
+foreach inst [$block getInsts] {
+  set index [$inst getPinAccessIdx]
+  if {$index > $max_index} {
+    set max_index $index
+  }
+  $inst setPinAccessIdx -1
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+set masters 0
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    for {set index 0} {$index <= $max_index} {incr index} {
+      $master clearPinAccess $index
+    }
+    incr masters
+  }
+}
+puts "eco detail route: stored pin access dropped (indices 0 to $max_index of $masters masters)"
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $::env(REPORT_DIR)/$::env(DRC_REPORT) -verbose 1
 set markers 0
