@@ -394,14 +394,10 @@ $(T)/eco_timing.odb: $(T)/clock_eco.odb $(T)/reports/clock_eco.spef $(T)/reports
 	$(call eco1,hold,FF,shift,$(T)/eco_timing_7.odb,$(T)/eco_timing_8.odb,$(eco_shift_sdc))
 	$(call eco1,check,SS,func,$(T)/eco_timing_8.odb,$@,$(eco_flow_sdc))
 # the routing ECO: the nets of the timing ECO's cells routed again, clear of the trunk's wide wires
-# (legalization, global route and fill, then the detailed route in a session of its own: flow/scripts/eco_prepare.tcl)
-$(T)/eco_prepared.odb: $(T)/eco_timing.odb flow/scripts/eco_repair_route.tcl flow/scripts/eco_prepare.tcl \
-  flow/scripts/rename_nets.tcl $(top_route_settings)
+$(T)/eco_route.odb: $(T)/eco_timing.odb flow/scripts/eco_repair_route.tcl flow/scripts/rename_nets.tcl \
+  $(top_route_settings)
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ CHANGED=$(T)/eco_changed.txt REPORT_DIR=$(T)/reports \
-	  $(OPENROAD) flow/scripts/eco_prepare.tcl,$(T)/logs/eco_prepare.log)
-$(T)/eco_route.odb: $(T)/eco_prepared.odb flow/scripts/eco_detail_route.tcl $(top_route_settings)
-	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ REPORT_DIR=$(T)/reports DRC_REPORT=eco_route_drc.rpt \
-	  $(OPENROAD) flow/scripts/eco_detail_route.tcl,$(T)/logs/eco_route.log)
+	  $(OPENROAD) flow/scripts/eco_repair_route.tcl,$(T)/logs/eco_route.log)
 $(T)/reports/eco_route.spef: $(T)/eco_route.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(T)/logs/extract_eco_route.log)
 # A second round on the routed layout's new extraction: the first round's new buffers and repeaters had no
@@ -418,13 +414,10 @@ $(T)/eco_timing2.odb: $(T)/eco_route.odb $(T)/reports/eco_route.spef flow/script
 	$(call eco2,check,SS,func,$(T)/eco_timing2_2.odb,$(T)/eco_timing2_3.odb,$(eco_flow_sdc))
 	$(call eco2,hold,FF,shift,$(T)/eco_timing2_3.odb,$(T)/eco_timing2_4.odb,$(eco_shift_sdc))
 	$(call eco2,check,SS,func,$(T)/eco_timing2_4.odb,$@,$(eco_flow_sdc))
-$(T)/eco_prepared2.odb: $(T)/eco_timing2.odb flow/scripts/eco_repair_route.tcl flow/scripts/eco_prepare.tcl \
-  flow/scripts/rename_nets.tcl $(top_route_settings)
+$(T)/eco_route2.odb: $(T)/eco_timing2.odb flow/scripts/eco_repair_route.tcl flow/scripts/rename_nets.tcl \
+  $(top_route_settings)
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ CHANGED=$(T)/eco2_changed.txt REPORT_DIR=$(T)/reports \
-	  $(OPENROAD) flow/scripts/eco_prepare.tcl,$(T)/logs/eco_prepare2.log)
-$(T)/eco_route2.odb: $(T)/eco_prepared2.odb flow/scripts/eco_detail_route.tcl $(top_route_settings)
-	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ REPORT_DIR=$(T)/reports DRC_REPORT=eco_route2_drc.rpt \
-	  $(OPENROAD) flow/scripts/eco_detail_route.tcl,$(T)/logs/eco_route2.log)
+	  $(OPENROAD) flow/scripts/eco_repair_route.tcl,$(T)/logs/eco_route2.log)
 $(T)/reports/eco_route2.spef: $(T)/eco_route2.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(T)/logs/extract_eco_route2.log)
 $(T)/eco_swaps.txt: $(T)/eco_route2.odb $(T)/reports/eco_route2.spef flow/scripts/eco.tcl flow/scripts/load_corners.tcl \

@@ -73,12 +73,12 @@ $(TB)/eco.odb: $(TB)/route.odb $(TB)/reports/route.spef $(top_route_settings) $(
 # The routing ECO legalizes the placement first, and the placer's blocked-layer check fails every cell under a
 # special wire (5,245 clock cells on a trial), so its legalization, global route and fill run without the hold. Its
 # detailed route, run whole there, stopped twice with DRT-1231, so it runs as the detailed route above does, with
-# revision A's clock wires held (flow/scripts/eco_prepare.tcl). It routes only the nets of the cells that the
+# revision A's clock wires held (flow/scripts/rev_b_eco_prepare.tcl). It routes only the nets of the cells that the
 # timing ECO changed; the release checks every clock wire against revision A's database.
-$(TB)/eco_prepared.odb: $(TB)/eco.odb flow/scripts/eco_repair_route.tcl flow/scripts/eco_prepare.tcl \
+$(TB)/eco_prepared.odb: $(TB)/eco.odb flow/scripts/eco_repair_route.tcl flow/scripts/rev_b_eco_prepare.tcl \
   flow/scripts/rename_nets.tcl $(top_route_settings)
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ CHANGED=$(TB)/eco_changed.txt REPORT_DIR=$(TB)/reports \
-	  $(OPENROAD) flow/scripts/eco_prepare.tcl,$(TB)/logs/eco_prepare.log)
+	  $(OPENROAD) flow/scripts/rev_b_eco_prepare.tcl,$(TB)/logs/eco_prepare.log)
 $(TB)/eco_held.odb: $(TB)/eco_prepared.odb flow/scripts/rev_b_clock_hold.py
 	$(call rev_b_hold,$<,$@,$(TB)/eco_held.json)
 $(TB)/eco_held.json: $(TB)/eco_held.odb
