@@ -548,6 +548,7 @@ RTL that fails requests held at the request port*).
        pins over the SDC's 60 ps at SS, 85.3 ps at worst. The clock ECO only grows drivers, and these are the
        kit's largest.
      - medium
-     - Open: a buffer for each far group in the top's tree script (``signoff/pending``, row
-       ``clock_tree_slew_flat``).
+     - Fixed on revision A by 37525cb: the clock ECO splits a clock net whose pin over its guard lies more than 40 um
+       from its driver, moving the far loads to a new BUFx16f (59.2 ps at SS, no pin over). Open on revision B,
+       which has not been built on that revision A (``signoff/pending``, row ``clock_tree_slew_flat``).
      - the project's flat clock-tree slew check

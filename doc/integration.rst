@@ -10,10 +10,15 @@ built by ``make`` from its routed database.
 Revision A and revision B sign off at both levels in release 1.0, the release run (run record *Release run: make
 signoff from a clean checkout*), and the project's own checks, flat timing among them, pass on both. Release 1.0 was
 made on the RTL before the request port failed the requests that it holds for a failed refill. The ports, pins and
-budgets below are unchanged by that RTL change. On the new RTL the partition and the top of both revisions sign off
-at the release bars, but the flat clock-tree slew check fails on both revisions (run record *Revision A on the RTL
-that fails requests held at the request port*). Figures marked "present layout" come from
-that record unless another run is named with them. Figures that rest on the partition's timing abstract, or on typical-only SRAM views,
+budgets below are unchanged by that RTL change. On the new RTL the block is not signed off. The partition signs off at
+the release bars, also when built from an empty build folder. Revision A, laid out again from its clock ECO, signs
+off at the release bars and passes the project's own checks, the flat clock-tree slew among them (run record
+*Revision A with split clock nets at its clock ECO*), but revision B and the hand-off views have not been built on
+it, and a top built from an empty build folder stops in its first routing ECO (run record *Both levels from an
+empty build folder, stopped at revision A's routing ECO*). The last revision B, built on an earlier revision A,
+signs off at the release bars but misses the flat clock-tree slew (run record *Revision A on the RTL that fails
+requests held at the request port*). Figures marked "present layout" come from that record unless another run is
+named with them. Figures that rest on the partition's timing abstract, or on typical-only SRAM views,
 are marked as estimates. The kit's Liberty views of all three SRAMs (fakeram_256x128 and fakeram7_64x28 in the
 banks, fakeram7_64x256 in the victim buffer) hold one operating condition, tt_1.0_25.0, so the partition's setup and
 hold slacks, every flat timing figure and the top's timing figures are estimates.
@@ -201,19 +206,24 @@ of ``runs/ctx_cache_held/record.rst``, flow of 4d51188; 5.9 and 3.4 ps in releas
      - core clock 462.9 ps, register clock 468.6 ps
      - revision A's sign-off run in the run record *Revision A on the RTL that fails requests held at the request
        port*
-   * - core clock, latest sink and skew, flat at SS
-     - 497.5 ps and 55.6 ps (353.9 and 76.9 ps at FF)
-     - same record, the project's own checks
+   * - core clock, insertion and skew, flat at SS
+     - 501.2 ps and 66.4 ps (356.0 and 81.4 ps at FF)
+     - the project's own checks on revision A's sign-off run in the run record *Revision A with split clock nets at
+       its clock ECO*
    * - register clock, insertion and skew, flat at SS
      - 475.8 ps and 13.5 ps
-     - same record
-   * - clock-tree slew, flat at SS
-     - 85.3 ps at the worst of 11 pins over the SDC's 60 ps (the request port's gated trees and the mid buffers
-       below one top tap); open
-     - same record
-   * - port register skew
-     - core clock 20.1 ps at SS, 28.3 ps at FF; register clock 7.1 ps at SS
-     - same sign-off run
+     - same checks
+   * - clock-tree slew, flat
+     - 59.2 ps at SS, 56.4 ps at TT, 55.9 ps at FF at the worst pin; no pin over the SDC's 60 ps (revision B has
+       not been built on this revision A; the last revision B reads 85.2 ps)
+     - same checks
+   * - port skew of the core clock
+     - 30.9 ps at SS, 31.4 ps at FF
+     - revision A's sign-off run in the same record
+   * - port register skew of the register clock
+     - 7.1 ps at SS
+     - revision A's sign-off run in the run record *Revision A on the RTL that fails requests held at the request
+       port*
 
 Resets
 ------

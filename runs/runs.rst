@@ -312,3 +312,27 @@ The DRC column of the routed run is the router's own count and sign-off's drc ch
      - 0 router violations; routing and drc pass
      - 6,784 cell area
      - ``ctx_cache_held/record.rst``
+   * - revision A laid out again from its clock ECO (flow of 37525cb: clock nets with far pins over the guard
+       split onto new buffers)
+     - ``ctx_cache``
+     - from the clock ECO to GDS; sign-off at the release bars SIGNOFF PASS (30 checks); every own check passes,
+       flat clock-tree slew 59.2 ps at SS; revision B not built on it (build folder lost)
+     - *(estimate)* +5.8 (sign-off)
+     - 0
+     - *(estimate)* +3.3 at FF; shift +1.8 at FF (sign-off)
+     - 0
+     - 0 router violations; drc passes on the 308 windows drawn
+     - not read
+     - ``ctx_cache_split/record.rst``
+   * - both levels from an empty build folder (flow of 7c6e897)
+     - ``ctx_bank``, ``ctx_cache``
+     - partition to GDS and sign-off at the release bars, SIGNOFF PASS (28 checks, the same figures as before);
+       top through its detailed route and clock ECO, stopped in its first routing ECO with DRT-1231, also with
+       the two changes of b6f52e7 and f97906e
+     - *(estimate)* +11.7 (partition, sign-off)
+     - 0
+     - *(estimate)* +4.2 at FF (partition, sign-off)
+     - 0
+     - top: 0 router violations after the detailed route; routing ECO stopped
+     - 4,536 (partition)
+     - ``ctx_cache_rebuild/record.rst``

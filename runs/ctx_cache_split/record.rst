@@ -134,5 +134,5 @@ Revision B
 ----------
 
 Revision B was not built on this revision A in this build: the run was stopped in revision B's detailed route,
-and this build folder did not survive it, so its databases, reports and logs are gone. Both revisions were then
-built from an empty build folder by the release run, ``runs/release_split/record.rst``.
+and this build folder did not survive it, so its databases, reports and logs are gone. Both levels were then
+built again from an empty build folder, ``runs/ctx_cache_rebuild/record.rst``.

@@ -7,15 +7,20 @@ buffer, which serves them back on a later miss and writes them to host memory ov
 error capture and configuration are on an AXI4-Lite port at half the core clock. It is built in ASAP7 in two levels:
 the top `ctx_cache` and the bank partition `ctx_bank`, hardened once and placed four times.
 
-![routed top of revision A on the present RTL: four partitions along the north edge, the strip below them with its routing, and the victim-buffer macros at the south-east](runs/ctx_cache_held/a/routed.png)
+![routed top of revision A on the present RTL, flow of 37525cb: four partitions along the north edge, the strip below them with its routing, and the victim-buffer macros at the south-east](runs/ctx_cache_split/a/routed.png)
 
 The RTL changed after release 1.0: the request port now fails the requests that it holds when their line's refill
-fails (b97c97a; interface manual, section Order on one line). The partition `ctx_bank` is unchanged. On the present
-RTL the partition, revision A's top and revision B's top each read SIGNOFF PASS at the release bars (29, 30 and 31
-checks; revision A on the flow of 7c549a0, revision B on the flow of 4d51188; `runs/ctx_cache_held/record.rst`), and
-the hand-off views of both revisions are built. The project's own flat clock-tree slew check fails on both (85.3 and
-85.2 ps against 60 ps at 11 pins of the request port's gated trees and under one top tap; `signoff/pending`). Figures below
-from before b97c97a are release 1.0's (`runs/release/record.rst`) and say so.
+fails (b97c97a; interface manual, section Order on one line). The partition `ctx_bank` is unchanged. **The design is
+not signed off on the present RTL.** The partition reads SIGNOFF PASS at the release bars (29 checks), and was built
+again from an empty build folder with the same figures (`runs/ctx_cache_rebuild/record.rst`). Revision A's top, laid
+out again from its clock ECO on the flow of 37525cb, reads SIGNOFF PASS at the release bars (30 checks) and passes
+every own check, the flat clock-tree slew among them (59.2 ps at SS against 60 ps; `runs/ctx_cache_split/record.rst`),
+but its build folder was lost before revision B or the hand-off views were built on it. Built again from an empty
+build folder at 7c6e897, the top stops in its first routing ECO with DRT-1231 (`runs/ctx_cache_rebuild/record.rst`),
+so `make` does not at present rebuild revision A, revision B or the hand-off views from committed files. The last
+finished revision B is that of `runs/ctx_cache_held/record.rst` (flow of 4d51188 on revision A of 7c549a0): SIGNOFF
+PASS, 31 checks, but its flat clock-tree slew reads 85.2 ps. Figures below from before b97c97a are release 1.0's
+(`runs/release/record.rst`) and say so.
 
 ## Targets and measured results
 
@@ -43,7 +48,7 @@ every flat timing figure and the top's timing figures are therefore estimates.
 | synthesized cells, four partitions and the top's own logic | about 104,000 | 118,265 (4 x 23,098 + 25,873) at `VB_DEPTH` 16 | plans corrected to 23,000 (partition) and 26,000 (top) | flow synthesis of both levels (b97c97a) |
 | partition utilization | 52% | 53% placed, 57% after the clock tree and hold repair | met at placement | `make bank` (471547e) |
 | top channels | at most 12 um | 8 um | met | top floorplan |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks at the release bars (`signoff run --release`) | met | partition built from an empty build folder on b97c97a; run again on the GDS that `make bank` wrote at 7c549a0, with the same figures (`runs/ctx_cache_held/signoff_ctx_bank.log`, `runs/ctx_cache_held/record.rst`) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks at the release bars (`signoff run --release`); built again from an empty build folder at 7c6e897: SIGNOFF PASS, 28 checks (lock not applicable in that clone), the same figures to the digit | met | partition built from an empty build folder on b97c97a; run again on the GDS that `make bank` wrote at 7c549a0, with the same figures (`runs/ctx_cache_held/signoff_ctx_bank.log`, `runs/ctx_cache_held/record.rst`); `runs/ctx_cache_rebuild/signoff_ctx_bank.log` (7c6e897) |
 | partition setup slack, routed | not negative | *(estimate)* +11.7 ps at SS | met | same run (the same figures as in release 1.0) |
 | partition hold slack, routed | not negative | *(estimate)* +4.2 ps at FF | met | same run (the same figures as in release 1.0) |
 | partition clock | latency, skew and clock-pin slew in sign-off | 173.6 ps, 37.9 ps, port skew 16.7 ps (all met) | met | same run |
@@ -52,20 +57,20 @@ every flat timing figure and the top's timing figures are therefore estimates.
 | partition static IR drop | 2.0% | 1.52% | met | same run |
 | partition power at TT | reported | 52.30 mW | reported | same run |
 | partition die area | at most 19,450 um2 | 19,045 um2 | met | same run |
-| scan shift | every chain shifts | partition: 4 chains of 1,565 flops; top: 16 chains of 1,949 to 1,950 flops, each from its port through its bank chain and then the top's segment; 256 bits each, on the routed netlists | met | `scripts/scan_shift.py` on revision A's sign-off runs of `runs/ctx_cache_held/record.rst` (7c549a0) |
-| four-state reset | no control output unknown | passes on the RTL and on the routed netlists of both levels | met | `scripts/four_state_reset.py`, same runs |
-| top sign-off, revision A | SIGNOFF PASS | SIGNOFF PASS, 30 checks at the release bars (not applicable: frozen, antenna, rebuilt, faults); `record` passes | met | `make signoff-ctx_cache` on the layout of the flow of 7c549a0, `runs/ctx_cache_held/record.rst` |
-| top setup and hold, routed | not negative | *(estimate)* setup +9.7 ps at SS, +75.9 ps at TT, +117.0 ps at FF; func hold +24.9 ps at SS, +17.9 ps at TT, +10.0 ps at FF; shift hold +8.7 ps at FF | met | same run |
-| top slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | slew 295.7 ps at SS; clock-pin slew 46.9 ps; port skew 20.1 ps at SS, 28.3 ps at FF | met | same run |
-| top power at TT | reported | *(estimate)* 247.04 mW (top cells 22.2 mW; partition copies and victim-buffer SRAMs 224.8 mW) | reported | same run |
+| scan shift | every chain shifts | partition: 4 chains of 1,565 flops; top: 16 chains of 1,949 to 1,950 flops, each from its port through its bank chain and then the top's segment; 256 bits each, on the routed netlists | met | `scripts/scan_shift.py` on revision A's sign-off run of `runs/ctx_cache_split/record.rst` (flow of 37525cb) |
+| four-state reset | no control output unknown | passes on the RTL and on the routed netlists of both levels | met | `scripts/four_state_reset.py`, same run |
+| top sign-off, revision A | SIGNOFF PASS | SIGNOFF PASS, 30 checks at the release bars (not applicable: frozen, antenna, rebuilt, faults); `record` passes | met | `make signoff-ctx_cache` on the layout of the flow of 37525cb, `runs/ctx_cache_split/record.rst` (log in `runs/ctx_cache_split/a/signoff.log`; that build folder is lost) |
+| top setup and hold, routed | not negative | *(estimate)* setup +5.8 ps at SS (`bank_rst_n_q` to `m_axi_bready`; register paths +24.1 ps), +75.9 ps at TT, +116.7 ps at FF; func hold +20.5 ps at SS, +16.9 ps at TT, +3.3 ps at FF; shift hold +1.8 ps at FF | met | same run |
+| top slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | slew 293.0 ps at SS; clock-pin slew 45.7 ps; port skew 30.9 ps at SS, 30.5 ps at TT, 31.4 ps at FF | met | same run |
+| top power at TT | reported | *(estimate)* 247.00 mW (partition copies and victim-buffer SRAMs 224.8 mW) | reported | same run |
 | top die area | at most 155,000 um2 | 148,513 um2 | met | same run |
-| top DRC, LVS, routing | clean | 0 router violations after each route and routing ECO; LVS passes; DRC passes on the 308 windows drawn | met | same run |
+| top DRC, LVS, routing | clean | 0 router violations; LVS passes; DRC passes on the 308 windows drawn | met | same run |
 | top static IR drop | 1.0% | *(estimate)* 0.48% | met | same run |
-| flat timing | not negative | *(estimate)* func setup +11.8 ps at SS, +87.6 ps at TT, +129.6 ps at FF; hold +22.4 ps at SS, +11.9 ps at TT, +5.3 ps at FF; shift hold +1.7 ps at FF | met | `make signoff-checks` on the same run (`runs/ctx_cache_held/a/own_checks.txt`) |
-| clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | core 497.5 ps and 55.6 ps skew at SS (400.4 and 64.7 ps at TT, 353.9 and 76.9 ps at FF); register clock 475.8 ps and 13.5 ps at SS | met | same check |
-| clock-tree slew, flat | the SDC's 60 ps at every tree pin | 85.3 ps at SS at `clkbuf_leaf_29_u_request_port.head_clk/A`, 11 pins over (the request port's gated trees and the mid buffers below `clktap_top_1`); revision B, which keeps that tree, 85.2 ps; release 1.0: 58.4 ps | missed (pending) | same check; `signoff/pending` row `clock_tree_slew_flat` |
-| SLVT share | at most 32% of cells | 9.64% (16,174 of 167,859 cells; top 22.42%, partition 5.27%) | met | same check |
-| revision B sign-off on the present RTL | SIGNOFF PASS | SIGNOFF PASS, 31 checks at the release bars (not applicable: antenna, rebuilt, faults); `record` passes | met | `make signoff-ctx_cache-b` on revision B of the flow of 4d51188 on revision A of 7c549a0, `runs/ctx_cache_held/record.rst` (log in `runs/ctx_cache_held/b/signoff.log`) |
+| flat timing | not negative | *(estimate)* func setup +11.2 ps at SS, +87.3 ps at TT, +130.4 ps at FF; hold +22.4 ps at SS, +11.9 ps at TT, +5.3 ps at FF; shift hold +5.3 ps at FF | met | `make signoff-checks` on the same run (`runs/ctx_cache_split/a/own_checks.txt`) |
+| clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | core 501.2 ps and 66.4 ps skew at SS (404.1 and 72.1 ps at TT, 356.0 and 81.4 ps at FF); register clock 475.8 ps and 13.5 ps at SS | met | same check |
+| clock-tree slew, flat | the SDC's 60 ps at every tree pin | revision A: 59.2 ps at SS, 56.4 ps at TT, 55.9 ps at FF (`clkbuf_2_3__f_u_victim_buffer.u_tags.gen_tag[9].tag_clk/A`), no pin over, in func and shift; revision B of `runs/ctx_cache_held/record.rst`, on the earlier revision A: 85.2 ps at SS, 11 pins over | met on revision A; missed on the last revision B (pending) | same check; `make signoff-checks-b` of `runs/ctx_cache_held/record.rst`; `signoff/pending` row `clock_tree_slew_flat` |
+| SLVT share | at most 32% of cells | 9.51% (15,961 of 167,860 cells; top 21.92%, partition 5.27%) | met | same check |
+| revision B sign-off on the present RTL, on revision A of 7c549a0 | SIGNOFF PASS | SIGNOFF PASS, 31 checks at the release bars (not applicable: antenna, rebuilt, faults); `record` passes | met | `make signoff-ctx_cache-b` on revision B of the flow of 4d51188 on revision A of 7c549a0, `runs/ctx_cache_held/record.rst` (log in `runs/ctx_cache_held/b/signoff.log`) |
 | revision B setup and hold on the present RTL, routed | not negative | *(estimate)* setup +7.5 ps at SS (`m_axi_bready`), +77.3 ps at TT, +116.0 ps at FF; func hold +17.9 ps at SS, +12.1 ps at TT, +8.8 ps at FF; shift hold +6.3 ps at FF | met | same run |
 | revision B slew, DRC and routing on the present RTL | 320 ps; clean | slew 297.5 ps at SS; 0 router violations, DRC passes on the windows drawn; IR drop *(estimate)* 0.48%; power *(estimate)* 247.11 mW | met | same run |
 | revision B change on the present RTL | at most 1,273 cells added or moved; clock tree frozen | 349 added or moved (230 added, 119 moved); every clock net's routed wire as at revision A; frozen logic, clock tree, outline and ports pass | met | same run; `runs/ctx_cache_held/b/changes.txt` (4d51188) |
@@ -83,22 +88,25 @@ Closed: the specification, the interface manual, the verification manual and the
 models (`make model`: both pass, and each of 15 versions with one rule removed fails); the whole RTL at full size,
 with the mend of b97c97a; the testbench, with mutants and coverage in CI; constraints of both levels and modes; the
 flow of both levels from synthesis through the clock tree, routing, fill and GDS; on the present RTL, the
-partition's sign-off and the top's sign-off of both revisions at the release bars, the project's own checks of both
-revisions but one, and the hand-off views of both revisions; CI, which passed all five steps in a fresh clone with
-an empty HOME at a550b9c (681 s), at 32a6d54 (716 s), at cc9de00 (617 s) and at b9df976 (576 s).
+partition's sign-off at the release bars (also from an empty build folder), and revision A's sign-off at the release
+bars with every own check passing, on the flow of 37525cb; CI, which passed all five steps in a fresh clone with an
+empty HOME at a550b9c (681 s), at 32a6d54 (716 s), at cc9de00 (617 s), at b9df976 (576 s) and at 0ae56bc (653 s).
 
 Open:
 
-- the flat clock-tree slew of both revisions, 85.3 and 85.2 ps against 60 ps at 11 pins on the present RTL
-  (`signoff/pending`, row `clock_tree_slew_flat`, with its cause);
+- revision A's first routing ECO on a top built from an empty build folder stops with DRT-1231 on a pin that the
+  ECO did not touch, with its cause inside the router unknown; two changes to the stage did not serve
+  (`runs/ctx_cache_rebuild/record.rst`). Until it routes, `make` does not rebuild revision A, revision B or the
+  hand-off views from committed files;
+- revision B on the revision A of 37525cb, its sign-off and own checks, and the hand-off views of both revisions on
+  it: not built. The last revision B (`runs/ctx_cache_held/record.rst`, on revision A of 7c549a0) misses the flat
+  clock-tree slew, 85.2 ps against 60 ps at 11 pins (`signoff/pending`, row `clock_tree_slew_flat`, with its cause);
 - revision B's clock arrivals, up to 2.6 ps from revision A's with the clock hold of bea4f19 on the RTL before
   b97c97a and up to 2.664 ps on the present RTL (`signoff/pending`, with its cause);
-- a release run from one commit without a stop, which has not been made with the present flow.
+- a release run from one commit without a stop, which has not been made with the present flow;
 - the top's stages after its detailed route, revision B's stages and the hand-off views are remade by the dates
   of their inputs, not by their content (the stages up to the detailed route use content stamps): on a new
-  checkout beside a kept build folder, make would redo revision A from its clock ECO although nothing changed. The
-  present build's dates were set by hand for that reason (`runs/ctx_cache_held/record.rst`, section Revision B,
-  second build).
+  checkout beside a kept build folder, make would redo revision A from its clock ECO although nothing changed.
 
 RTL changes after the freeze of f4fe789 each give their reason in their commit message: 403dad3, acf0f73, 8530671,
 cc249b5, c7ad74f (a comment only) and b97c97a (the report of a request held at the request port that escaped its
