@@ -90,7 +90,7 @@ with the mend of b97c97a; the testbench, with mutants and coverage in CI; constr
 flow of both levels from synthesis through the clock tree, routing, fill and GDS; on the present RTL, the
 partition's sign-off at the release bars (also from an empty build folder), and revision A's sign-off at the release
 bars with every own check passing, on the flow of 37525cb; CI, which passed all five steps in a fresh clone with an
-empty HOME at a550b9c (681 s), at 32a6d54 (716 s), at cc9de00 (617 s), at b9df976 (576 s) and at 0ae56bc (653 s).
+empty HOME at a550b9c (681 s), at 32a6d54 (716 s), at cc9de00 (617 s), at b9df976 (576 s), at 0ae56bc (653 s) and at 0f5d53c (613 s).
 
 Open:
 
