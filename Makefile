@@ -349,6 +349,18 @@ $(T)/route.odb: $(T)/route.hash
 
 $(T)/reports/route.spef: $(T)/route.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(T)/logs/extract.log)
+# A routing ECO in two sessions (flow/scripts/eco_repair_route.tcl): the changed cells legalized and their nets
+# routed globally; then the detailed route, run again while it stops with DRT-1231 on a pin of a net that it did not
+# route, that net taken from its wires each time (flow/scripts/route_retry.sh, at most eco_route_tries runs).
+# Arguments: input, output, changed cells, extra settings, log name.
+eco_repair_scripts := flow/scripts/eco_repair_route.tcl flow/scripts/route_retry.sh flow/scripts/route_retry_pins.tcl \
+  flow/scripts/rename_nets.tcl
+eco_route_tries := 8
+eco_prepare = $(call run,LEVEL=ctx_cache STEP=prepare IN_DB=$(1) OUT_DB=$(2) CHANGED=$(3) REPORT_DIR=$(T)/reports \
+  $(4) $(OPENROAD) flow/scripts/eco_repair_route.tcl,$(T)/logs/$(5)_prepare.log)
+eco_detail = flow/scripts/route_retry.sh $(T)/logs/$(3).log $(T)/$(3)_retry_pins.txt $(eco_route_tries) \
+  env LEVEL=ctx_cache STEP=route IN_DB=$(1) OUT_DB=$(2) REPORT_DIR=$(T)/reports \
+  $(OPENROAD) flow/scripts/eco_repair_route.tcl
 # the clock ECO: each group of the tree brought to the latest group on the routed layout's extraction, its delay
 # buffers routed, the layout extracted again and its groups measured
 $(T)/clock_eco_cells.odb: $(T)/route.odb $(T)/reports/route.spef flow/scripts/clock_eco.tcl flow/scripts/load.tcl \
@@ -357,10 +369,9 @@ $(T)/clock_eco_cells.odb: $(T)/route.odb $(T)/reports/route.spef flow/scripts/cl
 	  CHANGED=$(T)/clock_eco_changed.txt REPORT=$(T)/reports/clock_eco.txt \
 	  BANK_INSERTION=$(B)/reports/clock_insertion.txt SDC=constraints/ctx_cache_flow.sdc \
 	  $(OPENROAD) flow/scripts/clock_eco.tcl,$(T)/logs/clock_eco.log)
-$(T)/clock_eco.odb: $(T)/clock_eco_cells.odb flow/scripts/eco_repair_route.tcl flow/scripts/rename_nets.tcl \
-  $(top_route_settings)
-	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ CHANGED=$(T)/clock_eco_changed.txt REPORT_DIR=$(T)/reports \
-	  TOUCH_TYPES=CLOCK $(OPENROAD) flow/scripts/eco_repair_route.tcl,$(T)/logs/clock_eco_route.log)
+$(T)/clock_eco.odb: $(T)/clock_eco_cells.odb $(eco_repair_scripts) $(top_route_settings)
+	$(call eco_prepare,$<,$(T)/clock_eco_prepared.odb,$(T)/clock_eco_changed.txt,TOUCH_TYPES=CLOCK,clock_eco_route)
+	$(call eco_detail,$(T)/clock_eco_prepared.odb,$@,clock_eco_route)
 $(T)/reports/clock_eco.spef: $(T)/clock_eco.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(T)/logs/extract_clock_eco.log)
 $(T)/reports/clock_groups.txt: $(T)/clock_eco.odb $(T)/reports/clock_eco.spef flow/scripts/clock_eco.tcl
@@ -394,10 +405,9 @@ $(T)/eco_timing.odb: $(T)/clock_eco.odb $(T)/reports/clock_eco.spef $(T)/reports
 	$(call eco1,hold,FF,shift,$(T)/eco_timing_7.odb,$(T)/eco_timing_8.odb,$(eco_shift_sdc))
 	$(call eco1,check,SS,func,$(T)/eco_timing_8.odb,$@,$(eco_flow_sdc))
 # the routing ECO: the nets of the timing ECO's cells routed again, clear of the trunk's wide wires
-$(T)/eco_route.odb: $(T)/eco_timing.odb flow/scripts/eco_repair_route.tcl flow/scripts/rename_nets.tcl \
-  $(top_route_settings)
-	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ CHANGED=$(T)/eco_changed.txt REPORT_DIR=$(T)/reports \
-	  $(OPENROAD) flow/scripts/eco_repair_route.tcl,$(T)/logs/eco_route.log)
+$(T)/eco_route.odb: $(T)/eco_timing.odb $(eco_repair_scripts) $(top_route_settings)
+	$(call eco_prepare,$<,$(T)/eco_route_prepared.odb,$(T)/eco_changed.txt,,eco_route)
+	$(call eco_detail,$(T)/eco_route_prepared.odb,$@,eco_route)
 $(T)/reports/eco_route.spef: $(T)/eco_route.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(T)/logs/extract_eco_route.log)
 # A second round on the routed layout's new extraction: the first round's new buffers and repeaters had no
@@ -414,10 +424,9 @@ $(T)/eco_timing2.odb: $(T)/eco_route.odb $(T)/reports/eco_route.spef flow/script
 	$(call eco2,check,SS,func,$(T)/eco_timing2_2.odb,$(T)/eco_timing2_3.odb,$(eco_flow_sdc))
 	$(call eco2,hold,FF,shift,$(T)/eco_timing2_3.odb,$(T)/eco_timing2_4.odb,$(eco_shift_sdc))
 	$(call eco2,check,SS,func,$(T)/eco_timing2_4.odb,$@,$(eco_flow_sdc))
-$(T)/eco_route2.odb: $(T)/eco_timing2.odb flow/scripts/eco_repair_route.tcl flow/scripts/rename_nets.tcl \
-  $(top_route_settings)
-	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ CHANGED=$(T)/eco2_changed.txt REPORT_DIR=$(T)/reports \
-	  $(OPENROAD) flow/scripts/eco_repair_route.tcl,$(T)/logs/eco_route2.log)
+$(T)/eco_route2.odb: $(T)/eco_timing2.odb $(eco_repair_scripts) $(top_route_settings)
+	$(call eco_prepare,$<,$(T)/eco_route2_prepared.odb,$(T)/eco2_changed.txt,,eco_route2)
+	$(call eco_detail,$(T)/eco_route2_prepared.odb,$@,eco_route2)
 $(T)/reports/eco_route2.spef: $(T)/eco_route2.odb flow/scripts/extract.tcl flow/scripts/rename_nets.tcl
 	$(call run,LEVEL=ctx_cache IN_DB=$< OUT=$@ $(OPENROAD) flow/scripts/extract.tcl,$(T)/logs/extract_eco_route2.log)
 $(T)/eco_swaps.txt: $(T)/eco_route2.odb $(T)/reports/eco_route2.spef flow/scripts/eco.tcl flow/scripts/load_corners.tcl \

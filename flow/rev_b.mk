@@ -53,9 +53,13 @@ rev_b_clean = OPENROAD="$(OPENROAD)" OPENROAD_PYTHON="$(OPENROAD_PYTHON)" flow/s
 $(TB)/route_held.odb: $(TB)/global_route.odb flow/scripts/rev_b_clock_hold.py
 	$(call rev_b_hold,$<,$@,$(TB)/route_held.json)
 $(TB)/route_held.json: $(TB)/route_held.odb
-$(TB)/route_routed.odb: $(TB)/route_held.odb $(top_route_settings) flow/scripts/rev_b_detail_route.tcl
-	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ REPORT_DIR=$(TB)/reports \
-	  $(OPENROAD) flow/scripts/rev_b_detail_route.tcl,$(TB)/logs/route.log)
+# Run again while it stops with DRT-1231 on a pin of a net that it did not route (flow/scripts/route_retry.sh), that
+# net taken from its wires; a held clock net is never taken.
+rev_b_detail = flow/scripts/route_retry.sh $(TB)/logs/$(3).log $(TB)/$(3)_retry_pins.txt $(eco_route_tries) \
+  env LEVEL=ctx_cache IN_DB=$(1) OUT_DB=$(2) REPORT_DIR=$(4) $(OPENROAD) flow/scripts/rev_b_detail_route.tcl
+rev_b_detail_scripts := flow/scripts/rev_b_detail_route.tcl flow/scripts/route_retry.sh flow/scripts/route_retry_pins.tcl
+$(TB)/route_routed.odb: $(TB)/route_held.odb $(top_route_settings) $(rev_b_detail_scripts)
+	$(call rev_b_detail,$<,$@,route,$(TB)/reports)
 $(TB)/route_released.odb: $(TB)/route_routed.odb $(REV_B_SOURCE) flow/scripts/rev_b_clock_hold.py
 	$(call rev_b_release,$<,$@,$(TB)/route_held.json)
 $(TB)/route.odb: $(TB)/route_released.odb $(REV_B_SOURCE) $(rev_b_clean_scripts) $(top_route_settings)
@@ -73,19 +77,18 @@ $(TB)/eco.odb: $(TB)/route.odb $(TB)/reports/route.spef $(top_route_settings) $(
 # The routing ECO legalizes the placement first, and the placer's blocked-layer check fails every cell under a
 # special wire (5,245 clock cells on a trial), so its legalization, global route and fill run without the hold. Its
 # detailed route, run whole there, stopped twice with DRT-1231, so it runs as the detailed route above does, with
-# revision A's clock wires held (flow/scripts/rev_b_eco_prepare.tcl). It routes only the nets of the cells that the
+# revision A's clock wires held: revision A's routing ECO runs its preparing step (flow/scripts/eco_repair_route.tcl),
+# and the detailed route runs as above. It routes only the nets of the cells that the
 # timing ECO changed; the release checks every clock wire against revision A's database.
-$(TB)/eco_prepared.odb: $(TB)/eco.odb flow/scripts/eco_repair_route.tcl flow/scripts/rev_b_eco_prepare.tcl \
-  flow/scripts/rename_nets.tcl $(top_route_settings)
-	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ CHANGED=$(TB)/eco_changed.txt REPORT_DIR=$(TB)/reports \
-	  $(OPENROAD) flow/scripts/rev_b_eco_prepare.tcl,$(TB)/logs/eco_prepare.log)
+$(TB)/eco_prepared.odb: $(TB)/eco.odb flow/scripts/eco_repair_route.tcl flow/scripts/rename_nets.tcl $(top_route_settings)
+	$(call run,LEVEL=ctx_cache STEP=prepare IN_DB=$< OUT_DB=$@ CHANGED=$(TB)/eco_changed.txt REPORT_DIR=$(TB)/reports \
+	  $(OPENROAD) flow/scripts/eco_repair_route.tcl,$(TB)/logs/eco_prepare.log)
 $(TB)/eco_held.odb: $(TB)/eco_prepared.odb flow/scripts/rev_b_clock_hold.py
 	$(call rev_b_hold,$<,$@,$(TB)/eco_held.json)
 $(TB)/eco_held.json: $(TB)/eco_held.odb
-$(TB)/eco_routed.odb: $(TB)/eco_held.odb $(top_route_settings) flow/scripts/rev_b_detail_route.tcl
+$(TB)/eco_routed.odb: $(TB)/eco_held.odb $(top_route_settings) $(rev_b_detail_scripts)
 	mkdir -p $(TB)/reports/eco
-	$(call run,LEVEL=ctx_cache IN_DB=$< OUT_DB=$@ REPORT_DIR=$(TB)/reports/eco \
-	  $(OPENROAD) flow/scripts/rev_b_detail_route.tcl,$(TB)/logs/eco_route.log)
+	$(call rev_b_detail,$<,$@,eco_route,$(TB)/reports/eco)
 $(TB)/eco_released.odb: $(TB)/eco_routed.odb $(REV_B_SOURCE) flow/scripts/rev_b_clock_hold.py
 	$(call rev_b_release,$<,$@,$(TB)/eco_held.json)
 $(TB)/eco_route.odb: $(TB)/eco_released.odb $(REV_B_SOURCE) $(rev_b_clean_scripts) $(top_route_settings)

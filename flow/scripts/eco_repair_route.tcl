@@ -1,6 +1,13 @@
+# A routing ECO in two sessions: STEP=prepare legalizes the changed cells, takes their nets' wires, routes those
+# nets globally, fills and writes the database; STEP=route routes every net without wires in detail, run by
+# flow/scripts/route_retry.sh, which runs it again while it stops with DRT-1231 on a net that it did not route.
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/route_settings.tcl
 read_db $::env(IN_DB)
+set step $::env(STEP)
+if {$step != "prepare" && $step != "route"} {
+  error "eco repair route: unknown step $step"
+}
 source $::env(FLOW_DIR)/scripts/rename_nets.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $grt_adjustment
@@ -11,6 +18,7 @@ if {[info exists grt_layer_adjustments]} {
 }
 set block [ord::get_db_block]
 
+if {$step == "prepare"} {
 set eco_cells [dict create]
 if {[info exists ::env(CHANGED)] && $::env(CHANGED) != ""} {
   set file [open $::env(CHANGED)]
@@ -22,7 +30,7 @@ if {[info exists ::env(CHANGED)] && $::env(CHANGED) != ""} {
   close $file
 }
 
-# nothing to change: the routed database as it is
+# nothing to change: the routed database as it is (the route step then finds no net to route)
 if {[dict size $eco_cells] == 0} {
   puts "eco repair route: no cell to route again"
   write_db $::env(OUT_DB)
@@ -122,6 +130,24 @@ if {$violations > 0} {
   error "eco repair route: $violations cells are not legal"
 }
 global_connect
+write_db $::env(OUT_DB)
+exit
+}
+
+# the route step: the nets of the pins that stopped earlier runs lose their wires, and every signal net with two pins
+# or more and no wire is routed from its guides
+source $::env(FLOW_DIR)/scripts/route_retry_pins.tcl
+ctx_retry_pins $block
+set open_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    if {[llength [$net getGuides]] == 0} {
+      error "eco repair route: [$net getName] has neither wires nor guides"
+    }
+    incr open_nets
+  }
+}
+puts "eco repair route: $open_nets nets to route"
 
 # The detailed router reads a routed net's wires at the layer's default width, without the net's rule. In the
 # routing ECO of ab3a553 it took the trunk's 96 nm M6 wires for 32 nm ones and routed new nets 64 nm from them,
@@ -197,7 +223,8 @@ proc ctx_release_rule_nets {held} {
   }
 }
 
-if {[llength $touched] > 0} {
+if {$open_nets > 0} {
+  global_connect
   set held [ctx_hold_rule_nets $block]
   puts "eco repair route: [llength $held] routed nets with a rule held as special wiring"
   detailed_route -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -verbose 1

@@ -4,7 +4,10 @@ read_db $::env(IN_DB)
 set report_dir $::env(REPORT_DIR)
 set block [ord::get_db_block]
 
-# Only the nets that the global route stage left without wires are routed; every other wire of revision A stays.
+# Only the nets that the global route stage left without wires are routed, with those of the pins that stopped
+# earlier runs of the stage (flow/scripts/route_retry_pins.tcl); every other wire of revision A stays.
+source $::env(FLOW_DIR)/scripts/route_retry_pins.tcl
+ctx_retry_pins $block
 set open_nets 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
