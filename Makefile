@@ -361,6 +361,12 @@ eco_prepare = $(call run,LEVEL=ctx_cache STEP=prepare IN_DB=$(1) OUT_DB=$(2) CHA
 eco_detail = flow/scripts/route_retry.sh $(T)/logs/$(3).log $(T)/$(3)_retry_pins.txt $(eco_route_tries) \
   env LEVEL=ctx_cache STEP=route IN_DB=$(1) OUT_DB=$(2) REPORT_DIR=$(T)/reports \
   $(OPENROAD) flow/scripts/eco_repair_route.tcl
+# the detailed route's retry (flow/scripts/route_retry.sh) on a stand-in route session: a listed stop is routed, and a
+# repeated pin, another error and too many stops each fail the stage
+.PHONY: check-route-retry
+check-route-retry: flow/scripts/route_retry.sh tests/cases/route_retry/run.sh tests/cases/route_retry/stub_route.sh
+	tests/cases/route_retry/run.sh $(BUILD)/route_retry_check
+
 # the clock ECO: each group of the tree brought to the latest group on the routed layout's extraction, its delay
 # buffers routed, the layout extracted again and its groups measured
 $(T)/clock_eco_cells.odb: $(T)/route.odb $(T)/reports/route.spef flow/scripts/clock_eco.tcl flow/scripts/load.tcl \
@@ -519,7 +525,7 @@ signoff-checks-b:
 # about 13 GB).
 signoff:
 	status=0; \
-	$(MAKE) -k NUM_CORES=$(NUM_CORES) bank top signoff-ctx_bank check-floorplan-faults || status=1; \
+	$(MAKE) -k NUM_CORES=$(NUM_CORES) bank top signoff-ctx_bank check-floorplan-faults check-route-retry || status=1; \
 	$(MAKE) -k NUM_CORES=$(NUM_CORES) signoff-ctx_cache check-floorplan-top handoff-a \
 	  rev_b rev_b-changes check-floorplan-b check-pin-order-faults check-clock-hold-faults check-clock-rip-faults \
 	  handoff-b || status=1; \
