@@ -336,3 +336,16 @@ The DRC column of the routed run is the router's own count and sign-off's drc ch
      - top: 0 router violations after the detailed route; routing ECO stopped
      - 4,536 (partition)
      - ``ctx_cache_rebuild/record.rst``
+   * - both levels from an empty build folder with the routing ECOs' retry of the detailed route (flow of 0b14f3b;
+       the stages up to the top's clock ECO cells at b0e102a, unchanged since)
+     - ``ctx_bank``, ``ctx_cache``
+     - partition to GDS and sign-off at the release bars, SIGNOFF PASS (29 checks, the same figures as before); top
+       to GDS, no routing ECO stopped; revision A's sign-off at the release bars SIGNOFF PASS (30 checks), its
+       figures equal to those of ``ctx_cache_split/record.rst``; the run was stopped once and resumed by phases
+     - *(estimate)* +5.8 (sign-off)
+     - 0
+     - *(estimate)* +3.3 at FF; shift +1.8 at FF (sign-off)
+     - 0
+     - 0 router violations at the end of each routing ECO; drc passes
+     - not read
+     - ``ctx_cache_retry/record.rst``
