@@ -552,3 +552,15 @@ RTL that fails requests held at the request port*).
        from its driver, moving the far loads to a new BUFx16f (59.2 ps at SS, no pin over). Open on revision B,
        which has not been built on that revision A (``signoff/pending``, row ``clock_tree_slew_flat``).
      - the project's flat clock-tree slew check
+   * - Built from an empty build folder, revision A's first routing ECO stopped in its second iteration with
+       DRT-1231 on the SI pin of a flop whose cell, net and wires the ECO had not changed. A repair iteration maps
+       each end of a kept wire that lies on a pin shape inside its window to that pin and stops if none of the
+       pin's access points lies in the window; every stop of this flow was on a pin of SDFHx1 with a shape on M2.
+       Routing the ECO's detailed route in a session of its own, with or without the stored pin access, stopped
+       at the same pin.
+     - serious
+     - Each routing ECO's detailed route, and revision B's, runs again while it stops with DRT-1231, with the
+       stopping net's wires taken and its guides kept; a held net is never taken, and a repeated pin, another
+       error or more than eight stops fail the stage (0b14f3b). In the next build from an empty build folder no
+       routing ECO stopped, so the retry has not yet met a real stop.
+     - ``make check-route-retry``; the routing ECOs' logs (``route retry:`` lines)

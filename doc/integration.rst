@@ -11,13 +11,12 @@ Revision A and revision B sign off at both levels in release 1.0, the release ru
 signoff from a clean checkout*), and the project's own checks, flat timing among them, pass on both. Release 1.0 was
 made on the RTL before the request port failed the requests that it holds for a failed refill. The ports, pins and
 budgets below are unchanged by that RTL change. On the new RTL the block is not signed off. The partition signs off at
-the release bars, also when built from an empty build folder. Revision A, laid out again from its clock ECO, signs
-off at the release bars and passes the project's own checks, the flat clock-tree slew among them (run record
-*Revision A with split clock nets at its clock ECO*), but revision B and the hand-off views have not been built on
-it, and a top built from an empty build folder stops in its first routing ECO (run record *Both levels from an
-empty build folder, stopped at revision A's routing ECO*). The last revision B, built on an earlier revision A,
-signs off at the release bars but misses the flat clock-tree slew (run record *Revision A on the RTL that fails
-requests held at the request port*). Figures marked "present layout" come from that record unless another run is
+the release bars, also when built from an empty build folder. Revision A, built from an empty build folder, signs
+off at the release bars and passes the project's own checks, the flat clock-tree slew among them, and its hand-off
+views are built (run record *Both levels from an empty build folder, with the routing ECOs' retry of the detailed
+route*). Revision B on that revision A is the subject of the same record. The last revision B finished before it,
+built on an earlier revision A, signs off at the release bars but misses the flat clock-tree slew (run record
+*Revision A on the RTL that fails requests held at the request port*). Figures marked "present layout" come from that record unless another run is
 named with them. Figures that rest on the partition's timing abstract, or on typical-only SRAM views,
 are marked as estimates. The kit's Liberty views of all three SRAMs (fakeram_256x128 and fakeram7_64x28 in the
 banks, fakeram7_64x256 in the victim buffer) hold one operating condition, tt_1.0_25.0, so the partition's setup and

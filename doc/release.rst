@@ -20,12 +20,13 @@ the requests that it fails. On that RTL the partition (SIGNOFF PASS, 29 checks),
 off at the release bars, and the hand-off views of both revisions are built (``runs/ctx_cache_held/record.rst``).
 The project's own flat clock-tree slew check fails on both of those revisions (85.3 and 85.2 ps against 60 ps at
 11 pins; ``signoff/pending``), and revision B's clock arrivals differ from revision A's by up to 2.664 ps at SS with
-every clock wire kept (``signoff/pending``). Revision A laid out again with the clock ECO of 37525cb signs off at
-the release bars (SIGNOFF PASS, 30 checks) and passes every own check, the flat clock-tree slew at 59.2 ps among
-them (``runs/ctx_cache_split/record.rst``), but revision B and the hand-off views were not built on it, and a top
-built from an empty build folder stops in its first routing ECO with DRT-1231 (``runs/ctx_cache_rebuild/record.rst``).
-So the next release is not yet made, and release 1.0's layouts and hand-off views remain those of the RTL before
-b97c97a.
+every clock wire kept (``signoff/pending``). Built from an empty build folder on the flow of 0b14f3b, whose routing
+ECOs run their detailed route again while it stops with DRT-1231 (``runs/ctx_cache_retry/record.rst``), the
+partition signs off at the release bars (SIGNOFF PASS, 29 checks), and revision A's top signs off at the release
+bars (SIGNOFF PASS, 30 checks) and passes every own check, the flat clock-tree slew at 59.2 ps among them, with
+revision A's hand-off views built. That run was stopped once and resumed by phases. Revision B on that revision A
+is the subject of the same record. So the next release is not yet made, and release 1.0's layouts and hand-off
+views remain those of the RTL before b97c97a.
 
 Contents
 --------

@@ -88,3 +88,24 @@ route differently (target 495.5 ps, four nets split, 5,632 cells) was not found;
 commits' scripts at the same thread counts.
 
 Pictures: ``a/routed.png`` and ``a/clock.png`` (flow/scripts/picture.tcl on ``build/ctx_cache/final.odb``).
+
+Partition and revision A: sign-off and own checks
+-------------------------------------------------
+
+The partition, ``make signoff-ctx_bank`` (``signoff run signoff/ctx_bank.toml --release``;
+``signoff_ctx_bank.log``): **SIGNOFF PASS, 29 checks** (not applicable: frozen, antenna, rebuilt, levels, faults),
+its figures line equal to that of ``runs/ctx_cache_rebuild/record.rst``.
+
+Revision A's top, ``make signoff-ctx_cache`` (``signoff run signoff/ctx_cache.toml --release``; ``a/signoff.log``):
+**SIGNOFF PASS, 30 checks** (not applicable: frozen, antenna, rebuilt, faults); ``record`` passes. Its figures line
+equals that of ``runs/ctx_cache_split/a/signoff.log``: setup +5.8 ps and hold (shift, FF) +1.8 ps *(estimate)*,
+power 247.00 mW, 34,137 endpoints timed, die 148,513 um2, wire length 1,659,900 um.
+
+The project's own checks, ``make NUM_CORES=6 BANK_CORES=6 signoff-checks`` on that sign-off run (excerpt
+``a/own_checks.txt``), pass, each with the figures of ``runs/ctx_cache_split/a/own_checks.txt``: flat timing
+*(estimate)* func setup +11.2 ps at SS, func hold +5.3 ps at FF, shift hold +5.3 ps at FF; core clock insertion
+501.2 ps and skew 66.4 ps at SS; flat clock-tree slew 59.2 ps at SS, 56.4 ps at TT and 55.9 ps at FF
+(``clkbuf_2_3__f_u_victim_buffer.u_tags.gen_tag[9].tag_clk/A``), no pin over 60 ps in func or shift; SLVT 9.51%;
+four-state reset and scan shift pass on the routed netlists; each check failed on its bad cases.
+
+Revision A's hand-off views were built (``make handoff-a``, ``build/handoff/a``).

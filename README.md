@@ -7,20 +7,20 @@ buffer, which serves them back on a later miss and writes them to host memory ov
 error capture and configuration are on an AXI4-Lite port at half the core clock. It is built in ASAP7 in two levels:
 the top `ctx_cache` and the bank partition `ctx_bank`, hardened once and placed four times.
 
-![routed top of revision A on the present RTL, flow of 37525cb: four partitions along the north edge, the strip below them with its routing, and the victim-buffer macros at the south-east](runs/ctx_cache_split/a/routed.png)
+![routed top of revision A on the present RTL, built from an empty build folder on the flow of 0b14f3b: four partitions along the north edge, the strip below them with its routing, and the victim-buffer macros at the south-east](runs/ctx_cache_retry/a/routed.png)
 
 The RTL changed after release 1.0: the request port now fails the requests that it holds when their line's refill
 fails (b97c97a; interface manual, section Order on one line). The partition `ctx_bank` is unchanged. **The design is
-not signed off on the present RTL.** The partition reads SIGNOFF PASS at the release bars (29 checks), and was built
-again from an empty build folder with the same figures (`runs/ctx_cache_rebuild/record.rst`). Revision A's top, laid
-out again from its clock ECO on the flow of 37525cb, reads SIGNOFF PASS at the release bars (30 checks) and passes
-every own check, the flat clock-tree slew among them (59.2 ps at SS against 60 ps; `runs/ctx_cache_split/record.rst`),
-but its build folder was lost before revision B or the hand-off views were built on it. Built again from an empty
-build folder at 7c6e897, the top stops in its first routing ECO with DRT-1231 (`runs/ctx_cache_rebuild/record.rst`),
-so `make` does not at present rebuild revision A, revision B or the hand-off views from committed files. The last
-finished revision B is that of `runs/ctx_cache_held/record.rst` (flow of 4d51188 on revision A of 7c549a0): SIGNOFF
-PASS, 31 checks, but its flat clock-tree slew reads 85.2 ps. Figures below from before b97c97a are release 1.0's
-(`runs/release/record.rst`) and say so.
+not signed off on the present RTL.** Both levels were built from an empty build folder on the flow of 0b14f3b
+(`runs/ctx_cache_retry/record.rst`): the partition reads SIGNOFF PASS at the release bars (29 checks), and revision
+A's top reads SIGNOFF PASS at the release bars (30 checks) and passes every own check, the flat clock-tree slew among
+them (59.2 ps at SS against 60 ps), with the figures of the closure run of 37525cb (`runs/ctx_cache_split/record.rst`)
+to the digit. Its routing ECOs now run their detailed route again, with the stopping net's wires taken, while it
+stops with DRT-1231; in this build none stopped. That run was stopped once and resumed by phases, so no `make
+signoff` run without a stop has been made on this RTL. Revision B on this revision A: see the table and the list of
+open items. The last revision B finished before it is that of `runs/ctx_cache_held/record.rst` (flow of 4d51188 on
+revision A of 7c549a0): SIGNOFF PASS, 31 checks, but its flat clock-tree slew reads 85.2 ps. Figures below from
+before b97c97a are release 1.0's (`runs/release/record.rst`) and say so.
 
 ## Targets and measured results
 
@@ -48,7 +48,7 @@ every flat timing figure and the top's timing figures are therefore estimates.
 | synthesized cells, four partitions and the top's own logic | about 104,000 | 118,265 (4 x 23,098 + 25,873) at `VB_DEPTH` 16 | plans corrected to 23,000 (partition) and 26,000 (top) | flow synthesis of both levels (b97c97a) |
 | partition utilization | 52% | 53% placed, 57% after the clock tree and hold repair | met at placement | `make bank` (471547e) |
 | top channels | at most 12 um | 8 um | met | top floorplan |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks at the release bars (`signoff run --release`); built again from an empty build folder at 7c6e897: SIGNOFF PASS, 28 checks (lock not applicable in that clone), the same figures to the digit | met | partition built from an empty build folder on b97c97a; run again on the GDS that `make bank` wrote at 7c549a0, with the same figures (`runs/ctx_cache_held/signoff_ctx_bank.log`, `runs/ctx_cache_held/record.rst`); `runs/ctx_cache_rebuild/signoff_ctx_bank.log` (7c6e897) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks at the release bars (`signoff run --release`); built again from an empty build folder at 7c6e897 (28 checks, lock not applicable in that clone) and at b0e102a (29 checks), the same figures to the digit | met | partition built from an empty build folder on b97c97a; run again on the GDS that `make bank` wrote at 7c549a0, with the same figures (`runs/ctx_cache_held/signoff_ctx_bank.log`, `runs/ctx_cache_held/record.rst`); `runs/ctx_cache_rebuild/signoff_ctx_bank.log` (7c6e897); `runs/ctx_cache_retry/signoff_ctx_bank.log` (b0e102a) |
 | partition setup slack, routed | not negative | *(estimate)* +11.7 ps at SS | met | same run (the same figures as in release 1.0) |
 | partition hold slack, routed | not negative | *(estimate)* +4.2 ps at FF | met | same run (the same figures as in release 1.0) |
 | partition clock | latency, skew and clock-pin slew in sign-off | 173.6 ps, 37.9 ps, port skew 16.7 ps (all met) | met | same run |
@@ -57,16 +57,16 @@ every flat timing figure and the top's timing figures are therefore estimates.
 | partition static IR drop | 2.0% | 1.52% | met | same run |
 | partition power at TT | reported | 52.30 mW | reported | same run |
 | partition die area | at most 19,450 um2 | 19,045 um2 | met | same run |
-| scan shift | every chain shifts | partition: 4 chains of 1,565 flops; top: 16 chains of 1,949 to 1,950 flops, each from its port through its bank chain and then the top's segment; 256 bits each, on the routed netlists | met | `scripts/scan_shift.py` on revision A's sign-off run of `runs/ctx_cache_split/record.rst` (flow of 37525cb) |
+| scan shift | every chain shifts | partition: 4 chains of 1,565 flops; top: 16 chains of 1,949 to 1,950 flops, each from its port through its bank chain and then the top's segment; 256 bits each, on the routed netlists | met | `scripts/scan_shift.py` on revision A's sign-off run of `runs/ctx_cache_retry/record.rst` (0b14f3b), as on that of `runs/ctx_cache_split/record.rst` (37525cb) |
 | four-state reset | no control output unknown | passes on the RTL and on the routed netlists of both levels | met | `scripts/four_state_reset.py`, same run |
-| top sign-off, revision A | SIGNOFF PASS | SIGNOFF PASS, 30 checks at the release bars (not applicable: frozen, antenna, rebuilt, faults); `record` passes | met | `make signoff-ctx_cache` on the layout of the flow of 37525cb, `runs/ctx_cache_split/record.rst` (log in `runs/ctx_cache_split/a/signoff.log`; that build folder is lost) |
+| top sign-off, revision A | SIGNOFF PASS | SIGNOFF PASS, 30 checks at the release bars (not applicable: frozen, antenna, rebuilt, faults); `record` passes | met | `make signoff-ctx_cache` on the top built from an empty build folder on the flow of 0b14f3b, `runs/ctx_cache_retry/record.rst` (log in `runs/ctx_cache_retry/a/signoff.log`); the same figures to the digit on the flow of 37525cb, `runs/ctx_cache_split/record.rst` |
 | top setup and hold, routed | not negative | *(estimate)* setup +5.8 ps at SS (`bank_rst_n_q` to `m_axi_bready`; register paths +24.1 ps), +75.9 ps at TT, +116.7 ps at FF; func hold +20.5 ps at SS, +16.9 ps at TT, +3.3 ps at FF; shift hold +1.8 ps at FF | met | same run |
 | top slew, clock-pin slew, port skew | 320 ps, 60 ps, 50 ps | slew 293.0 ps at SS; clock-pin slew 45.7 ps; port skew 30.9 ps at SS, 30.5 ps at TT, 31.4 ps at FF | met | same run |
 | top power at TT | reported | *(estimate)* 247.00 mW (partition copies and victim-buffer SRAMs 224.8 mW) | reported | same run |
 | top die area | at most 155,000 um2 | 148,513 um2 | met | same run |
 | top DRC, LVS, routing | clean | 0 router violations; LVS passes; DRC passes on the 308 windows drawn | met | same run |
 | top static IR drop | 1.0% | *(estimate)* 0.48% | met | same run |
-| flat timing | not negative | *(estimate)* func setup +11.2 ps at SS, +87.3 ps at TT, +130.4 ps at FF; hold +22.4 ps at SS, +11.9 ps at TT, +5.3 ps at FF; shift hold +5.3 ps at FF | met | `make signoff-checks` on the same run (`runs/ctx_cache_split/a/own_checks.txt`) |
+| flat timing | not negative | *(estimate)* func setup +11.2 ps at SS, +87.3 ps at TT, +130.4 ps at FF; hold +22.4 ps at SS, +11.9 ps at TT, +5.3 ps at FF; shift hold +5.3 ps at FF | met | `make signoff-checks` on the same run (`runs/ctx_cache_retry/a/own_checks.txt`; the same figures on `runs/ctx_cache_split/a/own_checks.txt`) |
 | clock insertion and skew, flat | 595 ps core, 714 ps register clock, 100 ps skew | core 501.2 ps and 66.4 ps skew at SS (404.1 and 72.1 ps at TT, 356.0 and 81.4 ps at FF); register clock 475.8 ps and 13.5 ps at SS | met | same check |
 | clock-tree slew, flat | the SDC's 60 ps at every tree pin | revision A: 59.2 ps at SS, 56.4 ps at TT, 55.9 ps at FF (`clkbuf_2_3__f_u_victim_buffer.u_tags.gen_tag[9].tag_clk/A`), no pin over, in func and shift; revision B of `runs/ctx_cache_held/record.rst`, on the earlier revision A: 85.2 ps at SS, 11 pins over | met on revision A; missed on the last revision B (pending) | same check; `make signoff-checks-b` of `runs/ctx_cache_held/record.rst`; `signoff/pending` row `clock_tree_slew_flat` |
 | SLVT share | at most 32% of cells | 9.51% (15,961 of 167,860 cells; top 21.92%, partition 5.27%) | met | same check |
@@ -87,26 +87,29 @@ every flat timing figure and the top's timing figures are therefore estimates.
 Closed: the specification, the interface manual, the verification manual and the review table; the two Murphi
 models (`make model`: both pass, and each of 15 versions with one rule removed fails); the whole RTL at full size,
 with the mend of b97c97a; the testbench, with mutants and coverage in CI; constraints of both levels and modes; the
-flow of both levels from synthesis through the clock tree, routing, fill and GDS; on the present RTL, the
-partition's sign-off at the release bars (also from an empty build folder), and revision A's sign-off at the release
-bars with every own check passing, on the flow of 37525cb; CI, which passed all five steps in a fresh clone with an
-empty HOME at a550b9c (681 s), at 32a6d54 (716 s), at cc9de00 (617 s), at b9df976 (576 s), at 0ae56bc (653 s) and at 0f5d53c (613 s).
+flow of both levels from synthesis through the clock tree, routing, fill and GDS; on the present RTL, built from an
+empty build folder on the flow of 0b14f3b, the partition's sign-off at the release bars, revision A's sign-off at
+the release bars with every own check passing, and revision A's hand-off views (`build/handoff/a`); CI, which
+passed all five steps in a fresh clone with an empty HOME at a550b9c (681 s), at 32a6d54 (716 s), at cc9de00
+(617 s), at b9df976 (576 s), at 0ae56bc (653 s) and at 0f5d53c (613 s).
 
 Open:
 
-- revision A's first routing ECO on a top built from an empty build folder stops with DRT-1231 on a pin that the
-  ECO did not touch, with its cause inside the router unknown; two changes to the stage did not serve
-  (`runs/ctx_cache_rebuild/record.rst`). Until it routes, `make` does not rebuild revision A, revision B or the
-  hand-off views from committed files;
-- revision B on the revision A of 37525cb, its sign-off and own checks, and the hand-off views of both revisions on
-  it: not built. The last revision B (`runs/ctx_cache_held/record.rst`, on revision A of 7c549a0) misses the flat
-  clock-tree slew, 85.2 ps against 60 ps at 11 pins (`signoff/pending`, row `clock_tree_slew_flat`, with its cause);
+- revision B on the revision A of `runs/ctx_cache_retry/record.rst`: its build, sign-off, own checks and hand-off
+  views were running when this was written (that record says how far they came). The last finished revision B
+  (`runs/ctx_cache_held/record.rst`, on revision A of 7c549a0) misses the flat clock-tree slew, 85.2 ps against
+  60 ps at 11 pins (`signoff/pending`, row `clock_tree_slew_flat`, with its cause);
 - revision B's clock arrivals, up to 2.6 ps from revision A's with the clock hold of bea4f19 on the RTL before
   b97c97a and up to 2.664 ps on the present RTL (`signoff/pending`, with its cause);
-- a release run from one commit without a stop, which has not been made with the present flow;
+- a `make signoff` run from one commit without a stop on the present RTL: the run of
+  `runs/ctx_cache_retry/record.rst` was stopped once and resumed by phases;
+- the routing ECOs' retry of the detailed route on DRT-1231 has met no real stop yet (none of the routing ECOs of
+  that run stopped); the cause of the stop is read from the router's code and agrees with every stop seen, but was
+  not reproduced (`runs/ctx_cache_retry/record.rst`);
 - the top's stages after its detailed route, revision B's stages and the hand-off views are remade by the dates
-  of their inputs, not by their content (the stages up to the detailed route use content stamps): on a new
-  checkout beside a kept build folder, make would redo revision A from its clock ECO although nothing changed.
+  of their inputs, not by their content (the stages up to the detailed route use content stamps): a script given a
+  new date with the same content makes make redo every stage after it, which stopped the run of
+  `runs/ctx_cache_retry/record.rst` once.
 
 RTL changes after the freeze of f4fe789 each give their reason in their commit message: 403dad3, acf0f73, 8530671,
 cc249b5, c7ad74f (a comment only) and b97c97a (the report of a request held at the request port that escaped its
@@ -121,7 +124,7 @@ The flow in brief: the top's clock tree is built by script, its trunk runs strai
 the detailed route brings every group of the tree to one target on the routed extraction and puts a buffer at each
 partition riser's pin end. Two timing ECO rounds run on the routed top: they upsize the data paths under 15 ps,
 repeat long nets, put hold delay cells only at failing endpoints or output port buffers, and keep a cell only while
-setup at SS through it holds. A flat threshold-voltage stage ahead of the final stage gives the top's cells on paths
+setup at SS through it holds. Each routing ECO (after the clock ECO and after each timing ECO round) legalizes and routes the changed cells' nets globally in one session and routes in detail in another, which runs again, with the stopping net's wires taken and its guides kept, while the router stops with DRT-1231 on a net that it did not route. A flat threshold-voltage stage ahead of the final stage gives the top's cells on paths
 under 20 ps of flat setup the SLVT cell of their size, since the 5% derates on the partition's own paths are not in
 its Liberty view. Revision B moves the host input port buffers to their pins, re-places the logic that drives the
 host outputs through reset gates for the new pins, puts each host output's port buffer that stands off the way
@@ -161,12 +164,13 @@ installation is used.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: function checks with mutants and coverage, the partition flow through placement with its floorplan check, and early sign-off of both levels |
+| `bash .ci/run` | the test command: function checks with mutants and coverage, the routing ECOs' retry check, the partition flow through placement with its floorplan check, and early sign-off of both levels |
 | `make bank`, `make top` | each level from synthesis through the clock tree, routing, fill and GDS, with reports |
 | `make model` | the Murphi models and their variants (outside CI, about 12 minutes) |
 | `make rev_b` | revision B, the I/O ECO, on revision A's routed top, in `build/ctx_cache_b/`: pins and port buffers moved, port paths repaired, long port-path nets routed on the upper layers, detailed route with revision A's clock wires held and checked, the router's checker over the die and a reroute of any revision B net paired with a clock wire, timing ECO on the routed extraction, routing ECO (held and checked the same way), GDS, port timing reports and the pin-order check |
 | `make check-clock-hold-faults` | the clock hold's release check on injected faults (an obstruction lost, a clock sink moved, a clock wire given to another net); passes only if each is caught |
 | `make check-clock-rip-faults` | the clock rip step on a checker report with a line that it does not read (must stop) and with an injected marker that pairs a clock net with a host net at its moved pin (must take that net's wire) |
+| `make check-route-retry` | the routing ECOs' retry of the detailed route (`flow/scripts/route_retry.sh`) on a stand-in route session: two stops with DRT-1231 are routed at the third run; a repeated pin, another error and too many stops each fail |
 | `make rev_b-changes` | revision B's change list with the clock arrivals of both revisions, `runs/ctx_cache_b/changes.txt` |
 | `make signoff-checks`, `make signoff-checks-b` | the project's own checks (flat timing, clock insertion and tree slew, SLVT share, four-state reset, scan shift) on revision A's or revision B's sign-off run |
 | `make release-record CLOSURE_BUILD=<folder>` | the release run's record of routed databases and GDS against the closure run's build folder, `runs/release/layouts.rst` |
