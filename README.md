@@ -91,7 +91,7 @@ flow of both levels from synthesis through the clock tree, routing, fill and GDS
 empty build folder on the flow of 0b14f3b, the partition's sign-off at the release bars, revision A's sign-off at
 the release bars with every own check passing, and revision A's hand-off views (`build/handoff/a`); CI, which
 passed all five steps in a fresh clone with an empty HOME at a550b9c (681 s), at 32a6d54 (716 s), at cc9de00
-(617 s), at b9df976 (576 s), at 0ae56bc (653 s) and at 0f5d53c (613 s).
+(617 s), at b9df976 (576 s), at 0ae56bc (653 s) and at 0f5d53c (613 s), and all six steps (the route retry check added) at b2af040 (657 s).
 
 Open:
 
