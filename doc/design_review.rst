@@ -549,8 +549,9 @@ RTL that fails requests held at the request port*).
        kit's largest.
      - medium
      - Fixed on revision A by 37525cb: the clock ECO splits a clock net whose pin over its guard lies more than 40 um
-       from its driver, moving the far loads to a new BUFx16f (59.2 ps at SS, no pin over). Open on revision B,
-       which has not been built on that revision A (``signoff/pending``, row ``clock_tree_slew_flat``).
+       from its driver, moving the far loads to a new BUFx16f (59.2 ps at SS, no pin over; also when built from an
+       empty build folder on the flow of 0b14f3b). Open on revision B, whose detailed route on that revision A did
+       not finish (``signoff/pending``, row ``clock_tree_slew_flat``).
      - the project's flat clock-tree slew check
    * - Built from an empty build folder, revision A's first routing ECO stopped in its second iteration with
        DRT-1231 on the SI pin of a flop whose cell, net and wires the ECO had not changed. A repair iteration maps

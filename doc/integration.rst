@@ -14,7 +14,7 @@ budgets below are unchanged by that RTL change. On the new RTL the block is not 
 the release bars, also when built from an empty build folder. Revision A, built from an empty build folder, signs
 off at the release bars and passes the project's own checks, the flat clock-tree slew among them, and its hand-off
 views are built (run record *Both levels from an empty build folder, with the routing ECOs' retry of the detailed
-route*). Revision B on that revision A is the subject of the same record. The last revision B finished before it,
+route*). Revision B on that revision A was not finished (same record). The last finished revision B,
 built on an earlier revision A, signs off at the release bars but misses the flat clock-tree slew (run record
 *Revision A on the RTL that fails requests held at the request port*). Figures marked "present layout" come from that record unless another run is
 named with them. Figures that rest on the partition's timing abstract, or on typical-only SRAM views,

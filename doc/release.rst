@@ -25,7 +25,7 @@ ECOs run their detailed route again while it stops with DRT-1231 (``runs/ctx_cac
 partition signs off at the release bars (SIGNOFF PASS, 29 checks), and revision A's top signs off at the release
 bars (SIGNOFF PASS, 30 checks) and passes every own check, the flat clock-tree slew at 59.2 ps among them, with
 revision A's hand-off views built. That run was stopped once and resumed by phases. Revision B on that revision A
-is the subject of the same record. So the next release is not yet made, and release 1.0's layouts and hand-off
+was not finished: its detailed route still read two shorts on M4 after 60 iterations when the run was stopped. So the next release is not yet made, and release 1.0's layouts and hand-off
 views remain those of the RTL before b97c97a.
 
 Contents

@@ -341,7 +341,8 @@ The DRC column of the routed run is the router's own count and sign-off's drc ch
      - ``ctx_bank``, ``ctx_cache``
      - partition to GDS and sign-off at the release bars, SIGNOFF PASS (29 checks, the same figures as before); top
        to GDS, no routing ECO stopped; revision A's sign-off at the release bars SIGNOFF PASS (30 checks), its
-       figures equal to those of ``ctx_cache_split/record.rst``; the run was stopped once and resumed by phases
+       figures equal to those of ``ctx_cache_split/record.rst``; the run was stopped once and resumed by phases;
+       revision B's detailed route on it read 2 shorts on M4 from its 14th to its 60th iteration and was stopped
      - *(estimate)* +5.8 (sign-off)
      - 0
      - *(estimate)* +3.3 at FF; shift +1.8 at FF (sign-off)

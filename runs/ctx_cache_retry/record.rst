@@ -109,3 +109,18 @@ The project's own checks, ``make NUM_CORES=6 BANK_CORES=6 signoff-checks`` on th
 four-state reset and scan shift pass on the routed netlists; each check failed on its bad cases.
 
 Revision A's hand-off views were built (``make handoff-a``, ``build/handoff/a``).
+
+Revision B on this revision A: not finished
+-------------------------------------------
+
+``make rev_b`` started at 05:45 on revision A's routed database (the command's second phase): pins, port buffers
+and the global route stage, then revision B's detailed route with revision A's clock wires held, on 1,286 nets.
+That route went from 6,761 violations after its first iteration to 3 after its ninth and 2 (two shorts on M4) from
+its fourteenth on, and still read 2 at its sixtieth, its later iterations taking up to 13 minutes each
+(``b_route.txt``: the violations of each iteration). The run was stopped in its 61st iteration at 08:01, before the
+end of the session, so revision B's detailed route has no result on this revision A, and its routing ECO, GDS,
+change list, sign-off, own checks and hand-off views were not reached. Which shapes the two shorts join was not
+read: the router writes its report only at its end. On the revision A of the RTL before b97c97a the same stage
+ended with 0 violations after its seventh iteration (``runs/ctx_cache_b_hold/record.rst``); this revision A's clock
+tree differs from that one by the clock ECO's five split nets and their buffers, beside which revision B's hold
+obstructs tracks.

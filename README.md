@@ -17,8 +17,8 @@ A's top reads SIGNOFF PASS at the release bars (30 checks) and passes every own 
 them (59.2 ps at SS against 60 ps), with the figures of the closure run of 37525cb (`runs/ctx_cache_split/record.rst`)
 to the digit. Its routing ECOs now run their detailed route again, with the stopping net's wires taken, while it
 stops with DRT-1231; in this build none stopped. That run was stopped once and resumed by phases, so no `make
-signoff` run without a stop has been made on this RTL. Revision B on this revision A: see the table and the list of
-open items. The last revision B finished before it is that of `runs/ctx_cache_held/record.rst` (flow of 4d51188 on
+signoff` run without a stop has been made on this RTL. Revision B was not finished on this revision A: its detailed
+route still read two shorts on M4 after 60 iterations when the run was stopped. The last finished revision B is that of `runs/ctx_cache_held/record.rst` (flow of 4d51188 on
 revision A of 7c549a0): SIGNOFF PASS, 31 checks, but its flat clock-tree slew reads 85.2 ps. Figures below from
 before b97c97a are release 1.0's (`runs/release/record.rst`) and say so.
 
@@ -95,10 +95,12 @@ passed all five steps in a fresh clone with an empty HOME at a550b9c (681 s), at
 
 Open:
 
-- revision B on the revision A of `runs/ctx_cache_retry/record.rst`: its build, sign-off, own checks and hand-off
-  views were running when this was written (that record says how far they came). The last finished revision B
-  (`runs/ctx_cache_held/record.rst`, on revision A of 7c549a0) misses the flat clock-tree slew, 85.2 ps against
-  60 ps at 11 pins (`signoff/pending`, row `clock_tree_slew_flat`, with its cause);
+- revision B on the revision A of `runs/ctx_cache_retry/record.rst`: its detailed route (1,286 nets, with revision
+  A's clock wires held) went from 6,761 violations to 2 shorts on M4 by its 14th iteration and still read 2 at its
+  60th, when the run was stopped; its routing ECO, GDS, change list, sign-off, own checks and hand-off views were
+  not reached, and the cause of the two shorts was not read. The last finished revision B
+  (`runs/ctx_cache_held/record.rst`, on revision A of 7c549a0) signs off at the release bars but misses the flat
+  clock-tree slew, 85.2 ps against 60 ps at 11 pins (`signoff/pending`, row `clock_tree_slew_flat`, with its cause);
 - revision B's clock arrivals, up to 2.6 ps from revision A's with the clock hold of bea4f19 on the RTL before
   b97c97a and up to 2.664 ps on the present RTL (`signoff/pending`, with its cause);
 - a `make signoff` run from one commit without a stop on the present RTL: the run of
