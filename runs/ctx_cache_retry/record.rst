@@ -124,3 +124,13 @@ read: the router writes its report only at its end. On the revision A of the RTL
 ended with 0 violations after its seventh iteration (``runs/ctx_cache_b_hold/record.rst``); this revision A's clock
 tree differs from that one by the clock ECO's five split nets and their buffers, beside which revision B's hold
 obstructs tracks.
+
+To read where the shorts lie, the same detailed route was run again on the same held database, by a copy of
+``rev_b_detail_route.tcl`` that stops after its 15th iteration (``-droute_end_iter 15``) and writes the router's
+report; it repeated the stopped run's counts up to its 12th iteration (6,761, 617, 475, 70, 59, 59, 14, 14, 4, 3,
+3, 3) and ended with three markers (``b_route_drc_iter15.txt``), all within 0.2 um of (455.1, 0.4) um, at the die's
+south edge beside the victim buffer's SRAM macro ``u_victim_buffer.u_data.u_beat0_macro.u_macro``: a short on M2
+between the host inputs ``m_axi_rdata[78]`` and ``m_axi_rdata[165]``, and M4 spacing markers between
+``m_axi_rdata[145]`` and VSS and between ``m_axi_rdata[145]`` and that macro. So the stopped run's two M4 shorts
+most likely lie there too, among revision B's moved south-edge pins of the read data bus where they meet the
+macro's edge; that was not confirmed on the stopped run, and no change to revision B's pins was tried.

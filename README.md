@@ -98,7 +98,8 @@ Open:
 - revision B on the revision A of `runs/ctx_cache_retry/record.rst`: its detailed route (1,286 nets, with revision
   A's clock wires held) went from 6,761 violations to 2 shorts on M4 by its 14th iteration and still read 2 at its
   60th, when the run was stopped; its routing ECO, GDS, change list, sign-off, own checks and hand-off views were
-  not reached, and the cause of the two shorts was not read. The last finished revision B
+  not reached; a diagnostic run to its 15th iteration put its markers at the die's south edge at x 455 um, among
+  revision B's moved `m_axi_rdata` pins beside the victim buffer's beat0 SRAM macro (that record). The last finished revision B
   (`runs/ctx_cache_held/record.rst`, on revision A of 7c549a0) signs off at the release bars but misses the flat
   clock-tree slew, 85.2 ps against 60 ps at 11 pins (`signoff/pending`, row `clock_tree_slew_flat`, with its cause);
 - revision B's clock arrivals, up to 2.6 ps from revision A's with the clock hold of bea4f19 on the RTL before
